@@ -1,0 +1,610 @@
+=========================
+Manaslu-SGE specification
+=========================
+
+Manaslu-SGE multiplies a stream of activation slices by 2:4 structured-sparse INT8 weights and checks each result
+against a dense checksum. A slice of 16 signed INT8 values enters on the west edge in each core cycle and is
+broadcast to twelve tiles. Each tile holds a stationary, double-buffered weight set for four output columns. It
+forms four exact partial sums and compares their total with a checksum of the same slice. The 48 partial sums
+leave on the east edge as 20-bit lanes, together with one fault flag per tile. At one slice per cycle the engine
+performs 384 multiply-accumulates per cycle (12 tiles, 4 columns and 8 nonzero weights per column).
+
+The design has two hardened levels. The tile, sge_tile, is placed twelve times as u_tile_0 to u_tile_11. Tile t
+sits in row t / 4, counted from the north, and in column t mod 4, counted from the west. The top, sge_top, contains
+the tile array, eight fakeram_256x64 SRAMs behind the wrapper sge_sram, the sequencer, the weight-fill port and
+the APB registers. The clocks are core_clk (1.0 GHz) and pclk (200 MHz, asynchronous to core_clk), and the modes
+are func and shift.
+
+The package sge_pkg derives all widths and counts from COLS, the number of output columns per tile. COLS is 4, and
+an elaboration check keeps it within 3 to 5. Because the tile is hardened, COLS is not overridden at an instance.
+The figures below are for COLS = 4, and the throughput scales with COLS.
+
+The ports and registers, and the timing seen at them, are specified in the Manaslu-SGE interface specification.
+
+
+Function
+========
+
+The slice holds a[0] to a[15] in four groups of four, group g holding a[4g] to a[4g+3]. For each column c of a
+tile, the weight set holds eight entries j = 0 to 7, each made of a value v[c][j] (signed INT8) and a position
+p[c][j] (2 bits). Entry j belongs to group j / 2, which gives each group two entries per column. The entry
+multiplies the activation that its position selects within the group::
+
+    colsum[c] = sum over j of  v[c][j] * a[4*(j/2) + p[c][j]]
+
+The checksum path multiplies the whole slice by the tile's 16 checksum weights k[i] (10-bit two's complement)::
+
+    z = sum over i of  k[i] * a[i]
+
+The tile raises its fault flag for the slice when z differs from colsum[0] + colsum[1] + colsum[2] + colsum[3],
+both taken as 22-bit signed values.
+
+A weight set stands for a dense matrix W. W[c][i] is the sum of v[c][j] over the entries j of column c whose
+selected activation is a[i], that is, 4*(j/2) + p[c][j] = i. Where two entries of one group carry the same
+position, their values add. The checksum weights are consistent when k[i] = W[0][i] + W[1][i] + W[2][i] + W[3][i].
+In that case z equals the sum of the column sums for any slice, and no flag is raised. Software computes k and
+must keep it within 10 bits. With distinct positions in each group (true 2:4 sparsity) each W[c][i] is a single
+INT8 value, and k then lies between -512 and 508.
+
+The widths follow from the extreme operands (INT8 activations and values, 10-bit checksum weights).
+
+=================================  =========================  ==================
+Quantity                           Range                      Bits
+=================================  =========================  ==================
+Product v * a                      -16,256 to 16,384          16
+Column sum (8 products)            -130,048 to 131,072        19
+Lane (column sum, sign-extended)   as the column sum          20
+Checksum product k * a             -65,408 to 65,536          18
+Checksum z (16 products)           -1,046,528 to 1,048,576    22
+Sum of the four column sums        -520,192 to 524,288        21, compared in 22
+=================================  =========================  ==================
+
+
+Pipeline
+========
+
+A slice accepted at core edge n (act_valid and act_ready both high) has its lanes and fault flags on the east pins
+after edge n + 8, for all tiles. The latency limit of 13 cycles (Manaslu-SGE requirements, Targets) leaves five
+stages in reserve for timing closure. A reserve stage is added through the depths in sge_pkg, and the load timing
+follows it (see Bank reuse). All tiles have the same depth, and the top's distribution has the same depth to each
+tile. The lanes of all tiles for one slice therefore leave in the same cycle.
+
+======  =====  =========  =====================================================================
+Edge    Stage  Place      Registers
+======  =====  =========  =====================================================================
+n       A0     top, west  input slice, valid, bank tag
+n+1     A1     top, west  copy of the slice for each tile row, valid for each tile (with TILE_EN)
+n+2     T0     tile       activations, valid, bank tag
+n+3     T1     tile       gathered operands (32 x 8 bits), checksum operands
+n+4     T2     tile       32 products of 16 bits, 16 checksum products of 18 bits
+n+5     T3     tile       first reduction
+n+6     T4     tile       column sums (19 bits), checksum (22 bits)
+n+7     T5     tile       output lanes, fault flag
+n+8     A2     top, east  psum_valid, psum_data, fault_flag
+======  =====  =========  =====================================================================
+
+Each tile keeps two weight banks. A slice carries a one-bit bank tag, and each stage reads the bank named by the
+tag of the slice it holds. A new set thus takes effect at the first slice of that set without a bubble. Positions
+are read between T0 and T1, and values and checksum weights between T1 and T2.
+
+The valid bit of each stage, in the tile and in the top, is a flop on the ungated clock with a synchronous reset.
+Data and bank-tag registers are clock-gated by the valid of the slice that enters them, and each bank by its load
+strobe. The fault flag flops at T5 and A2 are also ungated and reset, with D = valid AND mismatch. psum_valid comes
+from a valid delay line in the top and does not depend on TILE_EN. The A2 lane registers of tile t load when the
+tile's psum_valid is high. They are forced to zero on the first edge after the core reset ends and at each run
+start, which makes a tile disabled in a run show zero lanes and a zero flag instead of values from an earlier run.
+
+
+Weight memory
+=============
+
+The eight SRAMs are arranged by content. Row 12s + t holds set s (0 to 20) of tile t. The 21 sets use rows 0 to
+251, and rows 252 to 255 are unused.
+
+=======  ====================================  ==========================================================
+SRAM     Contents                              Layout of the 64-bit word
+=======  ====================================  ==========================================================
+0 to 3   values of column c (c = SRAM number)  v[c][j] at bits 8j+7:8j
+4        positions of the four columns         p[c][j] at bits 16c+2j+1:16c+2j
+5, 6, 7  checksum weights                      k[i] at bits 10i+9:10i of the word {SRAM 7, SRAM 6, SRAM 5}
+=======  ====================================  ==========================================================
+
+The checksum word is 192 bits wide, with SRAM 5 holding bits 63:0. Bits 191:160 are unused and are written as
+zero. The fill port addresses a word with the 11-bit FILL_PTR, whose bits 2:0 select the SRAM and bits 10:3 the
+row. The eight words of one tile's set lie at the consecutive addresses 8(12s + t) to 8(12s + t) + 7.
+
+A tile is loaded in three beats over a 192-bit row load bus, one beat for each SRAM group.
+
+=====  =========  =================  ==================  ====================
+Group  SRAMs      load_data[63:0]    load_data[127:64]   load_data[191:128]
+=====  =========  =================  ==================  ====================
+0      0, 1, 4    SRAM 0             SRAM 1              SRAM 4
+1      2, 3       SRAM 2             SRAM 3              not used by the tile
+2      5, 6, 7    SRAM 5             SRAM 6              SRAM 7
+=====  =========  =================  ==================  ====================
+
+
+Loads and sequencer
+===================
+
+Edges in this section are rising edges of core_clk.
+
+Load schedule
+-------------
+
+Each tile row r has a load register of its own, holding 192 data bits, the group, the bank and four strobes, one
+for each tile of the row. The SRAMs are addressed independently, which lets the three groups serve the three rows
+in the same cycle. A load of set s into bank b takes 12 cycles k = 0 to 11. Its start edge L is the edge at which
+the SRAM input registers capture the first address, and cycle k's addresses are captured at L + k. In cycle k,
+row r receives group (k + r) mod 3 of tile 4r + k/3. Group g therefore reads SRAM row
+12s + 4((g - k) mod 3) + k/3, and each SRAM reads 12 rows in the 12 cycles.
+
+A beat passes three registers on its way to the tile. The SRAM reads at L + k + 1, the row load register captures
+at L + k + 2 and the tile bank at L + k + 3. The depth from address to bank (LOAD_DEPTH) is thus 3. The groups of
+tile t are written at L + 3c + 3 to L + 3c + 5 (c = t mod 4), and the last write of a load is at L + 14.
+
+A load skips the tiles that are disabled in the run. Their reads are not issued (ce low), their row register does
+not load and their strobe stays low. The fakeram model drives X on its output after a cycle without a read, and
+the row registers load only after an issued read for that reason.
+
+Run start
+---------
+
+The core takes a start request at edge S only when no load is in progress and A0 to A2 hold no valid slice. At S
+it captures SET_FIRST, SET_LAST, ROWS_PER_SET and TILE_EN, clears the A2 lane registers and A2 fault flags, and
+sets the set counter to SET_FIRST, the bank to 0 and the row count to 0. The first load, of SET_FIRST into bank 0,
+starts at L0 = S + 1. A beat waiting in the fill buffer is written at S, because no load address is captured
+there, and a beat accepted at S goes straight into the SRAM input registers, so the first load sees both.
+act_ready rises after L0 + 14, the edge of the first load's last bank write, and the first slice of a run is
+accepted at L0 + 15 at the earliest. Three edges are given away at each run start so that a run's first slice
+never enters T0 on the edge at which its own bank is written.
+
+Each accepted slice counts one row. After ROWS_PER_SET rows the set advances, from SET_LAST back to SET_FIRST, and
+the bank tag toggles. In a run with two or more sets, the acceptance of the first slice of a set at edge n starts
+the load of the following set into the other bank at L = n + D. A run with one set (SET_FIRST = SET_LAST) keeps
+bank 0 and loads its set only once.
+
+Bank reuse
+----------
+
+A bank may be written only after the T2 edge of the last slice that reads it, or on that edge. At the T2 edge the
+T2 register captures products formed from the old bank contents while the bank flops take the new beat. This is
+an ordinary register-to-register transfer, and the T2 register receives the old values. Positions are read one
+stage earlier and are not at risk.
+
+Let the first slice of set s be accepted at edge n. The last slice that reads the bank to be loaded belongs to the
+previous set and was accepted at n - 1 at the latest. Its T2 edge is n - 1 + DEPTH_T2. The load's first bank
+write is at L + LOAD_DEPTH, in the tiles of column 0. The rule requires L + LOAD_DEPTH >= n - 1 + DEPTH_T2, and
+the load delay D = L - n is set to the smallest value that meets it::
+
+    D = DEPTH_T2 - LOAD_DEPTH - 1 = 4 - 3 - 1 = 0
+
+The subtracted edge is the one between the last slice of the old set and the first slice of the new one. With
+D = 0 the load of the next set starts on the edge that accepts the first slice of the current set, and its first
+write falls on the T2 edge of the last slice of the previous set. Both depths come from sge_pkg, and a stage added
+to the distribution delays the load by one edge.
+
+In tile terms, a write of bank b at edge e is illegal if at that edge a slice tagged b enters T1 (T0 valid with
+its tag equal to b), or if a slice tagged b enters T0 (act_valid with act_bank = b) while the T0 tag register
+also holds b. The T0 tag register is gated by act_valid and holds the tag of the last slice, so the second case
+is a slice of the old set. The first slice of a new set enters T0 after slices of the other bank, and the last
+write of its load may fall on that edge at 12 rows per set. The tile carries an assertion of this rule.
+
+Throughput
+----------
+
+The first slice of the following set, accepted at edge m, reads its positions between its T0 and T1 edges. The
+last beat of the load, written at L + 11 + LOAD_DEPTH = L + 14, must therefore be in the bank by its T0 edge
+m + DEPTH_T0 = m + 2, which gives m >= L + 12. The first load of a run waits three edges longer (see Run start). In a running set with
+D = 0 it is m >= n + 12, and a set of 12 rows is followed without a gap. The engine accepts one slice per cycle
+from 12 rows per set upward.
+
+In general m - n >= D + 11 + LOAD_DEPTH - DEPTH_T0. A stage added to the distribution raises D and DEPTH_T0
+together and costs nothing. A stage added to the load path cannot lower D below zero and costs one edge. The
+required 16 rows per set (Manaslu-SGE requirements, Function) leave four edges of margin, which covers up to four
+added load stages.
+
+With fewer than 12 rows per set, act_ready stays low at the set boundary until m = L + 12. Each set then takes 12
+cycles, and the rate is ROWS_PER_SET / 12 slices per cycle. A run with one set runs at full rate for any
+ROWS_PER_SET.
+
+Run stop
+--------
+
+A stop takes effect at core edge P. act_ready is low after P, although a slice can still be accepted at P if
+act_ready was high. A load in progress completes, and slices in flight reach the east pins. A core reset also
+ends a run, and so does presetn alone, through the core-domain copy of the pclk reset. The core does not start a
+run by itself.
+
+
+Fill port
+=========
+
+The fill port writes one 64-bit word per accepted beat, at the address that FILL_PTR held before the accepting
+edge f. FILL_PTR increments at f and wraps at 2048. A write replaces the whole word. The beat goes straight into
+the SRAM input registers at f and is written at f + 1, unless a load captures an address at f (f in L to L + 11).
+In that case the beat and its address wait in a one-word buffer and are written at the first edge at which no
+load address is captured. wfill_ready is low while the buffer is full.
+
+This gives the rule against loads. A beat accepted at f <= L - 1 is written before the load that starts at L and
+is seen by it. A beat accepted at f >= L is written after the load's last read and is not seen by it. A load does
+not wait for a beat accepted at or after its start edge.
+
+A buffered beat is always written before the next load starts. With back-to-back loads (12 rows per set) the
+SRAMs would otherwise stay busy for the whole run. While a beat waits, act_ready is therefore low for a slice that
+would start a load. The buffer is written at that edge, and act_ready rises one edge later. At 12 rows per set
+this costs one cycle in a set during whose load a beat arrived. At 16 rows per set the buffer is written in the
+gap between loads and nothing is lost. At a run start a waiting beat is written at S, ahead of the first load.
+
+A fill write changes only the SRAM. A tile sees the new word at the next load that reads that row.
+
+
+Registers
+=========
+
+The APB slave is in the pclk domain, and CTRL, TILE_EN, SET_FIRST, SET_LAST, ROWS_PER_SET and ID are kept there.
+FILL_PTR, FAULT_STATUS, FAULT_MASK and STATUS are kept in the core domain, because fill beats and fault flags
+change them at the core rate. APB accesses to them cross by a handshake. Fields, access rules and the outcome of
+colliding requests are given in the Manaslu-SGE interface specification.
+
+======  ============  ======  ======  ==========
+Offset  Register      Domain  Access  Reset
+======  ============  ======  ======  ==========
+0x000   CTRL          pclk    RW      0
+0x004   STATUS        core    RO      0
+0x008   TILE_EN       pclk    RW      0xFFF
+0x00C   SET_FIRST     pclk    RW      0
+0x010   SET_LAST      pclk    RW      0
+0x014   ROWS_PER_SET  pclk    RW      16
+0x018   FILL_PTR      core    RW      0
+0x01C   FAULT_STATUS  core    RW1C    0
+0x020   FAULT_MASK    core    RW      0xFFF
+0x024   ID            pclk    RO      0x53470104
+======  ============  ======  ======  ==========
+
+
+Clocks and port budgets
+=======================
+
+core_clk runs at 1.0 GHz and is closed for setup at the SS corner (0.63 V, 100 C) and for hold at SS and FF.
+pclk runs at 200 MHz and has no phase relation to core_clk. In shift mode both clocks run at 100 MHz. The setup
+uncertainty is 30 ps and the hold uncertainty 8 ps. Inputs are driven by BUFx4_ASAP7_75t_L and outputs drive
+5 fF. Budgets are counted from the mean clock arrival at the registers.
+
+=====================================================================  ========  ===========  ============
+Ports of sge_top                                                       Clock     Input delay  Output delay
+=====================================================================  ========  ===========  ============
+act_valid, act_data, act_ready                                         core_clk  400 ps       400 ps
+wfill_valid, wfill_data, wfill_ready                                   core_clk  500 ps       500 ps
+psum_valid, psum_data                                                  core_clk               400 ps
+fault_flag, irq                                                        core_clk               550 ps
+psel, penable, pwrite, paddr, pwdata, prdata, pready, pslverr          pclk      2.25 ns      2.25 ns
+=====================================================================  ========  ===========  ============
+
+The tile's budgets are derived from the top's distribution. The longest top paths run from an A1 or row load
+register in the west strip to the west pins of tile column 3, and from the east pins of tile column 0 to A2. Both
+are about 300 um of repeated wire. Tile inputs go straight to T0, to the banks and to their gate enables, and tile
+outputs come straight from T5, and the tile therefore needs little time at its pins. Each tile input and output is
+budgeted at 500 ps for the top, leaving 470 ps in the tile after the 30 ps uncertainty. These are
+planned values, to be checked against the top's measured distribution delays in the first full pass.
+
+
+Resets
+======
+
+core_rst_n and presetn are asynchronous and active low. Each is synchronized by a two-flop synchronizer (sge_sync)
+in its own domain, and a copy of each synchronized reset is made in the other domain. Control flops have a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. Datapath flops have no reset. Both clocks
+must run while a reset is asserted. At power-up both resets are asserted together. The SRAM contents survive any
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Core domain
+     - pclk domain
+   * - core_rst_n alone
+     - All control flops are reset. The run ends, a load is abandoned, slices in flight are dropped and the fill
+       buffer is emptied. FILL_PTR, FAULT_STATUS, FAULT_MASK and irq take their reset values. act_ready and
+       wfill_ready are low. The A2 lanes are zeroed on the first edge after the reset ends.
+     - Through the copy, CTRL.RUN is cleared, the pclk half of the handshake is cleared and core-domain accesses
+       complete with pslverr. The other registers keep their values.
+   * - presetn alone
+     - Through the copy, the run ends as at a stop and the core half of the handshake is cleared. FILL_PTR,
+       FAULT_STATUS and FAULT_MASK keep their values, and the fill port keeps working.
+     - All registers take their reset values and pready is low.
+   * - both
+     - as for core_rst_n
+     - as for presetn
+
+The logic behind each port takes its reset from a register after the synchronizer, one edge behind the ready
+flops, which take theirs straight from the synchronizer. act_ready, wfill_ready and pready are therefore already
+low at the first edge at which their logic is held in reset, and no slice, beat or APB transfer completes on an
+edge at which the logic that takes it is being reset. A beat waiting in the fill buffer when the core reset asserts is
+lost, and software refills the words it was writing.
+
+Minimum reset length
+--------------------
+
+A two-flop synchronizer passes a change of its input within three edges of its clock, one of which may be lost to
+a sample taken while the input changes. That is 3 ns for core_clk and 15 ns for pclk. The copy in the other domain
+is taken from the synchronized reset and adds up to three edges of the other clock. The copy clears the other
+domain's half of the handshake, and it must do so before the domain being reset leaves reset. Otherwise a toggle
+left from the old state could be acted on. A synchronized reset is released no earlier than one edge of its clock
+after the pin rises.
+
+==================================================  =================  =================
+Step                                                core_rst_n         presetn
+==================================================  =================  =================
+Synchronized reset asserted, at the latest          3 ns               15 ns
+Copy asserted, other half cleared, at the latest    3 + 15 = 18 ns     15 + 3 = 18 ns
+Reset domain released, at the earliest              length + 1 ns      length + 5 ns
+Length needed                                       more than 17 ns    more than 13 ns
+==================================================  =================  =================
+
+In the core domain the reset must also cover the nine stages from A0 to A2 after its synchronizer, 3 + 9 = 12 ns,
+so that no slice accepted before the reset can still be in the pipeline when it ends, even in a register that
+keeps its value. The largest need is 18 ns, for core_rst_n. The minimum length of each reset, alone or together
+with the other, is therefore four pclk cycles, 20 ns, with 2 ns of margin.
+
+
+Clock-domain crossings
+======================
+
+Values cross between the domains only by the means listed here. Each crossing path, whether a toggle into its
+first synchronizer stage or held data into the register that captures it, is bounded to one period of the
+destination clock (1 ns into core_clk, 5 ns into pclk). The data is then stable for the two synchronizer stages
+before it is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 17 35
+
+   * - Crossing
+     - Direction
+     - Scheme
+     - Use
+   * - Request toggle
+     - pclk to core
+     - synchroniser
+     - APB access to a core-domain register, CTRL start or stop
+   * - Held request (offset, write flag, write data, start configuration)
+     - pclk to core
+     - qualified
+     - captured when the synchronized request toggle changes
+   * - Acknowledge toggle
+     - core to pclk
+     - synchroniser
+     - completion of the request
+   * - Held response (read data, error)
+     - core to pclk
+     - qualified
+     - captured when the synchronized acknowledge toggle changes
+   * - core_rst_n, presetn
+     - pin to its domain
+     - reset
+     - reset synchronizers
+   * - Copy of the synchronized core reset
+     - core to pclk
+     - synchroniser
+     - clears CTRL.RUN and the pclk half of the handshake
+   * - Copy of the synchronized pclk reset
+     - pclk to core
+     - synchroniser
+     - ends the run and clears the core half of the handshake
+
+A start request carries SET_FIRST, SET_LAST, ROWS_PER_SET and TILE_EN as held data, and the core captures them at
+S. While the core half of the handshake is cleared, the acknowledge toggle follows the synchronized request, and
+no request is pending in the core. The toggles and the reset copies cross through separate synchronizers, and the
+design fixes their order of arrival. After presetn, the request toggle is cleared one pclk edge after the
+synchronized pclk reset asserts, which gives the copy (at most three core edges) a full pclk period to reach the
+core first. After a core reset, the changed acknowledge leaves the core one edge after the synchronized core reset
+that the copy samples, and it cannot reach the pclk side before the copy. A waiting access then completes with
+pslverr, and a stale toggle is never taken for a new request or acknowledge.
+
+
+Floorplan
+=========
+
+Tile
+----
+
+The planned cell area of a tile is 4,300 um2 (about 27,000 cells), which needs 7,414 um2 at 58% utilization. The
+tile's height is an even number of 0.27 um rows, and tiles abutted north to south then meet VSS to VSS. The
+planned outline is 80.3 um by 92.34 um (342 rows), or 58.0%. This outline is the planned one. Trial synthesis
+replaces the cell area, and the measured outline is recorded with the first full pass.
+
+Inputs enter on the west edge and outputs leave on the east edge, on M4 and M2. The west edge carries 333 pins
+(the slice with its valid and bank tag, the row load bus with its strobe, group and bank, the clock, reset, scan
+enable and four scan inputs), with the clock pin at its middle. The east edge carries 86 (80 lane bits,
+psum_valid, fault_flag and four scan outputs). Inside, the banks and the activation register sit west, the gather
+muxes and multipliers in the middle, and the adder trees and output register east.
+
+Top
+---
+
+The tile array has four columns and three rows. Rows are abutted, and the three vertical channels between tile
+columns are at most 10 um wide. The channels hold only repeaters, clock buffers and the taps that the floorplan
+script places, because the stock tap command skips rows narrower than 14 um.
+
+The west strip, about 50 um wide, holds the eight SRAMs in two columns of four. They are flipped to face their pins
+east, with room at the pins for hold buffers. The strip also holds the input, broadcast, read and load registers,
+the sequencer and the fill logic. The APB and crossing logic sit in the north-west corner, next to the north pins.
+The east strip, about 15 um wide, holds the A2 registers next to the east pins.
+
+The planned top is 50 + 4 x 80.3 + 3 x 10 + 15 = 416.2 um wide and 3 x 92.34 = 277.0 um tall, a ratio of 1.50.
+Top utilization is the standard-cell area of both levels plus the SRAM area, over the top's core area. It differs
+from the utilization that sign-off reports for the top, which counts each tile at its full outline. With
+12 x 4,300 um2 of tile cells, about 1,900 um2 of top cells and 8 x 702 um2 of SRAMs, the planned outline gives
+51% against the target of 53%. The strip widths are set from the measured areas of the first full pass, keeping
+the outline near 3:2.
+
+Top signals over the tiles
+--------------------------
+
+Tiles route on M1 to M5, M7 runs vertically, and M8 and M9 carry power. Top signals thus cross a tile row east to
+west on M6 alone. A tile row of 92.34 um has 1,442 M6 tracks at the 0.064 um pitch, or 1,081 after the platform's
+0.25 layer adjustment. Over tile column k of a row, M6 carries the broadcast and the load bus to the tiles east of
+it and the outputs of the tiles west of it. The broadcast is 129 bits (slice and bank tag) plus one valid per
+tile, the load bus 195 bits (data, group and bank) plus one strobe per tile, and the outputs 82 bits per tile
+(lanes, psum_valid and fault_flag).
+
+===========  =========  ========  =======  =====
+Over column  Broadcast  Load bus  Outputs  Total
+===========  =========  ========  =======  =====
+0            132        198       0        330
+1            131        197       82       410
+2            130        196       164      490
+3            0          0         246      246
+===========  =========  ========  =======  =====
+
+With a few tracks for reset, scan enable and the clock trunk, the worst column needs about 500 tracks, 46% of the
+1,081. The M8 power straps take the rest of the budget. An M8 strap stacked down to the tile's M5 straps blocks
+the M6 tracks under it along the whole row, about (w + 0.064) / 0.064 tracks for a strap of width w. The planned
+straps are 1.0 um wide, in VDD and VSS pairs at a 20 um pitch. They block about 34 tracks per pair and about 160
+over a row, which leaves 0.75 x (1,442 - 160) = 961 tracks, of which the worst column uses 52%. A smaller strap
+pitch is allowed as long as the worst column stays under 60% of what remains. The top's global-route congestion
+report and an M6 track count over each row in the first full pass confirm the budget.
+
+
+Clock tree
+==========
+
+core_clk enters on the west edge at mid-height. A trunk runs east along the middle of the array and feeds the
+channels, from which branches reach each tile's clock pin at the middle of its west edge. The registers of the west
+and east strips are on the top's register tree. Its insertion delay is matched to the tile's insertion delay, taken
+from the tile's timing view, and paths from the top into a tile and from a tile to the top see little skew. The
+SRAMs join the register tree after the macro tree is built. pclk enters on the north edge and has a small tree in
+the north-west corner.
+
+
+Power grid and IR drop
+======================
+
+The tile's grid has M1 and M2 rails under the cell rows and vertical M5 straps, and its supply pins are on M5. The
+top routes signals up to M7 and has its mesh on M8 (horizontal) and M9 (vertical). Stacks connect the M8 straps to
+the tiles' M5 straps, and to the SRAMs' M4 pins through M5 straps over the SRAMs. The top's standard cells in the
+strips and channels have M1 and M2 rails with M5 straps, stacked to M8.
+
+The static IR limit of 3% per rail is divided between the levels, because their drops add. The tile takes 1.0%
+(7 mV at 0.70 V) and the top 2.0% (14 mV). The top gets the larger share because its mesh carries the current of
+the whole engine from the pads to twelve tiles and eight SRAMs. Both shares are judged at full-load power, with
+each SRAM counted at 3 mW. Full-load power is estimated at about 110 mW of cells and 24 mW of SRAMs, about 190 mA
+at 0.70 V.
+
+It is assumed that the top is fed at the SoC's bump pads, with VDD and VSS bumps each on a 50 um pitch and 16 um
+pads on M9, the two nets offset by 25 um. This is an assumption about the SoC, not a figure taken from it. On the
+planned outline it gives 40 pads per net, about 5 mA each. The top's supply pins are placed at those pads, and the
+IR result holds only for this feed.
+
+
+Clock gating and power
+======================
+
+Each pipeline stage of the tile is gated by the valid bit of the slice that enters it, and each bank by its load
+strobe, through the wrapper sge_clock_gate around the ASAP7 ICG cell. The ICG's test enable is scan_en. Enables are
+registered one cycle ahead of the gates that they drive. Operands are held by gated registers when no slice is
+valid, and the multipliers then do not toggle. A tile whose TILE_EN bit is clear sees no valid slice, and its
+clocks stop at its gates. In the top, the row broadcast and the row load register are gated per row, the A2 lanes
+per tile, and loads skip disabled tiles.
+
+The power ratios use the standard-cell power of the final netlists of both levels with extracted parasitics, each
+tile copy with its own activity, from the workload, idle and four-tile runs. Idle (weights loaded, no valid input)
+must stay at or below 15% of full load, and four enabled tiles at full input rate at or below 45%. If x is the
+share of full-load power that does not scale with the number of enabled tiles, the four-tile run gives about
+x + (1 - x) 4/12. This stays within 45% only for x <= 17.5%, and an idle share under 15% bounds it at about 43%.
+The four-tile run enables tiles 0, 5, 7 and 10 (TILE_EN = 0x4A1). This uses all three row buses and both the
+west and the east tile columns, the harder case for the top.
+
+
+Scan
+====
+
+Flops are mapped to DFFHQN cells and swapped by script to SDFH cells of the same drive and threshold voltage,
+because the flow's scan replacement fails on ASAP7. SDFH has only an inverted output, and the chains invert at
+each stage. Each tile has four chains, declared as scan_in and scan_out ports in its RTL with the outputs tied low
+until stitching. The top has nine chains. Chains 0 to 7 are clocked by core_clk, and each concatenates six tile
+chains with part of the top's core-domain flops. Chain 8 holds the pclk flops. A synchronizer's first stage feeds
+only its second stage in scan as well, which means that no chain ends on a first stage. In shift mode both clocks
+run at 100 MHz and scan_en opens the clock gates. The scan shift simulation passes a pattern through each chain of
+the final netlists.
+
+
+Threshold voltages
+==================
+
+Cells are mapped to LVT, which may be used without limit. SLVT cells are used on critical paths and make up at
+most 35% of the cells at each level, counted on the final netlist by the project's SLVT share script.
+
+
+Checksum coverage
+=================
+
+The checksum checks the arithmetic of a tile. It covers the gather, the multipliers and the adder trees up to T4,
+and the bank contents that they use, since a changed value or position makes z and the column sums disagree. It
+does not check which row was loaded into a tile. A fault in the load address path, or software that starts a run
+on the wrong sets, loads another set's row with consistent checksum weights, and no flag rises. The configuration
+checks at run start (Manaslu-SGE interface specification, CTRL) reject set numbers that would reach rows outside
+the 21 sets. The T5 and A2 lane registers and the wires between them lie after the comparison and are not covered.
+
+
+Verification
+============
+
+The reference model in model/ is written in Python. model/gen_cases.py regenerates the case files in tests/cases/,
+which are committed with it. For a case named NAME the testbench reads four files with $readmemh.
+
+=============  ==============================================================================================
+File           Contents
+=============  ==============================================================================================
+NAME.cfg.hex   six 32-bit words, one per line (SET_FIRST, SET_LAST, ROWS_PER_SET, TILE_EN, fill beats F,
+               slices N)
+NAME.fill.hex  F lines of 76 bits, {address (12 bits, bit 11 zero), data (64 bits)}
+NAME.act.hex   N slices of 128 bits in acceptance order
+NAME.exp.hex   N lines of 972 bits, {fault_flag[11:0], psum_data[959:0]}, the expected A2 outputs per slice
+=============  ==============================================================================================
+
+Slice i of a case falls in set SET_FIRST + ((i / ROWS_PER_SET) mod (SET_LAST - SET_FIRST + 1)), and the expected
+outputs of disabled tiles are zero.
+
+The self-checking testbench (tb/sge_tb.sv, top module sge_tb, instance dut) compares lanes and flags bit-exactly
+with the model. Simulation uses a copy of the kit's fakeram_256x64 model corrected to replace a written word,
+because the kit's model ORs the new word into the stored one. The tile's sign-off uses the same testbench with the
+instance u_tile_0. The runs are selected by plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - test=workload
+     - All tiles, 16 rows per set, several sets and a slice in each cycle. It prints FIGURE macs_per_cycle, which
+       is 384 times the accepted slices divided by the core cycles from the first acceptance to the last, both
+       counted, and must reach 384.
+   * - test=idle
+     - Weights loaded, a run started and no valid input.
+   * - test=four_tiles
+     - TILE_EN = 0x4A1 at full input rate. Disabled tiles show zero lanes and flags.
+   * - test=faults
+     - Inconsistent checksum weights in chosen tiles. Flags, FAULT_STATUS, the set-wins rule and irq are
+       checked, and a four-tile run that follows checks zero lanes and flags for the disabled tiles.
+   * - test=sets
+     - Set changes at 4, 12 and 16 rows per set and one-set runs, with the acceptance edges checked against the
+       throughput rules.
+   * - test=fill_load
+     - Fill beats on the edges before, at and after a load's start edge, beats waiting at 12 rows per set, and
+       FILL_PTR writes against accepted beats.
+   * - test=apb
+     - All registers, unmapped offsets, rejected starts, a start during a run and a start while the pipeline
+       drains.
+   * - test=resets
+     - Each reset alone and both together at 20 ns, in mid-traffic, from a random start state and in each cycle
+       of a crossing transfer, with accesses in the first cycles after each reset ends.
+
+An assertion in the testbench checks that each stage's valid falls within the pipeline depth of the last slice.
+The project's own scripts cover flat timing across both levels, the scan shift simulation, a four-state reset
+simulation (Icarus) in which no control output is unknown after reset and psum_data and fault_flag are zero, the
+power ratios, the SLVT share, utilization, channel widths, pin sides and macro orientation.
