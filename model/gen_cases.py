@@ -63,11 +63,14 @@ def flip(weights, i, mask):
 def cancelling_weights(rng):
     values = []
     positions = []
-    for c in range(0, COLS, 2):
+    for c in range(0, COLS - 1, 2):
         column = [rng.randint(-127, 127) for j in range(ENTRIES)]
         places = [p for g in range(GROUPS) for p in rng.sample(range(4), 2)]
         values += [column, [-v for v in column]]
         positions += [places, list(places)]
+    if COLS % 2:
+        values.append([0] * ENTRIES)
+        positions.append([p for g in range(GROUPS) for p in rng.sample(range(4), 2)])
     return with_checksum(values, positions)
 
 

@@ -19,21 +19,24 @@ VAL_W = 8
 POS_W = 2
 COLSUM_W = 19
 PSUM_W = 20
-CSW_W = 10
+CSW_W = 11 if COLS > 4 else 10
 CHECKSUM_W = 22
 
 SETS = 21
 SET_W = 5
 ROWS_W = 16
-SRAMS = 8
+POS_SRAMS = -(-COLS * ENTRIES * POS_W // 64)
+CSW_SRAM_COUNT = -(-ACT_N * CSW_W // 64)
+SRAMS = COLS + POS_SRAMS + CSW_SRAM_COUNT
+SRAM_SLOTS = 8
 SRAM_WORDS = 256
 SRAM_W = 64
 FILL_PTR_W = 11
 POS_SRAM = COLS
-CSW_SRAMS = (5, 6, 7)
+CSW_SRAMS = tuple(range(COLS + POS_SRAMS, SRAMS))
 LOAD_GROUPS = 3
 LOAD_W = 192
-GROUP_SRAMS = ((0, 1, 4), (2, 3), (5, 6, 7))
+GROUP_SRAMS = ((0, 1) + tuple(range(COLS, COLS + POS_SRAMS)), tuple(range(2, COLS)), CSW_SRAMS)
 LOAD_CYCLES = TILE_COLS * LOAD_GROUPS
 
 DEPTH_T0 = 2
@@ -184,7 +187,9 @@ class Memory:
         self.words = {}
 
     def write(self, ptr, data):
-        self.words[fill_address(ptr)] = data & ((1 << SRAM_W) - 1)
+        sram, row = fill_address(ptr)
+        if sram < SRAMS:
+            self.words[(sram, row)] = data & ((1 << SRAM_W) - 1)
 
     def read(self, sram, row):
         return self.words.get((sram, row), 0)
@@ -198,7 +203,9 @@ class Memory:
 
     def beats(self, sets):
         rows = [sram_row(s, t) for s in sets for t in range(TILES)]
-        return [(fill_pointer(sram, row), self.read(sram, row)) for row in rows for sram in range(SRAMS)]
+        # every pointer of a row is streamed, so that the bench can rely on the pointer's increment; a
+        # slot above the last SRAM takes a zero word, which the engine drops
+        return [(fill_pointer(sram, row), self.read(sram, row)) for row in rows for sram in range(SRAM_SLOTS)]
 
 
 # load schedule
