@@ -115,9 +115,11 @@ module sge_loader
       select <= '0;
     end else begin
       for (int r = 0; r < TILE_ROWS; r++) begin
+        logic [LOAD_GROUPS-1:0] row_select;
         for (int g = 0; g < LOAD_GROUPS; g++) begin
-          select[r][g] <= read_row[r] & ((int'(read_phase) + r) % LOAD_GROUPS == g);
+          row_select[g] = read_row[r] & ((int'(read_phase) + r) % LOAD_GROUPS == g);
         end
+        select[r] <= row_select;
       end
     end
   end
@@ -129,10 +131,14 @@ module sge_loader
 
   always_comb begin
     for (int r = 0; r < TILE_ROWS; r++) begin
-      row_bus[r] = '0;
+      logic [LOAD_W-1:0] bus;
+      logic [LOAD_GROUPS-1:0] row_select;
+      bus = '0;
+      row_select = select[r];
       for (int x = 0; x < SRAMS; x++) begin
-        row_bus[r][slot_of(x)*SRAM_W +: SRAM_W] = row_bus[r][slot_of(x)*SRAM_W +: SRAM_W] | sram_rdata[x] & {SRAM_W{select[r][group_of(x)]}};
+        bus[slot_of(x)*SRAM_W +: SRAM_W] = bus[slot_of(x)*SRAM_W +: SRAM_W] | sram_rdata[x] & {SRAM_W{row_select[group_of(x)]}};
       end
+      row_bus[r] = bus;
     end
   end
 

@@ -187,11 +187,9 @@ module sge_tile
   // gather
   assign t0_positions = bank_positions[t0_bank];
 
-  always_comb begin
-    for (int c = 0; c < COLS; c++) begin
-      for (int j = 0; j < ENTRIES; j++) begin
-        gathered[c][j] = t0_act[j/2][t0_positions[c][j]];
-      end
+  for (genvar c = 0; c < COLS; c++) begin : g_gather
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
+      assign gathered[c][j] = t0_act[j/2][t0_positions[c][j]];
     end
   end
 
@@ -206,11 +204,9 @@ module sge_tile
   assign t1_values = bank_values[t1_bank];
   assign t1_check_weights = bank_check_weights[t1_bank];
 
-  always_comb begin
-    for (int c = 0; c < COLS; c++) begin
-      for (int j = 0; j < ENTRIES; j++) begin
-        products[c][j] = PROD_W'($signed(t1_operand[c][j])) * PROD_W'($signed(t1_values[c][j]));
-      end
+  for (genvar c = 0; c < COLS; c++) begin : g_multiply
+    for (genvar j = 0; j < ENTRIES; j++) begin : g_entry
+      assign products[c][j] = PROD_W'($signed(t1_operand[c][j])) * PROD_W'($signed(t1_values[c][j]));
     end
   end
 
@@ -227,9 +223,9 @@ module sge_tile
   end
 
   // first reduction
-  always_comb begin
-    for (int c = 0; c < COLS; c++) begin
-      for (int h = 0; h < COLUMN_PARTS; h++) begin
+  for (genvar c = 0; c < COLS; c++) begin : g_reduce
+    for (genvar h = 0; h < COLUMN_PARTS; h++) begin : g_part
+      always_comb begin
         column_parts[c][h] = '0;
         for (int q = 0; q < PART_SIZE; q++) begin
           column_parts[c][h] += COLUMN_PART_W'($signed(t2_product[c][PART_SIZE*h+q]));
@@ -254,8 +250,8 @@ module sge_tile
   end
 
   // column sums and checksum
-  always_comb begin
-    for (int c = 0; c < COLS; c++) begin
+  for (genvar c = 0; c < COLS; c++) begin : g_sum
+    always_comb begin
       column_sums[c] = '0;
       for (int h = 0; h < COLUMN_PARTS; h++) begin
         column_sums[c] += COLSUM_W'($signed(t3_column_part[c][h]));
