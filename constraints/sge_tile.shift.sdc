@@ -1,0 +1,38 @@
+# clock
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# shift mode: every flop takes its scan input and the clock gates are open
+set_case_analysis 1 [get_ports scan_en]
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# write_timing_model adds the clock port's driver to every arc of the block's view, so the session
+# that writes the views sets writing_views and leaves the clock undriven
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports core_clk]
+}
+set_load 5 [all_outputs]
+
+# port budgets
+# The top's row registers reach the farthest tile over four buffered hops of M6 (west strip, then three
+# tiles and their channels), about 300 ps with skew and derates, and the lanes of the west-most tile
+# reach the east strip in about 250 ps, so the top is given 350 ps on each side. The east strip's
+# registers need the lanes held for about 30 ps after the edge.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set inputs [get_ports {rst_n act_* load_* scan_in*}]
+set outputs [get_ports {psum_* fault_flag scan_out*}]
+
+set_input_delay {*}$outside -max 350 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+
+set_output_delay {*}$outside -max 350 $outputs
+set_output_delay {*}$outside -min -30 $outputs

@@ -1,0 +1,28 @@
+source flow/lib/stage.tcl
+open_stage floorplan
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+
+# ports
+remove_buffers
+buffer_ports -inputs -outputs
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# repair
+repair_design
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+save_stage place
+report_stage place
