@@ -52,7 +52,9 @@ module sge_apb
   logic [31:0] read_value;
 
   assign index = paddr[11:2];
-  assign access = psel & penable & ~pready;
+  // a transfer's register write happens on the edge that raises pready, so none is taken while
+  // the registers are still held in reset, although pready itself is already free to rise
+  assign access = psel & penable & ~pready & ~reset;
   assign local_write = access & pwrite;
   assign bad_config = (set_first > set_last) | (set_last > SET_W'(SETS - 1)) | (rows_per_set == '0);
 
