@@ -91,8 +91,8 @@ The valid bit of each stage, in the tile and in the top, is a flop on the ungate
 Data and bank-tag registers are clock-gated by the valid of the slice that enters them, and each bank by its load
 strobe. The fault flag flops at T5 and A2 are also ungated and reset, with D = valid AND mismatch. psum_valid comes
 from a valid delay line in the top and does not depend on TILE_EN. The A2 lane registers of tile t load when the
-tile's psum_valid is high. They are forced to zero on the first edge after the core reset ends and at each run
-start, which makes a tile disabled in a run show zero lanes and a zero flag instead of values from an earlier run.
+tile's psum_valid is high. They are forced to zero on the first edge after the core reset ends and on the edge
+after each run start (S + 1), which makes a tile disabled in a run show zero lanes and a zero flag instead of values from an earlier run.
 
 
 Weight memory
@@ -151,8 +151,10 @@ Run start
 ---------
 
 The core takes a start request at edge S only when no load is in progress and A0 to A2 hold no valid slice. At S
-it captures SET_FIRST, SET_LAST, ROWS_PER_SET and TILE_EN, clears the A2 lane registers and A2 fault flags, and
-sets the set counter to SET_FIRST, the bank to 0 and the row count to 0. The first load, of SET_FIRST into bank 0,
+it captures SET_FIRST, SET_LAST, ROWS_PER_SET and TILE_EN, and
+sets the set counter to SET_FIRST, the bank to 0 and the row count to 0. The A2 lane registers are cleared at
+S + 1, long before the run's first slice reaches them, and the A2 fault flags are already zero because no slice is
+in the pipeline at S. The first load, of SET_FIRST into bank 0,
 starts at L0 = S + 1. A beat waiting in the fill buffer is written at S, because no load address is captured
 there, and a beat accepted at S goes straight into the SRAM input registers, so the first load sees both.
 act_ready rises after L0 + 14, the edge of the first load's last bank write, and the first slice of a run is

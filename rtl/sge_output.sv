@@ -18,7 +18,6 @@ module sge_output
   localparam int LINE = DEPTH_OUT - 1;
 
   logic [LINE-1:0] valid_line;
-  logic            after_reset;
   logic            clear;
 
   // valid delay line from t0 to a2
@@ -33,13 +32,12 @@ module sge_output
   assign psum_valid = valid_line[LINE-1];
   assign busy = |valid_line;
 
-  // lanes are zeroed on the first edge after the core reset and at every run start, so a
-  // tile that is not enabled shows zero instead of an earlier run's sums.
+  // lanes are zeroed on the first edge after the core reset and on the edge after every run
+  // start, so a tile that is not enabled shows zero instead of an earlier run's sums. the clear
+  // is registered because the start decision sits in the west strip and the lanes in the east.
   always_ff @(posedge clk) begin
-    after_reset <= reset;
+    clear <= reset | start;
   end
-
-  assign clear = after_reset | start;
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
     logic                      lane_clk;

@@ -1,5 +1,8 @@
 source flow/lib/stage.tcl
 open_stage floorplan
+if {![info exists detail_place_args]} {
+  set detail_place_args {}
+}
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
@@ -15,11 +18,11 @@ estimate_parasitics -placement
 # repair
 repair_design
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement {*}$detail_place_args
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-detailed_placement
+detailed_placement {*}$detail_place_args
 optimize_mirroring
 check_placement
 

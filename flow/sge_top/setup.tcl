@@ -1,0 +1,31 @@
+set design sge_top
+set design_files {
+  rtl/sge_pkg.sv rtl/sge_clock_gate.sv rtl/sge_sync.sv rtl/sge_sram.sv rtl/sge_handshake.sv rtl/sge_apb.sv
+  rtl/sge_core_regs.sv rtl/sge_sequencer.sv rtl/sge_fill.sv rtl/sge_loader.sv rtl/sge_input.sv rtl/sge_output.sv
+  rtl/sge_top.sv
+}
+
+# libraries
+set vts {L SL}
+set synth_vts {L}
+# the tile's views, made from its placed database by flow/sge_top/tile_views.tcl
+set views [file join [expr {[info exists build] ? $build : "build"}] sge_top views]
+set fakeram $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $views/sge_tile.lef]
+set macro_libs(slow) [list $fakeram $views/sge_tile_slow.lib]
+set macro_libs(fast) [list $fakeram $views/sge_tile_fast.lib]
+
+# synthesis
+set blackboxes {}
+
+# constraints
+set sdc_func constraints/sge_top.func.sdc
+set sdc_shift constraints/sge_top.shift.sdc
+
+# layout
+set min_layer M2
+set max_layer M7
+set place_density 0.62
+# repair buffers land on a net's straight line, often over a 76 um tile, so legalization must be
+# allowed to move them to the nearest channel
+set detail_place_args {-max_displacement {1600 400}}
