@@ -1,0 +1,56 @@
+{
+  "top": "sge_top",
+  "files": [
+    "rtl/sge_pkg.sv",
+    "rtl/sge_clock_gate.sv",
+    "rtl/sge_sync.sv",
+    "rtl/sge_sram.sv",
+    "rtl/sge_handshake.sv",
+    "rtl/sge_apb.sv",
+    "rtl/sge_core_regs.sv",
+    "rtl/sge_sequencer.sv",
+    "rtl/sge_fill.sv",
+    "rtl/sge_loader.sv",
+    "rtl/sge_input.sv",
+    "rtl/sge_output.sv",
+    "rtl/sge_tile_bank.sv",
+    "rtl/sge_tile.sv",
+    "rtl/sge_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "sge_tb",
+    "files": ["tb/sge_tb_pkg.sv", "tb/sge_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 1,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=four_tiles",
+      "+test=faults",
+      "+test=sets",
+      "+test=fill_load",
+      "+test=apb",
+      "+test=resets",
+      "+test=apb +period_ns=9.7",
+      "+test=faults +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sge_model.py",
+  "macros": ["fakeram_256x64", "sge_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/sge_top/setup.tcl", "sdc": ["constraints/sge_top.func.sdc"]},
+  "goal": {"figure": "bench_macs_per_cycle", "claimed": 384},
+  "lineage": {"kind": "own", "documents": []}
+}
