@@ -1077,7 +1077,7 @@ module sge_tb;
     if (rdata !== value) fail($sformatf("read of %h gave %h, expected %h", address, rdata, value));
   endtask
 
-  // waiting helpers
+  // waits
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk);
   endtask
