@@ -50,8 +50,9 @@ and 30 ps uncertainty).
 
 The flow therefore uses ABC's default script. With it COLS = 4 gives 27,289 cells, 1.1 % above the plan,
 and is the nearest of the three, so COLS stays at 4 with its 384 multiply-accumulates per slice, eight
-SRAMs and 960 lane bits. The top's own logic at COLS = 4 synthesized to 5,131 cells with the tiles and
-SRAMs as black boxes, against the plan's estimate of 12,000. The difference is not padded.
+SRAMs and 960 lane bits. The top's own logic at COLS = 4 synthesized with the same script to 8,818 cells
+(2,460 flops, 20 clock gates and 1,445 buffers that insbuf adds where one net feeds several ports), with the
+tiles and SRAMs as hardened blocks, against the plan's estimate of 12,000. The difference is not padded.
 
 The tile's outline follows from the default mapping: 3,621 um2 of cells plus 195 um2 for the scan swap
 (SDFHx1 against DFFHQNx1) and about 35 um2 of taps give 3,851 um2, which at 58 % needs a core of

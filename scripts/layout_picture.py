@@ -28,9 +28,9 @@ for layer in view.each_layer():
     layer.visible = any(key in name for key in ("OUTLINE", "M4", "M5", "M6", "M7", "M8", "M9", "COMP", "PIN"))
     layer.dither_pattern = 1
 
-view.zoom_fit()
-box = view.box()
-height = int(width * box.height() / box.width())
-view.save_image(picture, width, height)
-if not view.box().width():
+box = view.active_cellview().cell.dbbox()
+if not box.width():
     sys.exit("empty layout")
+height = int(width * box.height() / box.width())
+view.zoom_box(box)
+view.save_image(picture, width, height)
