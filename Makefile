@@ -9,7 +9,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: libs ci ci-tile-place ci-tile-early
+.PHONY: libs ci ci-tile-place ci-tile-early sge_tile-views
 
 # liberty, unpacked once
 LIBERTY_GZ = $(wildcard $(foreach vt,L R SL,$(foreach corner,SS FF TT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_$(corner)_nldm_2*.lib.gz)))
@@ -43,6 +43,54 @@ $(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb flow/stages/place.tcl $(LIBRARY) 
 %-floorplan: $(BUILD)/%/floorplan.odb ;
 %-place: $(BUILD)/%/place.odb ;
 
+# scan chains, clock tree and routing
+$(BUILD)/%/scan.odb: $(BUILD)/%/place.odb flow/stages/scan.tcl flow/lib/scan.tcl $(LIBRARY) $(CONSTRAINTS)
+	BLOCK=$* $(OPENROAD) -log $(BUILD)/$*/scan.log flow/stages/scan.tcl
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/scan.odb flow/stages/cts.tcl flow/%/clock.tcl $(LIBRARY) $(CONSTRAINTS)
+	BLOCK=$* $(OPENROAD) -log $(BUILD)/$*/cts.log flow/stages/cts.tcl
+
+$(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb flow/stages/grt.tcl $(LIBRARY) $(CONSTRAINTS)
+	BLOCK=$* $(OPENROAD) -log $(BUILD)/$*/grt.log flow/stages/grt.tcl
+
+$(BUILD)/%/route.odb: $(BUILD)/%/grt.odb flow/stages/route.tcl $(LIBRARY) $(CONSTRAINTS)
+	BLOCK=$* $(OPENROAD) -log $(BUILD)/$*/route.log flow/stages/route.tcl
+
+# the routed database, or its ECO where the block has one
+routed = $(if $(wildcard flow/$(1)/eco.tcl),eco,route)
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/stages/eco.tcl flow/%/eco.tcl $(LIBRARY) $(CONSTRAINTS)
+	BLOCK=$* $(OPENROAD) -log $(BUILD)/$*/eco.log flow/stages/eco.tcl
+
+# fill, netlist and gds
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds: $(BUILD)/%/$$(call routed,$$*).odb flow/stages/finish.tcl $(LIBRARY) $(CONSTRAINTS)
+	BLOCK=$* FROM=$(call routed,$*) $(OPENROAD) -log $(BUILD)/$*/finish.log flow/stages/finish.tcl
+
+# the tile's views for the top, one corner a session
+SGE_TILE_VIEWS = $(addprefix $(BUILD)/sge_tile/views/sge_tile,.lef .v .spef _slow.lib _typical.lib _fast.lib)
+
+$(SGE_TILE_VIEWS) &: $(BUILD)/sge_tile/final.odb flow/stages/views.tcl $(LIBRARY) constraints/sge_tile.func.sdc
+	@mkdir -p $(@D)
+	for corner in slow typical fast; do \
+	  BLOCK=sge_tile CORNER=$$corner $(OPENROAD) -log $(@D)/$$corner.log flow/stages/views.tcl || exit 1; \
+	done
+
+sge_tile-views: $(SGE_TILE_VIEWS)
+
+%-scan: $(BUILD)/%/scan.odb ;
+%-cts: $(BUILD)/%/cts.odb ;
+%-grt: $(BUILD)/%/grt.odb ;
+%-route: $(BUILD)/%/route.odb ;
+%-eco: $(BUILD)/%/eco.odb ;
+%-final: $(BUILD)/%/final.gds ;
+
+# clock tree and slack at each corner, one corner a session
+STAGE ?= final
+%-corners: $(BUILD)/%/$$(STAGE).odb flow/stages/corner.tcl
+	for corner in slow typical fast; do \
+	  BLOCK=$* STAGE=$(STAGE) CORNER=$$corner $(OPENROAD) flow/stages/corner.tcl || exit 1; \
+	done
+
 # checks on the placed database, and the tile's placement in continuous integration
 CHECK = $(OPENROAD) flow/stages/check.tcl
 
@@ -55,6 +103,5 @@ ci-tile-place: sge_tile-check
 ci-tile-early: $(BUILD)/sge_tile/place.odb
 	signoff run signoff/sge_tile.toml --early $< --out $(BUILD)/signoff_early_tile
 
-ci: ci-tile-place ci-tile-early
-
 -include flow/sge_top.mk
+include flow/ci.mk
