@@ -1,19 +1,40 @@
-# views of the placed tile, one corner a session
+# the tile's views: timing and abstract from the routed tile, cell area from its placement
 TILE_VIEWS = $(BUILD)/sge_top/views
 TILE_LIBS = $(foreach corner,slow typical fast,$(TILE_VIEWS)/sge_tile_$(corner).lib)
+# continuous integration points this at the placed tile's views
+TILE_VIEW_SOURCE ?= $(BUILD)/sge_tile/views
 
-$(TILE_VIEWS)/sge_tile_%.lib: $(BUILD)/sge_tile/place.odb flow/sge_top/tile_views.tcl $(LIBRARY)
+$(TILE_VIEWS)/sge_tile_%.lib: $(TILE_VIEW_SOURCE)/sge_tile_%.lib
 	@mkdir -p $(@D)
-	BLOCK=sge_tile CORNER=$* $(OPENROAD) -log $(TILE_VIEWS)/$*.log flow/sge_top/tile_views.tcl
+	cp $< $@
 
-$(TILE_VIEWS)/sge_tile.lef $(TILE_VIEWS)/sge_tile.cell_area: $(TILE_VIEWS)/sge_tile_slow.lib ;
+$(TILE_VIEWS)/sge_tile.lef: $(TILE_VIEW_SOURCE)/sge_tile.lef
+	@mkdir -p $(@D)
+	cp $< $@
 
-sge_top-views: $(TILE_LIBS) $(TILE_VIEWS)/sge_tile.lef
+$(TILE_VIEWS)/sge_tile.cell_area: $(BUILD)/sge_tile/place.odb flow/sge_top/tile_area.tcl $(LIBRARY)
+	@mkdir -p $(@D)
+	BLOCK=sge_tile $(OPENROAD) -log $(TILE_VIEWS)/cell_area.log flow/sge_top/tile_area.tcl
+
+sge_top-views: $(TILE_LIBS) $(TILE_VIEWS)/sge_tile.lef $(TILE_VIEWS)/sge_tile.cell_area
 
 # the top reads the tile by its views
 $(BUILD)/sge_top/synth.v: $(TILE_VIEWS)/sge_tile_slow.lib
 $(BUILD)/sge_top/floorplan.odb: $(TILE_LIBS) $(TILE_VIEWS)/sge_tile.lef $(TILE_VIEWS)/sge_tile.cell_area
 $(BUILD)/sge_top/floorplan.odb: flow/sge_top/pins.tcl flow/sge_top/pdn.tcl
+
+# The top's chains run through the tiles' chains and keep the two clocks apart, so the top stitches
+# them with a stage of its own.
+$(BUILD)/sge_top/scan.odb: $(BUILD)/sge_top/place.odb flow/sge_top/scan.tcl flow/lib/scan.tcl $(LIBRARY) constraints/sge_top.func.sdc constraints/sge_top.shift.sdc
+	BLOCK=sge_top $(OPENROAD) -log $(BUILD)/sge_top/scan.log flow/sge_top/scan.tcl
+
+# The tiles leave the top M6 alone across their rows, so the top's global route derates its layers
+# by a stage of its own.
+$(BUILD)/sge_top/grt.odb: $(BUILD)/sge_top/cts.odb flow/sge_top/grt.tcl $(LIBRARY) constraints/sge_top.func.sdc constraints/sge_top.shift.sdc
+	BLOCK=sge_top $(OPENROAD) -log $(BUILD)/sge_top/grt.log flow/sge_top/grt.tcl
+
+# the kit has no layout of fakeram_256x64, which stays an empty cell in the gds
+$(BUILD)/sge_top/final.odb $(BUILD)/sge_top/final.def $(BUILD)/sge_top/final.v $(BUILD)/sge_top/final.gds: export GDS_ALLOW_EMPTY = fakeram_256x64
 
 # floorplan and scan targets on the placed levels
 FLOORPLAN_LEVELS ?= sge_tile sge_top
@@ -22,3 +43,9 @@ check-floorplan: $(foreach level,$(FLOORPLAN_LEVELS),$(BUILD)/$(level)/place.odb
 	LEVELS="$(FLOORPLAN_LEVELS)" $(OPENROAD) scripts/check_floorplan.tcl
 
 .PHONY: sge_top-views check-floorplan
+
+# M6 use over each tile row after global routing
+sge_top-tracks: $(BUILD)/sge_top/grt.odb flow/sge_top/tracks.tcl
+	BLOCK=sge_top $(OPENROAD) flow/sge_top/tracks.tcl
+
+.PHONY: sge_top-tracks

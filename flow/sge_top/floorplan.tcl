@@ -56,7 +56,13 @@ set margin 1.08
 set sram_edge_gap 2.16
 set sram_column_gap 8.1
 set west_logic_min 8.1
-set core_height [expr {$array_rows * $tile_height}]
+# The tile is 1,822.5 M4 tracks high, so abutted tile rows would put every other row's M4 pins half a
+# track off the top's M4 grid, where the router finds no access to them. Each tile row therefore sits
+# on a 2.16 um grid, which both the rows and the M4 tracks divide, with 1.08 um between rows.
+set tile_grid 2.16
+set row_pitch [expr {ceil($tile_height / $tile_grid - 1e-6) * $tile_grid}]
+set row_gap [expr {$row_pitch - $tile_height}]
+set core_height [expr {$array_rows * $row_pitch}]
 set core_width [expr {$used_area / ($target_utilization * $core_height)}]
 set array_width [expr {$array_columns * $tile_width + ($array_columns - 1) * $channel}]
 set west_min [expr {$sram_edge_gap + 2 * $sram_width + $sram_column_gap + $west_logic_min}]
@@ -81,7 +87,7 @@ foreach name $tiles {
   set column [expr {$index % $array_columns}]
   set row [expr {$index / $array_columns}]
   set x [expr {$array_x + $column * ($tile_width + $channel)}]
-  set y [expr {$core_top - ($row + 1) * $tile_height}]
+  set y [snap [expr {$core_top - ($row + 1) * $row_pitch + $row_gap}] $row_height]
   place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
 }
 

@@ -51,7 +51,7 @@ for {set row 0} {$row < $array_rows} {incr row} {
   set names [concat [bits psum_data [expr {$first_tile * $lane_bits}] [expr {$array_columns * $lane_bits}]] \
     [bits fault_flag $first_tile $array_columns]]
   if {$row == $array_rows / 2} { lappend names psum_valid }
-  set top [expr {$core_top - $row * $tile_height}]
+  set top [expr {$core_top - $row * $row_pitch}]
   spread $names east [expr {$top - $tile_height + 1}] [expr {$top - 1}] {M4 M6}
 }
 

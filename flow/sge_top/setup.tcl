@@ -8,8 +8,9 @@ set design_files {
 # libraries
 set vts {L SL}
 set synth_vts {L}
-# the tile's views, made from its placed database by flow/sge_top/tile_views.tcl
+# the routed tile's views, copied by flow/sge_top.mk
 set views [file join [expr {[info exists build] ? $build : "build"}] sge_top views]
+set macro_gds [file join [expr {[info exists build] ? $build : "build"}] sge_tile final.gds]
 set fakeram $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $views/sge_tile.lef]
 set macro_libs(slow) [list $fakeram $views/sge_tile_slow.lib]

@@ -1,8 +1,9 @@
 source flow/lib/stage.tcl
 set corner $::env(CORNER)
-set views $build/sge_top/views
+set views $build/sge_tile/placed_views
 
-# One corner a session: with several loaded, every view gets the slow clock-to-output.
+# Views of the placed tile let the top be synthesized and placed before the tile is routed, as continuous
+# integration does. One corner a session: with several loaded, every view gets the slow clock-to-output.
 foreach lib [liberty_files $corner $vts] {
   read_liberty $lib
 }
@@ -50,13 +51,4 @@ close $file
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/sge_tile.lef
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-  set file [open $views/sge_tile.cell_area w]
-  puts $file [format %.1f $area]
-  close $file
 }
