@@ -7,7 +7,7 @@ $(PLACED_TILE)/sge_tile_%.lib: $(BUILD)/sge_tile/place.odb flow/sge_top/placed_t
 
 $(PLACED_TILE)/sge_tile.lef: $(PLACED_TILE)/sge_tile_slow.lib ;
 
-# continuous integration: lock, bench and mutants of both levels, the four-state reset run, the
+# continuous integration: lock, bench, mutants and coverage of both levels, the four-state reset run, the
 # tile's placement with its checks, early sign-off of both levels, and the floorplan check, with the
 # top built on the placed tile's views
 CI_OUT = $(BUILD)/ci
@@ -24,13 +24,17 @@ ci-bench-%:
 ci-mutants-%: ci-bench-%
 	signoff run signoff/$*.toml --only mutants --out $(CI_OUT)/mutants_$*
 
+ci-coverage-%: ci-bench-%
+	signoff run signoff/$*.toml --only coverage --out $(CI_OUT)/coverage_$*
+
 ci-four-state:
 	scripts/four_state.sh
 
 ci-top-early: $(BUILD)/sge_top/synth.v
 	signoff run signoff/sge_top.toml --early $< --out $(CI_OUT)/early_sge_top
 
-ci-checks: ci-lock ci-bench-sge_top ci-bench-sge_tile ci-mutants-sge_top ci-mutants-sge_tile ci-four-state \
+ci-checks: ci-lock ci-bench-sge_top ci-bench-sge_tile ci-mutants-sge_top ci-mutants-sge_tile \
+    ci-coverage-sge_top ci-coverage-sge_tile ci-four-state \
     ci-tile-place ci-tile-early ci-top-early check-floorplan
 
 .PHONY: ci ci-checks ci-lock ci-four-state ci-top-early

@@ -1,6 +1,8 @@
 # outline
-# about 3,850 um2 of cells and taps after the scan swap, at 58 %
-set rows 324
+# About 3,850 um2 of cells and taps after the scan swap, at 58 %. The height is a multiple of 2.16 um,
+# which both the row pair and the M4 pitch divide, so that abutted tile rows keep the top's M4 tracks
+# on the tile's pins.
+set rows 328
 set width 76.464
 set height [expr {$rows * 0.27}]
 # the core leaves one row free at each edge, where pdngen would drop the rails' vias

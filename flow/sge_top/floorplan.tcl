@@ -52,16 +52,18 @@ set array_rows [expr {[llength $tiles] / $array_columns}]
 set target_utilization 0.53
 set channel 8.1
 set east_strip 15.12
-set margin 1.08
+# the margin keeps the tile rows on the 2.16 um grid below
+set margin 2.16
 set sram_edge_gap 2.16
 set sram_column_gap 8.1
 set west_logic_min 8.1
-# The tile is 1,822.5 M4 tracks high, so abutted tile rows would put every other row's M4 pins half a
-# track off the top's M4 grid, where the router finds no access to them. Each tile row therefore sits
-# on a 2.16 um grid, which both the rows and the M4 tracks divide, with 1.08 um between rows.
+# Tile rows abut, so the tile height must be a multiple of 2.16 um, which both the row pair and the M4
+# pitch divide. Otherwise every other row's M4 pins would sit off the top's M4 tracks.
 set tile_grid 2.16
-set row_pitch [expr {ceil($tile_height / $tile_grid - 1e-6) * $tile_grid}]
-set row_gap [expr {$row_pitch - $tile_height}]
+if {abs($tile_height / $tile_grid - round($tile_height / $tile_grid)) > 1e-6} {
+  utl::error FLW 104 "sge_tile is $tile_height um high, not a multiple of $tile_grid um"
+}
+set row_pitch $tile_height
 set core_height [expr {$array_rows * $row_pitch}]
 set core_width [expr {$used_area / ($target_utilization * $core_height)}]
 set array_width [expr {$array_columns * $tile_width + ($array_columns - 1) * $channel}]
@@ -87,7 +89,7 @@ foreach name $tiles {
   set column [expr {$index % $array_columns}]
   set row [expr {$index / $array_columns}]
   set x [expr {$array_x + $column * ($tile_width + $channel)}]
-  set y [snap [expr {$core_top - ($row + 1) * $row_pitch + $row_gap}] $row_height]
+  set y [snap [expr {$core_top - ($row + 1) * $row_pitch}] $row_height]
   place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
 }
 
