@@ -105,3 +105,5 @@ ci-tile-early: $(BUILD)/sge_tile/place.odb
 
 -include flow/sge_top.mk
 include flow/ci.mk
+include flow/signoff.mk
+-include flow/checks.mk flow/power.mk

@@ -49,3 +49,9 @@ sge_top-tracks: $(BUILD)/sge_top/grt.odb flow/sge_top/tracks.tcl
 	BLOCK=sge_top $(OPENROAD) flow/sge_top/tracks.tcl
 
 .PHONY: sge_top-tracks
+
+# supply feed points at the assumed bump pads, written into the sign-off configuration
+sge_top-sources: $(BUILD)/sge_top/floorplan.odb scripts/bump_sources.tcl
+	$(OPENROAD) scripts/bump_sources.tcl
+
+.PHONY: sge_top-sources

@@ -14,4 +14,4 @@ sge_tile,power_mw,14.8705
 sge_tile,setup_slack_ns,0.014509
 sge_tile,synth_cells,27289
 sge_tile,timed_endpoints,10912
-sge_tile,wire_length_um,119904
+sge_tile,wire_length_um,122715

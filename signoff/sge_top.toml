@@ -1,4 +1,4 @@
-include = "signoff/sge_top.limits.toml"
+include = ["signoff/sge_top.limits.toml", "signoff/sge_top.sources.toml"]
 design = "designs/sge_top.json"
 
 [files]

@@ -1,0 +1,88 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+out=${OUT:-$build/flat_timing}
+export BUILD=$build OUT=$out
+mkdir -p "$out"
+
+failures=0
+fail() {
+  echo "FAIL: $*"
+  failures=$((failures + 1))
+}
+
+routed_spef() {
+  if [ -f "flow/$1/eco.tcl" ]; then echo "$build/$1/eco.spef"; else echo "$build/$1/route.spef"; fi
+}
+
+# inputs
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+command -v sta > /dev/null || fail "sta is not on the path"
+for file in "${TOP_NETLIST:-$build/sge_top/final.v}" "${TILE_NETLIST:-$build/sge_tile/final.v}" \
+    "${TOP_SPEF:-$(routed_spef sge_top)}" "${TILE_SPEF:-$(routed_spef sge_tile)}"; do
+  [ -s "$file" ] || fail "missing $file"
+done
+[ "$failures" -eq 0 ] || exit 1
+
+figures="tiles leaf_cells unannotated_drivers partially_annotated_drivers check worst_slack tns top_to_tile
+  tile_to_top tile_to_tile inside_tile inside_tile_instance seconds"
+summary=$out/summary.txt
+printf "%-6s %-5s %-6s %9s %11s %11s %11s %12s %11s %8s\n" mode corner check "worst ps" "tns ps" \
+  "top>tile ps" "tile>top ps" "tile>tile ps" "in tile ps" seconds > "$summary"
+
+for mode in func shift; do
+  for corner in slow fast; do
+    run=${mode}_$corner
+    log=$out/$run.log
+    rm -f "$out/$run.figures"
+    status=0
+    MODE=$mode CORNER=$corner timeout 3600 sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl \
+      > "$log" 2>&1 || status=$?
+    if [ "$status" -ne 0 ]; then
+      fail "$run: sta ended with status $status, see $log"
+      grep -m 5 '^Error' "$log"
+      continue
+    fi
+    # every warning counts, because a net or pin that the SPEF or SDC could not find is only a warning
+    if grep -q -E '^(Error|Warning)' "$log"; then
+      fail "$run: sta reported errors or warnings, see $log"
+      grep -m 5 -E '^(Error|Warning)' "$log"
+      continue
+    fi
+
+    unset value
+    declare -A value
+    for name in $figures; do
+      line=$(awk -v name="$name" '$1 == name {print $2}' "$out/$run.figures" 2>/dev/null)
+      if [ -z "$line" ]; then
+        fail "$run: no figure $name in $out/$run.figures"
+        continue 2
+      fi
+      value[$name]=$line
+    done
+    for name in worst_slack tns top_to_tile tile_to_top tile_to_tile inside_tile; do
+      [[ ${value[$name]} =~ ^-?[0-9]+(\.[0-9]+)?$ || ( $name == tile_to_tile && ${value[$name]} == none ) ]] ||
+        fail "$run: $name is '${value[$name]}', not a number"
+    done
+    for name in unannotated_drivers partially_annotated_drivers; do
+      [ "${value[$name]}" = 0 ] || fail "$run: ${value[$name]} $name, see $out/$run.annotation.rpt"
+    done
+    for name in worst_slack top_to_tile tile_to_top tile_to_tile inside_tile; do
+      if awk -v slack="${value[$name]}" 'BEGIN {exit !(slack != "none" && slack + 0 < 0)}'; then
+        fail "$run: ${value[check]} slack ${value[$name]} ps ($name), see $out/$run.rpt"
+      fi
+    done
+    printf "%-6s %-5s %-6s %9s %11s %11s %11s %12s %11s %8s\n" "$mode" "$corner" "${value[check]}" \
+      "${value[worst_slack]}" "${value[tns]}" "${value[top_to_tile]}" "${value[tile_to_top]}" \
+      "${value[tile_to_tile]}" "${value[inside_tile]}" "${value[seconds]}" >> "$summary"
+  done
+done
+
+cat "$summary"
+if [ "$failures" -ne 0 ]; then
+  echo "FAIL: flat timing, $failures failures"
+  exit 1
+fi
+echo "PASS: flat timing of sge_top with ${value[tiles]} tiles, ${value[leaf_cells]} cells"
