@@ -1,0 +1,90 @@
+Runs
+====
+
+Setup is at SS and hold the worse of SS and FF, with 5 % OCV and the clocks' uncertainties. Stage
+figures come from the stage's own log. Area is standard-cell area without the tiles and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile, COLS = 4, speed script, first outline
+     - place
+     - -10.7
+     - --
+     - --
+     - --
+     - --
+     - 4,058 (synthesis)
+     - trial_synthesis.rst
+   * - tile, COLS = 4, default mapping, 324 rows
+     - place
+     - +1.3
+     - 0
+     - -0.5
+     - --
+     - --
+     - 3,965
+     - placement.rst
+   * - tile, 324 rows
+     - sign-off (PASS)
+     - +14.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 4,141
+     - sge_tile_first_pass.rst
+   * - tile, 328 rows
+     - sign-off (record check failed, renewed)
+     - +16.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 4,155
+     - this table
+   * - top, placed tile views, rows 1.08 um apart
+     - place
+     - +14.1
+     - 0
+     - -9.5
+     - --
+     - --
+     - 1,619
+     - placement.rst
+   * - top, routed tile views, rows abutted
+     - cts
+     - +13.6
+     - 0
+     - +7.9
+     - --
+     - --
+     - --
+     - sge_top_global_route.rst
+   * - top, FastRoute
+     - grt (stopped)
+     - --
+     - --
+     - --
+     - 13,852
+     - --
+     - --
+     - sge_top_global_route.rst
+   * - top, CUGR
+     - grt (failed in repair)
+     - +2.3
+     - 0
+     - -56.8
+     - 0
+     - --
+     - --
+     - sge_top_global_route.rst
