@@ -42,7 +42,7 @@ for mode in func shift; do
       > "$log" 2>&1 || status=$?
     if [ "$status" -ne 0 ]; then
       fail "$run: sta ended with status $status, see $log"
-      grep -m 5 '^Error' "$log"
+      grep -m 5 -E '^(Error|Warning)' "$log"
       continue
     fi
     # every warning counts, because a net or pin that the SPEF or SDC could not find is only a warning

@@ -149,6 +149,7 @@ foreach pin [get_pins -of_objects $flops -filter "direction == output"] {
   lappend mapped_pins $pin
 }
 foreach pin [get_pins -of_objects [concat $gates $macros]] {
+  if {[get_property $pin direction] eq "internal"} continue
   set name [get_full_name $pin]
   puts $file "cell [group_of $name] $name"
   lappend mapped_pins $pin
@@ -219,7 +220,8 @@ foreach load $loads {
   }
   set renamed $out/$load.netlist.vcd
   if {[catch {exec python3 scripts/power_vcd.py --vcd $vcd --scope $dut_scope --pins $pin_list \
-                 --from-ns $from --to-ns $to --out $renamed --min-flops $min_flops} text]} {
+                 --from-ns $from --to-ns $to --out $renamed --unmapped $out/$load.unmapped.txt \
+                 --min-flops $min_flops} text]} {
     puts $text
     fail "$load: the VCD could not be renamed to the netlist"
   }

@@ -150,6 +150,7 @@ def main():
     parser.add_argument("--from-ns", type=float, required=True)
     parser.add_argument("--to-ns", type=float, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--unmapped", help="a file for the pins that map to no variable")
     parser.add_argument("--min-flops", type=float, default=0.95, help="share of each group's flops that must map")
     args = parser.parse_args()
     if args.to_ns <= args.from_ns:
@@ -168,6 +169,7 @@ def main():
         # pins by the variable that drives them
         targets = defaultdict(list)  # id: [(width, position, invert, new id)]
         names = []
+        unmapped = []
         counts = defaultdict(lambda: [0, 0])
         for kind, group, pin in pins:
             found = mapping(variables, kind, pin)
@@ -177,6 +179,11 @@ def main():
                 counts[(group, kind)][0] += 1
                 targets[code].append((width, position, invert, short_id(len(names))))
                 names.append(pin)
+            else:
+                unmapped.append(f"{kind} {group} {pin}")
+        if args.unmapped:
+            with open(args.unmapped, "w") as file:
+                file.write("".join(f"{line}\n" for line in unmapped))
 
         for (group, kind), (mapped, total) in sorted(counts.items()):
             print(f"MAPPED {group} {kind} {mapped} {total}")

@@ -50,6 +50,7 @@ if [ "$level" = sge_tile ]; then
   done
   netlists=("$tile_netlist")
   bench=scan_shift_tb
+  limit=1200
 else
   # A top chain holds its own flops and the tile chains it passes through, named tile_N.INDEX.
   # Chains 0 to 7 shift on core_clk and chain 8 on pclk, and every tile chain is used once.
@@ -75,6 +76,7 @@ else
   [ "$top_flops" -eq "$netlist_flops" ] || fail "the chains of $top_chains hold $top_flops top flops, $top_netlist has $netlist_flops"
   netlists=("$tile_netlist" "$top_netlist")
   bench=scan_shift_top_tb
+  limit=10800
 fi
 
 # The kit ships Verilog models of the RVT cells only. The flavours share their function and pins,
@@ -128,7 +130,7 @@ fi
 
 # simulate
 status=0
-timeout "${SCAN_SHIFT_TIMEOUT:-7200}" vvp -n "$out/$bench.vvp" "${lengths[@]}" > "$out/sim.log" 2>&1 || status=$?
+timeout "$limit" vvp -n "$out/$bench.vvp" "${lengths[@]}" > "$out/sim.log" 2>&1 || status=$?
 grep -v '^warning: ce_in=1' "$out/sim.log" || true
 [ "$status" -eq 0 ] || fail "simulation ended with status $status"
 grep -q '^PASS:' "$out/sim.log" || fail "scan shift failed on ${netlists[*]}"
