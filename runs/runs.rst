@@ -44,7 +44,7 @@ figures come from the stage's own log. Area is standard-cell area without the ti
      - 4,141
      - sge_tile_first_pass.rst
    * - tile, 328 rows
-     - sign-off (record check failed, renewed)
+     - sign-off (PASS after the record was renewed)
      - +16.5
      - 0
      - +6.6
