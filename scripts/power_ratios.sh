@@ -32,8 +32,10 @@ export POWER_DEVELOPMENT=${POWER_DEVELOPMENT:-0}
 export POWER_OUT=$out
 threads=4
 sim=$out/sim
+
+# an earlier run's report and activity go first, so that a failed run leaves none behind
 mkdir -p "$sim"
-rm -f "$out/ratios.rpt" "$out"/*.vcd "$sim"/*.vcd "$sim"/*.log "$out/windows.txt"
+rm -f "$out/ratios.rpt" "$out/windows.txt" "$out"/*.vcd "$out"/*.unmapped.txt "$sim"/*.vcd "$sim"/*.log
 
 for tool in verilator sta python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
@@ -110,10 +112,12 @@ for load in workload idle four_tiles; do
   [ -s "$sim/$load.vcd" ] || fail "test=$load wrote no VCD"
 done
 
-# Windows. The workload's is the bench's, from the first cycle of the run with the weights loaded to
-# the last slice's lanes at the east pins. The four-tile run has the same case and window. The idle
-# run's window opens 20 cycles after its run starts and lasts 2000 cycles; its first stretch of the
-# workload window's length is taken.
+# Windows. The workload's is the bench's: it opens when act_ready rises, with the first set loaded,
+# takes the 256 slices at one a cycle, and closes 12 cycles after the last, whose lanes have then
+# reached the east pins.
+# The four-tile run's window is the same with the same slices; it opens off the clock edge and is a
+# fraction of a cycle longer. The idle run's opens 20 cycles after its run starts and lasts 2000
+# cycles with no valid input. Of both, the first stretch of the workload window's length is taken.
 for load in workload four_tiles; do
   rate=$(figure "$sim/$load.log" macs_per_cycle)
   awk -v rate="$rate" 'BEGIN { exit !(rate >= 384) }' || fail "test=$load runs at $rate MACs per cycle, below the full input rate of 384"

@@ -104,7 +104,8 @@ for {set t 0} {$t < $tiles} {incr t} {
   }
 }
 
-# parasitics: the top's, then the tile's for each instance
+# Parasitics: the top's, then the tile's for each instance. A tile's port nets join the top's nets
+# that they connect to, which is why the top comes first.
 set spef_log ""
 if {$top_spef ne ""} {
   append spef_log [captured {read_spef $top_spef}]
@@ -119,13 +120,41 @@ if {$spef_warnings} {
 }
 captured {read_sdc constraints/sge_top.func.sdc}
 
+# Every driver with loads has parasitics, but those of the top in a development run. Outputs that
+# drive nothing, such as the clock tree's dummy loads, have no net to extract.
+proc group_of {name} {
+  return [expr {[regexp {^(u_tile_[0-9]+)/} $name -> tile] ? $tile : "top"}]
+}
+set report [captured {report_parasitic_annotation -report_unannotated}]
+if {![regexp {Found (\d+) unannotated drivers} $report -> count] || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+  fail "report_parasitic_annotation has no counts"
+}
+set section [lindex [split [string map [list "Found $partial partially" \x01] $report] \x01] 0]
+set unannotated [dict create]
+foreach line [lrange [split $section \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq ""} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 && [llength [get_ports -quiet $name]] == 1} {
+    set pin [sta::get_port_pin [get_ports $name]]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    dict lappend unannotated [group_of $name] $name
+  }
+}
+foreach group [dict keys $unannotated] {
+  if {$group ne "top" || $top_spef ne ""} {
+    fail "[llength [dict get $unannotated $group]] drivers of $group without parasitics, such as [lindex [dict get $unannotated $group] 0]"
+  }
+}
+set parasitics_note "$count drivers without parasitics, [expr {[dict exists $unannotated top] ? [llength [dict get $unannotated top]] : 0}] of them at the top with loads, $partial partly annotated"
+puts $parasitics_note
+
 # the pins that the VCD can drive, by level
 set groups [list top]
 for {set t 0} {$t < $tiles} {incr t} {
   lappend groups u_tile_$t
-}
-proc group_of {name} {
-  return [expr {[regexp {^(u_tile_[0-9]+)/} $name -> tile] ? $tile : "top"}]
 }
 
 set flops [get_cells -hierarchical -quiet -filter "ref_name =~ DFF*"]
@@ -212,6 +241,7 @@ set running [dict create workload [case_tiles workload] idle 0 four_tiles [case_
 
 # each load
 set results [dict create]
+set annotation [dict create]
 set coverage {}
 foreach load $loads {
   lassign [dict get $windows $load] from to vcd
@@ -248,6 +278,7 @@ foreach load $loads {
     fail "$load: report_activity_annotation has no vcd or unannotated line"
   }
   puts "$load: $from_vcd pins annotated from the VCD of $mapped mapped, $unannotated pins left to propagation"
+  dict set annotation $load [list $from_vcd $unannotated]
   if {$annotated != $mapped || $from_vcd != $mapped} {
     fail "$load: read_vcd annotated $annotated pins and the report counts $from_vcd, but $mapped were mapped"
   }
@@ -297,6 +328,7 @@ lappend lines "Manaslu-SGE standard-cell power at the bench's loads (TT, LVT and
 lappend lines "top netlist $top_netlist"
 lappend lines "tile netlist $tile_netlist, parasitics $tile_spef in each of the $tiles instances"
 lappend lines "top parasitics [expr {$top_spef eq "" ? "none (development run)" : $top_spef}]"
+lappend lines "parasitics: $parasitics_note"
 foreach load $loads {
   lassign [dict get $windows $load] from to
   lappend lines "window $load [format %.3f $from] to [format %.3f $to] ns ([format %.3f [expr {$to - $from}]] ns)"
@@ -307,6 +339,12 @@ lappend lines [format "%-11s %-10s %-5s %8s %8s" load level kind mapped pins]
 foreach row $coverage {
   lappend lines [format "%-11s %-10s %-5s %8d %8d" {*}$row]
 }
+foreach load $loads {
+  lassign [dict get $annotation $load] from_vcd unannotated
+  lappend lines "$load: $from_vcd pins annotated from the VCD, $unannotated propagated by the power analysis"
+}
+lappend lines "The VCD annotates the top's ports and the pins of flops, clock gates and SRAMs. The other cells'"
+lappend lines "activity is propagated from them as if their inputs were independent and toggled at different times."
 lappend lines ""
 lappend lines "power in mW"
 set header [format "%-11s %9s %9s %9s %9s" load top tiles cells sram]

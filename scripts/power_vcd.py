@@ -15,9 +15,6 @@ import re
 import sys
 from collections import defaultdict
 
-VALUE = re.compile(r"[01xXzZ]")
-
-
 def fail(text):
     print(f"FAIL: {text}")
     sys.exit(1)
@@ -28,10 +25,8 @@ def unescape(name):
 
 
 def split_path(path):
-    """STA path to (scopes, leaf instance, port); a netlist's flattened scopes are joined by dots."""
+    """STA path to (scopes down to the leaf instance, port); a netlist's flattened scopes are joined by dots."""
     parts = re.split(r"(?<!\\)/", path)
-    if len(parts) < 1:
-        return None
     port = unescape(parts[-1])
     scopes = []
     for part in parts[:-1]:
@@ -53,7 +48,7 @@ def tick_scale(unit):
 
 
 def read_header(stream, scope):
-    """{relative name: (id, msb, lsb)} of the variables under scope, the time scale in ns, and the first line after."""
+    """{name below scope: (id, msb, lsb)} of the variables under scope, and the time unit in ns."""
     variables, path, unit, text = {}, [], None, ""
     want = scope.split("/")
     for line in stream:
@@ -89,10 +84,7 @@ def read_header(stream, scope):
 
 def mapping(variables, kind, path):
     """(id, position in the value string, invert) of the variable bit that drives path, or None."""
-    split = split_path(path)
-    if not split:
-        return None
-    scopes, port = split
+    scopes, port = split_path(path)
     if kind == "flop":
         if not scopes or not scopes[-1].endswith("_reg"):
             return None

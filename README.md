@@ -54,6 +54,10 @@ Open items are listed in signoff/pending. The main ones are:
 - Without a routed top there is no top GDS, top sign-off, flat timing, top scan shift or power ratio
   yet. scripts/flat_timing.sh, scripts/power_ratios.sh and the top part of scripts/scan_shift.sh are
   written but have not been run on final netlists of both levels.
+- The power-ratio script leaves the activity of logic between registers to the analysis tool, which
+  put tile 0's workload power at 51.3 mW against 15.0 mW from a gate-level replay of the same window
+  and 14.90 mW from the tile's sign-off. That inflates full load and lowers both ratios, so the method
+  must change before its ratios count.
 
 ## Tools
 
