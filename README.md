@@ -54,6 +54,13 @@ Open items are listed in signoff/pending. The main ones are:
 - Without a routed top there is no top GDS, top sign-off, flat timing, top scan shift or power ratio
   yet. scripts/flat_timing.sh, scripts/power_ratios.sh and the top part of scripts/scan_shift.sh are
   written but have not been run on final netlists of both levels.
+- The top's scan stage unhooks scan_out[0] from a tie-low net that also drives prdata[19] to
+  prdata[31], but the kept net still carries the name scan_out[0], so the written netlist drives that
+  port from the tie cell and from chain 0. Icarus rejects the netlist and flat timing finds 14 partly
+  annotated drivers. The kept net must be renamed in flow/sge_top/scan.tcl.
+- Flat timing on a stand-in top (clock-tree database, estimated parasitics) read -1.9 ps setup at SS and
+  -28.0 ps hold at FF. These figures do not predict the routed top. The top scan shift passed on a
+  stand-in with the scan_out[0] short mended by hand in the copy, and failed with one SI pin tied low.
 - The power-ratio script leaves the activity of logic between registers to the analysis tool, which
   put tile 0's workload power at 51.3 mW against 15.0 mW from a gate-level replay of the same window
   and 14.90 mW from the tile's sign-off. That inflates full load and lowers both ratios, so the method
