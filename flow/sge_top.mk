@@ -30,8 +30,9 @@ $(BUILD)/sge_top/scan.odb: $(BUILD)/sge_top/place.odb flow/sge_top/scan.tcl flow
 
 # The tiles leave the top M6 alone across their rows, so the top's global route derates its layers
 # by a stage of its own.
-$(BUILD)/sge_top/grt.odb: $(BUILD)/sge_top/cts.odb flow/sge_top/grt.tcl $(LIBRARY) constraints/sge_top.func.sdc constraints/sge_top.shift.sdc
+$(BUILD)/sge_top/grt.odb: $(BUILD)/sge_top/cts.odb flow/sge_top/grt.tcl flow/sge_top/grt_route.tcl $(LIBRARY) constraints/sge_top.func.sdc constraints/sge_top.shift.sdc
 	BLOCK=sge_top $(OPENROAD) -log $(BUILD)/sge_top/grt.log flow/sge_top/grt.tcl
+	BLOCK=sge_top $(OPENROAD) -log $(BUILD)/sge_top/grt_route.log flow/sge_top/grt_route.tcl
 
 # the kit has no layout of fakeram_256x64, which stays an empty cell in the gds
 $(BUILD)/sge_top/final.odb $(BUILD)/sge_top/final.def $(BUILD)/sge_top/final.v $(BUILD)/sge_top/final.gds: export GDS_ALLOW_EMPTY = fakeram_256x64

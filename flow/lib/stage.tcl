@@ -27,9 +27,9 @@ proc read_constraints {sdc} {
 }
 
 proc set_parasitics {} {
-  global platform_dir max_layer
+  global platform_dir max_layer clock_rc_layer
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer $max_layer
+  set_wire_rc -clock -layer [expr {[info exists clock_rc_layer] ? $clock_rc_layer : $max_layer}]
 }
 
 proc open_stage {stage} {

@@ -273,6 +273,7 @@ while {abs($gap) > 8} {
   set buffer ${side}_clock_delay_$delays
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$chain_root getName]/A] \
     -location [list [expr {$core_x + 2.0 + 1.2 * $delays}] [expr {$port_y + 0.54}]] -buffer_name $buffer
+  set load $chain_root
   foreach iterm [[[$chain_root findITerm A] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { set chain_root [$iterm getInst] }
   }
@@ -281,7 +282,20 @@ while {abs($gap) > 8} {
   estimate_parasitics -placement
   set last $gap
   set gap [latency_gap]
-  if {abs($gap) >= abs($last)} break
+  if {abs($gap) >= abs($last)} {
+    # The last buffer moved the gap past zero by more than it closed, so it is taken out again.
+    set input [[$chain_root findITerm A] getNet]
+    set output [[$chain_root findITerm Y] getNet]
+    [$load findITerm A] disconnect
+    [$load findITerm A] connect $input
+    odb::dbInst_destroy $chain_root
+    odb::dbNet_destroy $output
+    set chain_root $load
+    incr delays -1
+    estimate_parasitics -placement
+    set gap [latency_gap]
+    break
+  }
 }
 utl::info FLW 122 "$delays delay buffers ahead of the $side clock, top registers [format %.1f $gap] ps before the tiles' registers"
 

@@ -12,6 +12,18 @@ set reports $build/$block/reports
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 
+# slew and capacitance
+# repair_design rebuilds each net's tree from the global routes, and on CUGR's routes it stops with
+# RSZ-0074 (a route that reaches fewer pins than the net has), so slew and capacitance are repaired on
+# the placement estimate ahead of routing. Both modes hold scan_en constant, and repair_design leaves
+# a constant net alone, so the case is lifted while the enable's tree is repaired.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement {*}$detail_place_args
+check_placement
+
 # global route
 # The tiles block M2 to M5, so every wire across a tile row runs on M6 and turns on M7 in the
 # channels. FastRoute, the default router, counts about 5 of the 9 M6 tracks in each 0.57 um cell of
@@ -24,23 +36,16 @@ pin_access
 global_route -use_cugr -allow_congestion -congestion_report_file $reports/grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage grt.unrepaired
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt.unrepaired.electrical.rpt
 
-# repair with global-route parasitics
-# Both modes hold scan_en constant, and repair_design leaves a constant net alone, so the case is
-# lifted while the enable's tree is repaired.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 15
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement {*}$detail_place_args
-global_route -use_cugr -allow_congestion -congestion_report_file $reports/grt.congestion.rpt
-estimate_parasitics -global_routing
-
+# setup and hold
+# These are repaired on the global-route parasitics, which show the routed lengths of the clock tree's
+# nets in the west strip. Incremental routing after edits made on another estimate crashed the
+# hold repair (in GlobalRouter::addDirtyNet), and a second CUGR pass in the same session adds its
+# demand to the first's (19,657 overflow), so the repaired design is routed again in a session of its
+# own (flow/sge_top/grt_route.tcl).
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement {*}$detail_place_args
 check_placement
-global_route -use_cugr -congestion_report_file $reports/grt.congestion.rpt
-
-estimate_parasitics -global_routing
-save_stage grt
-report_stage grt
+save_stage grt_repaired

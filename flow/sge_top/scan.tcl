@@ -64,8 +64,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[$pin getNet] ne "NULL"} { lappend tied [$pin getNet] }
   $pin disconnect
 }
+# A tie net that still drives other ports keeps the name of the scan port that it left, and a netlist
+# written from it would drive that port from two nets, so it is renamed.
+set kept 0
 foreach net [lsort -unique $tied] {
-  if {[llength [$net getBTerms]] > 0} continue
+  if {[llength [$net getBTerms]] > 0} {
+    set names [lmap bterm [$net getBTerms] {$bterm getName}]
+    if {[$net getName] ni $names} {
+      $net rename scan_tie_low_$kept
+      incr kept
+    }
+    continue
+  }
   set loads 0
   foreach iterm [$net getITerms] {
     if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} { incr loads }

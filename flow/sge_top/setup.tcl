@@ -26,6 +26,10 @@ set sdc_shift constraints/sge_top.shift.sdc
 # layout
 set min_layer M2
 set max_layer M7
+# The router keeps clock nets between buffers on M4 to M7, but leaf nets and the stacks down to the
+# pins use M2 and M3. Wires of the tree are estimated at M4 resistance, not at M7's, which read the
+# tree's long nets in the west strip with a third of their routed resistance.
+set clock_rc_layer M4
 set place_density 0.62
 # repair buffers land on a net's straight line, often over a 76 um tile, so legalization must be
 # allowed to move them to the nearest channel
