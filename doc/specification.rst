@@ -443,6 +443,17 @@ from the utilization that sign-off reports for the top, which counts each tile a
 51% against the target of 53%. The strip widths are set from the measured areas of the first full pass, keeping
 the outline near 3:2.
 
+Measured outline
+----------------
+
+The RTL is frozen at commit f509320, and the outlines below come from the first full pass on it. The tile is 328
+rows tall, 76.464 um by 88.56 um (6,772 um2). Its height is a multiple of 2.16 um, so that abutted tile rows keep
+their M4 pins on the top's tracks. The tile has 30,703 placed cells at 62.2% routed utilization. The top die is
+401.38 um by 270.0 um (108,373 um2) with a core of 397.06 um by 265.68 um (105,491 um2), an aspect ratio of 1.49.
+The west strip is 51.79 um wide, the channels 8.10 um, and top utilization at placement is 53.0%. The outline
+goal follows from these figures. Later RTL changes need a reason from a report, a review finding or a failing
+test.
+
 Top signals over the tiles
 --------------------------
 

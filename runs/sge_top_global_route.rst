@@ -2,12 +2,6 @@ Global route of sge_top
 =======================
 
 The top was built on the routed tile's views with the tile rows abutted (328-row tile, 88.56 um).
-After the clock tree the top met setup at SS with +13.6 ps and hold with +7.9 ps at FF, with 2,139 hold
-buffers, and its registers' mean clock arrival was 30.8 ps after that of the tiles' registers (the
-second delay buffer overshot, see the cts log line below)::
-
-   [INFO FLW-0121] tile registers 220.1 ps after their clock pins, top registers 17.5 ps before them
-   [INFO FLW-0122] 2 delay buffers ahead of the register clock, top registers -30.8 ps before the tiles' registers
 
 FastRoute
 ---------
@@ -20,27 +14,62 @@ M6 over the third tile column::
    M6             1721279        676973           39.33%             5 /  0 / 7903
    Total          7163006       1146083           16.00%             7 / 32 / 13852
 
-Its congestion loop ran for over 25 minutes without converging and was stopped. The M6 count from the
-route guides (flow/sge_top/tracks.tcl) gives at most 456, 522 and 465 nets across a line through each
-tile row, of 1,383 tracks. FastRoute's original M6 resource is 58 % of M7's on the same die, so it
-counts about 5 of the 9 M6 tracks in each 0.57 um cell as free. Overflow cells cluster in rows along
-the full width of the array at capacity 4, and cells at capacity 0 sit at the supply stacks from M8
-to the tiles' M5 straps. With the stacks cut to two cut rows and to one, on the placed database, the
-overflow fell from 11,812 to 9,337 and 5,606, with rows at capacity 4 still overflowing, so the stacks
-are not the whole cause. The cause of the missing M6 capacity was not found.
+Its congestion loop ran for over 25 minutes without converging and was stopped. FastRoute's original M6
+resource is 58 % of M7's on the same die, so it counts about 5 of the 9 M6 tracks in each 0.57 um cell
+as free. Overflow cells cluster in rows along the full width of the array at capacity 4, and cells at
+capacity 0 sit at the supply stacks from M8 to the tiles' M5 straps. With the stacks cut to two cut
+rows and to one, on the placed database, the overflow fell from 11,812 to 9,337 and 5,606, so the
+stacks are not the whole cause. The cause of the missing M6 capacity was not found, and the top is
+routed with CUGR.
 
 CUGR
 ----
 
-The CUGR router routed the same database with no overflow in about four minutes. The grt stage then
-stopped in repair_design::
+CUGR routes the same database with no overflow in a few seconds. Three problems had to be worked round:
 
-   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_07497_/Y' and net
-   'u_input.a0_data\[53\]' at grid (28215, 121125): found route to 2 pins, expected 3
+- repair_design rebuilds each net's tree from the global routes and stops on CUGR's routes with
+  RSZ-0074 (a route that reaches fewer pins than the net). Slew and capacitance are now repaired on the
+  placement estimate before routing (69 slew violations, 37 buffers, 7 resized).
+- A second CUGR pass in the same session adds its demand to the first one's (19,657 overflow, and
+  GRT-0076 for a net without guides), and incremental routing after an edit crashed in
+  GlobalRouter::addDirtyNet and in CUGR::updateDbCongestion. The repaired design is therefore routed
+  again in a session of its own (flow/sge_top/grt_route.tcl).
+- The router keeps clock nets between buffers on M4 to M7 but routes leaf nets, and nets that drive a
+  register as well as buffers, partly on M3. At the M7 estimate that the clock tree was built with,
+  the long nets of the register tree in the west strip had a third of their routed resistance, and
+  hold read -56.8 ps at FF after routing (a 115 ps leaf buffer stage behind a 222 ps slew). The clock
+  wires are now estimated at M4 from the clock tree on.
 
-Setup at SS was +2.3 ps and hold -56.8 ps before repair. The top therefore has no routed database yet.
+The unrepaired route then read +8.4 ps of setup at SS and -36.8 ps of hold at FF. Hold repair on the
+global-route parasitics inserted 611 buffers.
 
-Not run
--------
+======================  ===========  =============  ==========
+Database                Setup SS     Hold FF        Overflow
+======================  ===========  =============  ==========
+cts, M7 clock estimate  +13.6 ps     +7.9 ps
+CUGR, M7 estimate       +2.3 ps      -56.8 ps       0
+cts, M4 clock estimate  +9.2 ps      +7.0 ps
+CUGR, unrepaired        +8.4 ps      -36.8 ps       0
+CUGR, repaired          +7.4 ps      -0.7 ps        0
+======================  ===========  =============  ==========
 
-Detailed routing, GDS, sign-off, flat timing, the power ratios and the top's scan shift simulation.
+The last row is from build/sge_top/grt_route.log::
+
+   [INFO GRT-0018] Total wirelength: 676444 um
+   grt slow: worst setup 7.4 ps, tns 0.0 ps, worst hold 5.3 ps
+   grt fast: worst setup 206.1 ps, tns 0.0 ps, worst hold -0.7 ps
+
+M6 over the tile rows
+---------------------
+
+flow/sge_top/tracks.tcl counts the nets whose M6 guides cross vertical lines through each tile row, at
+the middle of each tile column and channel. The most is 584 of 1,383 tracks (42 %), against about
+570 in the specification's budget::
+
+   tile row 0: most M6 nets across 515 of 1383 tracks (361 386 436 506 515 502 268)
+   tile row 1: most M6 nets across 584 of 1383 tracks (342 380 428 502 507 584 264)
+   tile row 2: most M6 nets across 572 of 1383 tracks (338 365 422 502 504 572 264)
+
+The register-delay loop of the clock stage now takes out a buffer that moves the gap past zero by more
+than it closed. On the M4 estimate the top's registers came 45.0 ps after the tiles' registers, and
+three delay buffers ahead of the tile trunk brought them to 2.8 ps before.

@@ -1,6 +1,8 @@
 set db_block [ord::get_db_block]
 set dbu [$db_block getDbUnitsPerMicron]
 
+# A net that shares its driver's name is read from SPEF as pins of that instance (STA-1652), so the
+# nets made here end in _net.
 proc place_buffer {master name x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -86,7 +88,7 @@ foreach inst [$db_block getInsts] {
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    set net [odb::dbNet_create $db_block [$inst getName]_copy_$copies]
+    set net [odb::dbNet_create $db_block [$inst getName]_copy_${copies}_net]
     [$copy findITerm Y] connect $net
     foreach iterm $members {
       $iterm disconnect
@@ -127,7 +129,7 @@ foreach x [lsort -integer [dict keys $columns]] {
   [$repeater findITerm Y] connect $trunk
   set column_buffer [place_buffer BUFx12f_ASAP7_75t_L tile_clock_column_$column $repeater_x [expr {$port_y - 0.54}]]
   [$column_buffer findITerm A] connect $trunk
-  set column_net [odb::dbNet_create $db_block tile_clock_column_$column]
+  set column_net [odb::dbNet_create $db_block tile_clock_column_${column}_net]
   [$column_buffer findITerm Y] connect $column_net
   lappend column_buffers $column_buffer
   foreach iterm [dict get $columns $x] {
@@ -135,7 +137,7 @@ foreach x [lsort -integer [dict keys $columns]] {
     set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0 / $dbu}]
     set leaf [place_buffer BUFx8_ASAP7_75t_L [$tile getName]_clock [expr {$x / double($dbu) - 2.0}] $pin_y]
     [$leaf findITerm A] connect $column_net
-    set net [odb::dbNet_create $db_block [$tile getName]_clock]
+    set net [odb::dbNet_create $db_block [$tile getName]_clock_net]
     [$leaf findITerm Y] connect $net
     $iterm connect $net
   }
@@ -183,7 +185,7 @@ foreach iterm $sram_pins {
   set parent [[$nearest findITerm A] getNet]
   set buffer [place_buffer BUFx8_ASAP7_75t_L sram_clock_$index [expr {$pin_x / double($dbu) + 0.6}] [expr {$pin_y / double($dbu)}]]
   [$buffer findITerm A] connect $parent
-  set net [odb::dbNet_create $db_block sram_clock_$index]
+  set net [odb::dbNet_create $db_block sram_clock_${index}_net]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   utl::info FLW 120 "[[$iterm getInst] getName] clocked from [$parent getName] beside [$nearest getName]"
