@@ -1,8 +1,8 @@
 #!/bin/bash
-# Standard-cell power ratios of idle and four-tile runs to the workload (Manaslu-SGE specification,
-# Clock gating and power): the bench's three loads are simulated on the RTL with a VCD of the design
-# over each window, and scripts/power_ratios.tcl reads them onto the final netlists of both levels
-# with their parasitics. The table goes to $POWER_OUT/ratios.rpt.
+# Standard-cell power ratios of the idle and four-tile runs to the workload, on the final netlists of
+# both levels with their parasitics. The bench runs on the top's netlist with the tiles as RTL and
+# records the ports of every tile; each tile's record is then replayed on the tile's netlist. The
+# table goes to $POWER_OUT/ratios.rpt.
 #
 # Inputs, each replaced by the variable of its name when set:
 #   TILE_NETLIST  build/sge_tile/final.v
@@ -31,11 +31,15 @@ export TOP_SPEF=${TOP_SPEF-build/sge_top/$(routed sge_top).spef}
 export POWER_DEVELOPMENT=${POWER_DEVELOPMENT:-0}
 export POWER_OUT=$out
 threads=4
+tiles=12
+loads=(workload idle four_tiles)
 sim=$out/sim
+replay=$out/replay
+started_all=$SECONDS
 
-# an earlier run's report and activity go first, so that a failed run leaves none behind
-mkdir -p "$sim"
-rm -f "$out/ratios.rpt" "$out/windows.txt" "$out"/*.vcd "$out"/*.unmapped.txt "$sim"/*.vcd "$sim"/*.log
+# an earlier run's results go first, so that a failed run leaves none behind
+rm -rf "$out/ratios.rpt" "$out/windows.txt" "$out/times.txt" "$out"/power_*.txt "$out"/sta_*.log "$out/vcd" "$sim" "$replay"
+mkdir -p "$sim" "$replay" "$out/vcd"
 
 for tool in verilator sta python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
@@ -50,24 +54,27 @@ else
   [ -f "$TOP_SPEF" ] || fail "missing input $TOP_SPEF"
 fi
 
-# design and bench files, as the design description lists them
+# design and bench files, as the design description lists them; the top's RTL gives way to its netlist
 [ -f designs/sge_top.json ] || fail "missing designs/sge_top.json"
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("designs/sge_top.json"))["files"]))')
+mapfile -t rtl < <(python3 -c 'import json; d = json.load(open("designs/sge_top.json")); print("\n".join(f for f in d["files"] if not f.endswith("/" + d["top"] + ".sv")))')
 mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("designs/sge_top.json"))["bench"]["files"]))')
 bench_top=$(python3 -c 'import json; print(json.load(open("designs/sge_top.json"))["bench"]["top"])')
 [ "${#rtl[@]}" -gt 0 ] && [ "${#bench[@]}" -gt 0 ] || fail "designs/sge_top.json lists no design or bench files"
 [ "$(basename "${rtl[0]}")" = sge_pkg.sv ] || fail "sge_pkg.sv is not the first design file"
-for file in "${rtl[@]}" "${bench[@]}" tests/power/sge_power_vcd.sv tests/four_state/icg_latch.v; do
+printf '%s\n' "${rtl[@]}" | grep -qx rtl/sge_tile.sv || fail "designs/sge_top.json does not list rtl/sge_tile.sv"
+for file in "${rtl[@]}" "${bench[@]}" tests/four_state/icg_latch.v scripts/power_sim.vlt tests/power/sge_power_cells.v \
+    tests/power/sge_power_vcd.sv tests/power/sge_power_ports.sv tests/power/sge_power_replay.sv; do
   [ -f "$file" ] || fail "missing file $file"
 done
-for load in workload idle four_tiles; do
+for load in "${loads[@]}"; do
   [ -f "tests/cases/$load.cfg.hex" ] || fail "missing test data tests/cases/$load.cfg.hex"
 done
 
 # the design's instance in the bench
 dut=$(sed -n 's/^[[:space:]]*sge_top[[:space:]]\+\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]*(.*/\1/p' tb/sge_tb.sv)
 [ "$(echo "$dut" | wc -w)" -eq 1 ] || fail "cannot find the one instance of sge_top in tb/sge_tb.sv"
-export DUT_SCOPE=$bench_top/$dut
+export TOP_SCOPE=$bench_top/$dut
+export REPLAY_SCOPE=sge_power_replay
 
 # The kit's SRAM model ORs a written word into the stored one, and the specification's simulations
 # use a copy that replaces it. Its specify block holds only zero delays and timing checks.
@@ -78,18 +85,62 @@ sed -e '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' \
     "$sram_model" > "$sim/fakeram_256x64.v"
 grep -q 'mem\[addr_in\] <= wd_in;' "$sim/fakeram_256x64.v" || fail "the SRAM model copy still ORs a written word"
 
-# build the bench
-# Icarus cannot compile it (tb/sge_tb.sv has unpacked structs), so it is built with Verilator, the
-# simulator of the project's sign-off runs. The LVT clock gate has no model in the kit and takes the
-# latch of the four-state simulation.
-if ! verilator --binary --timing --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module "$bench_top" --x-initial unique --x-assign unique \
-    -j "$threads" --Mdir "$sim/obj" -o sge_tb -CFLAGS -O1 \
-    "${rtl[@]}" "$sim/fakeram_256x64.v" tests/four_state/icg_latch.v "${bench[@]}" tests/power/sge_power_vcd.sv \
-    > "$sim/build.log" 2>&1; then
+# Netlist copies for the cell models. The kit's combinational models are used as they are, and the
+# two sequential cells take the functional models of tests/power/sge_power_cells.v.
+models=()
+for group in AO INVBUF OA SIMPLE; do
+  model=$(ls "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_${group}_RVT_TT_*.v 2> /dev/null | head -1)
+  [ -n "$model" ] || fail "no $group cell models in $FLOW_HOME/platforms/asap7/verilog/stdcell"
+  models+=("$model")
+done
+models+=(tests/power/sge_power_cells.v)
+python3 scripts/power_netlist.py --out "$sim/top.v" --kit "${models[@]}" --macros fakeram_256x64 sge_tile \
+  -- "$TOP_NETLIST" > "$sim/netlist.log" || { cat "$sim/netlist.log"; fail "no copy of the top netlist"; }
+python3 scripts/power_netlist.py --out "$replay/tile.v" --kit "${models[@]}" \
+  -- "$TILE_NETLIST" >> "$sim/netlist.log" || { cat "$sim/netlist.log"; fail "no copy of the tile netlist"; }
+cat "$sim/netlist.log"
+
+# the RTL tile must have the netlist's ports; the widths are checked by the replay
+python3 - "$TILE_NETLIST" rtl/sge_tile.sv << 'PY' || fail "the ports of the tile netlist and RTL differ"
+import re, sys
+netlist = open(sys.argv[1]).read()
+header = re.search(r"module\s+sge_tile\s*\(([^;]*)\);", netlist)
+body = netlist[header.end():netlist.index("endmodule", header.end())]
+gate = dict((name, kind) for kind, name in re.findall(r"^\s*(input|output)\s+(?:\[\d+:0\]\s*)?(\w+)\s*;", body, re.M))
+source = open(sys.argv[2]).read()
+source = source[source.index("module sge_tile"):source.index(");")]
+rtl = dict((name, kind) for kind, name in re.findall(r"(input|output)\s+logic\s+(?:\[[^\]]+\]\s*)?(\w+)", source))
+if gate != rtl:
+    print(f"netlist {sorted(gate.items())}")
+    print(f"RTL {sorted(rtl.items())}")
+    sys.exit(1)
+print(f"{len(gate)} tile ports match")
+PY
+
+# Both benches are built side by side, each with half the threads. The simulations are short, so
+# the C++ is compiled without optimization. The tile RTL stays out of the trace (scripts/power_sim.vlt).
+started=$SECONDS
+verilate=(verilator --binary --timing --trace --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN --x-initial 0 -j "$((threads / 2))"
+  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0)
+timeout 1200 "${verilate[@]}" --top-module sge_power_replay --Mdir "$replay/obj" -o replay \
+  "$replay/tile.v" "${models[@]}" tests/power/sge_power_replay.sv > "$replay/build.log" 2>&1 &
+tile_build=$!
+status=0
+timeout 1200 "${verilate[@]}" --top-module "$bench_top" --Mdir "$sim/obj" -o sge_tb scripts/power_sim.vlt "${rtl[@]}" \
+  "$sim/top.v" "$sim/fakeram_256x64.v" "${models[@]}" tests/four_state/icg_latch.v "${bench[@]}" \
+  tests/power/sge_power_vcd.sv tests/power/sge_power_ports.sv > "$sim/build.log" 2>&1 || status=$?
+tile_status=0
+wait "$tile_build" || tile_status=$?
+if [ "$status" -ne 0 ]; then
   grep -m 5 '%Error' "$sim/build.log" || tail -5 "$sim/build.log"
-  fail "the bench does not build, see $sim/build.log"
+  fail "the top's bench does not build (status $status), see $sim/build.log"
 fi
+if [ "$tile_status" -ne 0 ]; then
+  grep -m 5 '%Error' "$replay/build.log" || tail -5 "$replay/build.log"
+  fail "the tile replay does not build (status $tile_status), see $replay/build.log"
+fi
+echo "build $((SECONDS - started)) s" | tee -a "$out/times.txt"
 
 # one figure of a run's log; the message goes to stderr, since the value is captured
 figure() {
@@ -102,15 +153,28 @@ figure() {
   echo "$value"
 }
 
-# the three loads
-for load in workload idle four_tiles; do
+# the three loads on the top, side by side
+started=$SECONDS
+jobs=()
+for load in "${loads[@]}"; do
+  mkdir -p "$sim/ports_$load"
+  timeout 600 "$sim/obj/sge_tb" +verilator+seed+1 "+test=$load" "+vcd=$sim/$load.vcd" "+ports=$sim/ports_$load" \
+    > "$sim/$load.log" 2>&1 &
+  jobs+=($!)
+done
+for index in "${!loads[@]}"; do
+  load=${loads[$index]}
   status=0
-  timeout 600 "$sim/obj/sge_tb" +verilator+seed+1 "+test=$load" "+vcd=$sim/$load.vcd" > "$sim/$load.log" 2>&1 || status=$?
+  wait "${jobs[$index]}" || status=$?
   [ "$status" -eq 0 ] || fail "test=$load ended with status $status, see $sim/$load.log"
   grep -q '^BENCH PASS' "$sim/$load.log" && ! grep -q 'BENCH FAIL' "$sim/$load.log" \
-    || fail "test=$load did not pass, see $sim/$load.log"
+    || fail "test=$load did not pass on the top netlist, see $sim/$load.log"
   [ -s "$sim/$load.vcd" ] || fail "test=$load wrote no VCD"
+  for ((t = 0; t < tiles; t++)); do
+    [ -s "$sim/ports_$load/u_tile_$t.txt" ] || fail "test=$load recorded no ports of u_tile_$t"
+  done
 done
+echo "top simulation $((SECONDS - started)) s" | tee -a "$out/times.txt"
 
 # Windows. The workload's is the bench's: it opens when act_ready rises, with the first set loaded,
 # takes the 256 slices at one a cycle, and closes 12 cycles after the last, whose lanes have then
@@ -126,33 +190,104 @@ from=$(figure "$sim/workload.log" window_start_ns)
 to=$(figure "$sim/workload.log" window_end_ns)
 length=$(awk -v from="$from" -v to="$to" 'BEGIN { printf "%.3f", to - from }')
 awk -v len="$length" 'BEGIN { exit !(len >= 100) }' || fail "the workload's window is only $length ns"
-windows=("workload $from $to $sim/workload.vcd")
+echo "workload $from $to" > "$out/windows.txt"
 for load in idle four_tiles; do
   start=$(figure "$sim/$load.log" window_start_ns)
   end=$(figure "$sim/$load.log" window_end_ns)
   awk -v a="$start" -v b="$end" -v l="$length" 'BEGIN { exit !(b - a >= l - 0.001) }' \
     || fail "the window of test=$load, $start to $end ns, is shorter than the workload's $length ns"
-  windows+=("$(awk -v a="$start" -v l="$length" -v load="$load" -v vcd="$sim/$load.vcd" \
-    'BEGIN { printf "%s %.3f %.3f %s", load, a, a + l, vcd }')")
+  awk -v a="$start" -v l="$length" -v load="$load" 'BEGIN { printf "%s %.3f %.3f\n", load, a, a + l }' >> "$out/windows.txt"
 done
-printf '%s\n' "${windows[@]}" > "$out/windows.txt"
 cat "$out/windows.txt"
 
-# power
-status=0
-timeout 3600 sta -no_init -no_splash -threads "$threads" -exit scripts/power_ratios.tcl > "$out/sta.log" 2>&1 || status=$?
-grep -v '^Warning: .*\.lib line [0-9]*, ' "$out/sta.log" | tail -60
-[ "$status" -eq 0 ] || fail "the power session ended with status $status, see $out/sta.log"
-! grep -q '^FAIL' "$out/sta.log" || fail "see $out/sta.log"
-if grep -q '^Error' "$out/sta.log"; then
-  fail "$(grep -m 1 '^Error' "$out/sta.log")"
-fi
-verdict=$(tail -1 "$out/sta.log")
-[ -f "$out/ratios.rpt" ] || fail "no report $out/ratios.rpt"
+# the top's VCDs cut to their windows
+while read -r load start end; do
+  mkdir -p "$out/vcd/$load"
+  dumped=$(figure "$sim/$load.log" dump_start_ns)
+  [ "$dumped" = "$start" ] || fail "test=$load dumps from $dumped ns, its window opens at $start ns"
+  python3 scripts/power_vcd.py --vcd "$sim/$load.vcd" --scope "$TOP_SCOPE" --cells 1000 --from-ns "$start" --to-ns "$end" \
+    --out "$out/vcd/$load/top.vcd" || fail "the VCD of test=$load cannot be cut to its window"
+  rm -f "$sim/$load.vcd"
+done < "$out/windows.txt"
+
+# One replay: the tile's record becomes a stimulus, the tile netlist runs it and must match every
+# recorded output, and its dump is cut to the window under the tile's instance name.
+replay_one() {
+  local load=$1 tile=$2 start=$3 end=$4
+  local name=${load}_$tile
+  python3 scripts/power_stimulus.py --ports "$sim/ports_$load/$tile.txt" --to-ns "$end" --out "$replay/$name.stim" \
+    > "$replay/$name.log" 2>&1 || return 1
+  timeout 300 "$replay/obj/replay" "+stimulus=$replay/$name.stim" "+vcd=$replay/$name.vcd" \
+    "+window_ps=$(awk -v a="$start" 'BEGIN { printf "%d", a * 1000 + 0.5 }')" >> "$replay/$name.log" 2>&1 || return 1
+  grep -q '^REPLAY PASS' "$replay/$name.log" && ! grep -q 'REPLAY FAIL' "$replay/$name.log" || return 1
+  python3 scripts/power_vcd.py --vcd "$replay/$name.vcd" --scope sge_power_replay/u_tile --rename "$tile" --cells 1000 \
+    --from-ns "$start" --to-ns "$end" --out "$out/vcd/$load/$tile.vcd" >> "$replay/$name.log" 2>&1 || return 1
+  rm -f "$replay/$name.vcd" "$replay/$name.stim"
+  echo "$load $tile $(awk '$1 == "FIGURE" && $2 == "replay_checks" { print $3 }' "$replay/$name.log") checks, 0 mismatches" \
+    > "$replay/$name.done"
+}
+
+# the 36 replays, at most one a thread
+started=$SECONDS
+jobs=()
+while read -r load start end; do
+  for ((t = 0; t < tiles; t++)); do
+    while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do
+      wait -n || true
+    done
+    replay_one "$load" "u_tile_$t" "$start" "$end" &
+  done
+done < "$out/windows.txt"
+wait
+failed=0
+: > "$replay/checks.txt"
+while read -r load start end; do
+  for ((t = 0; t < tiles; t++)); do
+    if [ -f "$replay/${load}_u_tile_$t.done" ]; then
+      cat "$replay/${load}_u_tile_$t.done" >> "$replay/checks.txt"
+    else
+      failed=$((failed + 1))
+      echo "replay of u_tile_$t at $load failed:"
+      grep -m 5 'FAIL\|MISMATCH\|rror' "$replay/${load}_u_tile_$t.log" || tail -3 "$replay/${load}_u_tile_$t.log"
+    fi
+  done
+done < "$out/windows.txt"
+[ "$failed" -eq 0 ] || fail "$failed tile replays failed, see $replay"
+echo "tile replays $((SECONDS - started)) s" | tee -a "$out/times.txt"
+
+# power, one session a load
+started=$SECONDS
+jobs=()
+for load in "${loads[@]}"; do
+  POWER_LOAD=$load timeout 1800 sta -no_init -no_splash -threads 1 -exit scripts/power_ratios.tcl > "$out/sta_$load.log" 2>&1 &
+  jobs+=($!)
+done
+for index in "${!loads[@]}"; do
+  load=${loads[$index]}
+  status=0
+  wait "${jobs[$index]}" || status=$?
+  grep -v '^Warning: .*\.lib line [0-9]*, ' "$out/sta_$load.log" | tail -25
+  [ "$status" -eq 0 ] || fail "the power session of $load ended with status $status, see $out/sta_$load.log"
+  ! grep -q '^FAIL' "$out/sta_$load.log" || fail "see $out/sta_$load.log"
+  if grep -q '^Error' "$out/sta_$load.log"; then
+    fail "$(grep -m 1 '^Error' "$out/sta_$load.log")"
+  fi
+  [ "$(tail -1 "$out/sta_$load.log")" = "POWER LOAD DONE" ] || fail "no figures from the power session of $load"
+done
+echo "power $((SECONDS - started)) s" | tee -a "$out/times.txt"
+
+development=()
+[ "$POWER_DEVELOPMENT" = 1 ] && development=(--development)
+python3 scripts/power_report.py --folder "$out" --top-netlist "$TOP_NETLIST" --tile-netlist "$TILE_NETLIST" \
+  --top-spef "$TOP_SPEF" --tile-spef "$TILE_SPEF" --checks "$replay/checks.txt" "${development[@]}" > "$out/report.log" \
+  || { cat "$out/report.log"; fail "no power ratios"; }
+cat "$out/report.log"
+echo "total $((SECONDS - started_all)) s" | tee -a "$out/times.txt"
+verdict=$(tail -1 "$out/report.log")
 if [ "$POWER_DEVELOPMENT" = 1 ]; then
-  [ "$verdict" = "POWER RATIOS DEVELOPMENT" ] || fail "no verdict from the power session"
+  [ "$verdict" = "POWER RATIOS DEVELOPMENT" ] || fail "no verdict from the power report"
   echo "DEVELOPMENT RUN: no result"
 else
-  [ "$verdict" = "POWER RATIOS PASS" ] || fail "no verdict from the power session"
+  [ "$verdict" = "POWER RATIOS PASS" ] || fail "no verdict from the power report"
   echo "PASS: power ratios, see $out/ratios.rpt"
 fi

@@ -1,37 +1,15 @@
-# Standard-cell power of both levels at the bench's three loads, and the two power ratios
-# (Manaslu-SGE specification, Clock gating and power).
-#
-# Run by scripts/power_ratios.sh, which simulates the bench and passes everything through the
-# environment. Each load's VCD is renamed to the netlists' pins by scripts/power_vcd.py and read
-# with read_vcd, so that each tile instance gets its own activity. The SRAMs are reported apart
-# and are in neither ratio.
+# Standard-cell power of both levels at one of the bench's loads. Run by scripts/power_ratios.sh
+# once per load, with the top's VCD for the top's own cells and one replay VCD for each tile
+# instance. The figures go to $POWER_OUT/power_<load>.txt, and scripts/power_report.py forms the
+# ratios from them.
 
 proc env_or {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
-set out [env_or POWER_OUT build/power]
-set tile_netlist [env_or TILE_NETLIST build/sge_tile/final.v]
-set top_netlist [env_or TOP_NETLIST build/sge_top/final.v]
-set tile_spef [env_or TILE_SPEF build/sge_tile/eco.spef]
-set top_spef [env_or TOP_SPEF build/sge_top/route.spef]
-set development [env_or POWER_DEVELOPMENT 0]
-set dut_scope [env_or DUT_SCOPE sge_tb/dut]
-set windows_file [env_or POWER_WINDOWS $out/windows.txt]
-set tiles 12
-set srams 8
-set loads {workload idle four_tiles}
-set limits [dict create idle 0.15 four_tiles 0.45]
-# share of each level's flops that must map to a variable of the VCD
-set min_flops 0.95
-
 proc fail {text} {
   puts "FAIL: $text"
   exit 1
-}
-
-proc mw {watts} {
-  return [format %.3f [expr {$watts * 1e3}]]
 }
 
 # a report's text, for the checks
@@ -46,43 +24,43 @@ proc captured {script} {
   return $text
 }
 
+set out [env_or POWER_OUT build/power]
+set load [env_or POWER_LOAD ""]
+set tile_netlist [env_or TILE_NETLIST build/sge_tile/final.v]
+set top_netlist [env_or TOP_NETLIST build/sge_top/final.v]
+set tile_spef [env_or TILE_SPEF build/sge_tile/eco.spef]
+set top_spef [env_or TOP_SPEF build/sge_top/eco.spef]
+set development [env_or POWER_DEVELOPMENT 0]
+set top_scope [env_or TOP_SCOPE sge_tb/dut]
+set replay_scope [env_or REPLAY_SCOPE sge_power_replay]
+set tiles 12
+set srams 8
+if {$load ni {workload idle four_tiles}} {
+  fail "unknown load '$load'"
+}
+
 # inputs
 source flow/lib/platform.tcl
 set liberty [liberty_files typical {L SL}]
 set fakeram $platform_dir/lib/NLDM/fakeram_256x64.lib
 lappend liberty $fakeram
-foreach file [concat $liberty [list $tile_netlist $top_netlist $tile_spef $windows_file]] {
+set vcd_folder $out/vcd/$load
+set top_vcd $vcd_folder/top.vcd
+set inputs [concat $liberty [list $tile_netlist $top_netlist $tile_spef $top_vcd]]
+for {set t 0} {$t < $tiles} {incr t} {
+  lappend inputs $vcd_folder/u_tile_$t.vcd
+}
+foreach file $inputs {
   if {![file isfile $file]} {
     fail "missing input $file[expr {[string match build/lib/* $file] ? " (make libs unpacks it)" : ""}]"
   }
 }
 if {$top_spef eq ""} {
   if {!$development} {
-    fail "no top SPEF given; only a development run may leave it out"
+    fail "no top SPEF given, which only a development run may leave out"
   }
 } elseif {![file isfile $top_spef]} {
   fail "missing input $top_spef"
-}
-
-# the windows, one line a load: NAME FROM_NS TO_NS VCD
-set windows [dict create]
-set file [open $windows_file]
-foreach line [split [read $file] \n] {
-  if {[string trim $line] eq ""} continue
-  if {[llength $line] != 4 || ![string is double -strict [lindex $line 1]] || ![string is double -strict [lindex $line 2]]} {
-    fail "$windows_file: cannot read the line '$line'"
-  }
-  lassign $line name from to vcd
-  if {![file isfile $vcd]} {
-    fail "missing VCD $vcd of load $name"
-  }
-  dict set windows $name [list $from $to $vcd]
-}
-close $file
-foreach load $loads {
-  if {![dict exists $windows $load]} {
-    fail "$windows_file has no window for $load"
-  }
 }
 
 # design
@@ -138,6 +116,7 @@ foreach line [lrange [split $section \n] 1 end] {
   if {[llength $pin] != 1 && [llength [get_ports -quiet $name]] == 1} {
     set pin [sta::get_port_pin [get_ports $name]]
   }
+  if {[llength $pin] != 1} continue
   set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     dict lappend unannotated [group_of $name] $name
@@ -148,18 +127,13 @@ foreach group [dict keys $unannotated] {
     fail "[llength [dict get $unannotated $group]] drivers of $group without parasitics, such as [lindex [dict get $unannotated $group] 0]"
   }
 }
-set parasitics_note "$count drivers without parasitics, [expr {[dict exists $unannotated top] ? [llength [dict get $unannotated top]] : 0}] of them at the top with loads, $partial partly annotated"
-puts $parasitics_note
+set top_unannotated [expr {[dict exists $unannotated top] ? [llength [dict get $unannotated top]] : 0}]
 
-# the pins that the VCD can drive, by level
+# cells by part
 set groups [list top]
 for {set t 0} {$t < $tiles} {incr t} {
   lappend groups u_tile_$t
 }
-
-set flops [get_cells -hierarchical -quiet -filter "ref_name =~ DFF*"]
-set flops [concat $flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]]
-set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 set macros [get_cells -hierarchical -quiet -filter "ref_name == fakeram_256x64"]
 if {[llength $macros] != $srams} {
   fail "[llength $macros] SRAMs in the netlist, expected $srams"
@@ -169,36 +143,6 @@ foreach macro $macros {
     fail "SRAM [get_full_name $macro] inside a tile"
   }
 }
-set mapped_pins {}
-set pin_list $out/netlist_pins.txt
-set file [open $pin_list w]
-foreach pin [get_pins -of_objects $flops -filter "direction == output"] {
-  set name [get_full_name $pin]
-  puts $file "flop [group_of $name] $name"
-  lappend mapped_pins $pin
-}
-foreach pin [get_pins -of_objects [concat $gates $macros]] {
-  if {[get_property $pin direction] eq "internal"} continue
-  set name [get_full_name $pin]
-  puts $file "cell [group_of $name] $name"
-  lappend mapped_pins $pin
-}
-foreach port [get_ports *] {
-  puts $file "port top [get_full_name $port]"
-  lappend mapped_pins [sta::get_port_pin $port]
-}
-close $file
-set flop_count [dict create]
-foreach flop $flops {
-  dict incr flop_count [group_of [get_full_name $flop]]
-}
-foreach group $groups {
-  if {![dict exists $flop_count $group]} {
-    fail "no flops in $group"
-  }
-}
-
-# the cells of each part
 set top_cells {}
 foreach cell [get_cells *] {
   if {![get_property $cell is_hierarchical] && [get_property $cell ref_name] ne "fakeram_256x64"} {
@@ -206,16 +150,69 @@ foreach cell [get_cells *] {
   }
 }
 
-proc power_of {cells} {
-  set sum 0.0
-  foreach cell $cells {
-    set sum [expr {$sum + [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+# standard-cell pins that the simulations must cover, by part
+set cell_pins [dict create]
+foreach pin [get_pins -hierarchical -quiet *] {
+  if {[get_property $pin is_hierarchical] || [get_property $pin direction] eq "internal"} continue
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} continue
+  dict incr cell_pins [group_of [get_full_name $pin]]
+}
+foreach group $groups {
+  if {![dict exists $cell_pins $group]} {
+    fail "no cell pins in $group"
   }
-  return $sum
 }
 
-# the fraction of the window in which a signal is high, from the activity of its pin; a flop's QN
-# carries the inverse of its register
+# activity: the top's own cells, then each tile from its replay
+set log [captured {read_vcd -scope $top_scope $top_vcd}]
+if {![regexp {Annotated (\d+) pin activities} $log -> annotated] || $annotated == 0} {
+  puts $log
+  fail "$top_vcd annotates no pins"
+}
+set annotated_by [dict create top $annotated]
+for {set t 0} {$t < $tiles} {incr t} {
+  set log [captured {read_vcd -scope $replay_scope $vcd_folder/u_tile_$t.vcd}]
+  if {![regexp {Annotated (\d+) pin activities} $log -> annotated] || $annotated == 0} {
+    puts $log
+    fail "$vcd_folder/u_tile_$t.vcd annotates no pins"
+  }
+  dict set annotated_by u_tile_$t $annotated
+}
+set report [captured {report_activity_annotation -report_unannotated}]
+if {![regexp -line {^vcd\s+(\d+)$} $report -> from_vcd] || ![regexp -line {^unannotated\s+(\d+)$} $report -> unannotated]} {
+  puts $report
+  fail "report_activity_annotation has no vcd or unannotated line"
+}
+set missing [dict create]
+set other 0
+set listed 0
+set section [lindex [split [string map [list "Unannotated pins:" \x01] $report] \x01] 1]
+foreach line [split $section \n] {
+  set name [string trim $line]
+  if {$name eq ""} continue
+  incr listed
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [get_property [get_cells -of_objects $pin] ref_name] ne "fakeram_256x64"} {
+    dict lappend missing [group_of $name] $name
+  } else {
+    incr other
+  }
+}
+if {$listed != $unannotated} {
+  puts $report
+  fail "report_activity_annotation counts $unannotated unannotated pins and lists $listed"
+}
+set coverage {}
+foreach group $groups {
+  set count [expr {[dict exists $missing $group] ? [llength [dict get $missing $group]] : 0}]
+  lappend coverage "pins $group [expr {[dict get $cell_pins $group] - $count}] [dict get $cell_pins $group]"
+  if {$count} {
+    fail "$count cell pins of $group have no simulated activity, such as [lindex [dict get $missing $group] 0]"
+  }
+}
+puts "$from_vcd pins annotated from the VCDs, $unannotated without ($other of them SRAM pins or ports)"
+
+# the tiles that the load runs must show valid input, the others none
 proc high_fraction {pin name} {
   if {[llength $pin] != 1} {
     fail "no pin $name"
@@ -226,8 +223,6 @@ proc high_fraction {pin name} {
   }
   return [expr {[string match */QN $name] ? 1.0 - $duty : $duty}]
 }
-
-# the tiles that each load runs, from the case files
 proc case_tiles {name} {
   set file [open tests/cases/$name.cfg.hex]
   set words [split [string trim [read $file]] \n]
@@ -237,149 +232,43 @@ proc case_tiles {name} {
   }
   return $enable
 }
-set running [dict create workload [case_tiles workload] idle 0 four_tiles [case_tiles four_tiles]]
-
-# each load
-set results [dict create]
-set annotation [dict create]
-set coverage {}
-foreach load $loads {
-  lassign [dict get $windows $load] from to vcd
-  foreach pin $mapped_pins {
-    sta::unset_power_pin_activity $pin
-  }
-  set renamed $out/$load.netlist.vcd
-  if {[catch {exec python3 scripts/power_vcd.py --vcd $vcd --scope $dut_scope --pins $pin_list \
-                 --from-ns $from --to-ns $to --out $renamed --unmapped $out/$load.unmapped.txt \
-                 --min-flops $min_flops} text]} {
-    puts $text
-    fail "$load: the VCD could not be renamed to the netlist"
-  }
-  puts $text
-  set mapped 0
-  foreach {- group kind count total} [regexp -all -inline -line {^MAPPED (\S+) (\S+) (\d+) (\d+)$} $text] {
-    incr mapped $count
-    lappend coverage [list $load $group $kind $count $total]
-  }
-  if {$mapped == 0} {
-    fail "$load: no netlist pin maps to the VCD"
-  }
-  set log [captured {read_vcd -scope $dut_scope $renamed}]
-  if {![regexp {Annotated (\d+) pin activities} $log -> annotated]} {
-    puts $log
-    fail "$load: read_vcd gave no annotation count"
-  }
-  if {[regexp -line {^Warning.*$} $log line]} {
-    fail "$load: read_vcd: $line"
-  }
-  set report [captured {report_activity_annotation}]
-  if {![regexp -line {^vcd\s+(\d+)$} $report -> from_vcd] || ![regexp -line {^unannotated\s+(\d+)$} $report -> unannotated]} {
-    puts $report
-    fail "$load: report_activity_annotation has no vcd or unannotated line"
-  }
-  puts "$load: $from_vcd pins annotated from the VCD of $mapped mapped, $unannotated pins left to propagation"
-  dict set annotation $load [list $from_vcd $unannotated]
-  if {$annotated != $mapped || $from_vcd != $mapped} {
-    fail "$load: read_vcd annotated $annotated pins and the report counts $from_vcd, but $mapped were mapped"
-  }
-
-  # the load's activity: input valid at the top and in each tile
-  set enable [dict get $running $load]
-  set port_valid [high_fraction [sta::get_port_pin [get_ports act_valid]] act_valid]
-  for {set t 0} {$t < $tiles} {incr t} {
-    set tile_valid [high_fraction [get_pins -quiet u_tile_$t/t0_valid_reg/QN] u_tile_$t/t0_valid_reg/QN]
-    if {($enable >> $t) & 1} {
-      if {$tile_valid < 0.9} {
-        fail "$load: tile $t is enabled and has valid input in [format %.1f [expr {100 * $tile_valid}]] % of the window"
-      }
-    } elseif {$tile_valid != 0.0} {
-      fail "$load: tile $t is not enabled and has valid input in [format %.1f [expr {100 * $tile_valid}]] % of the window"
-    }
-  }
-  if {($enable == 0) != ($port_valid == 0.0) || ($enable != 0 && $port_valid < 0.9)} {
-    fail "$load: act_valid is high in [format %.1f [expr {100 * $port_valid}]] % of the window"
-  }
-
-  # power by part
-  lassign [sta::design_power [sta::cmd_scene]] - - - design
-  set top [power_of $top_cells]
-  set sram [power_of $macros]
-  set tile_sum 0.0
-  set per_tile {}
-  for {set t 0} {$t < $tiles} {incr t} {
-    set power [lindex [sta::instance_power [get_cells u_tile_$t] [sta::cmd_scene]] 3]
-    lappend per_tile $power
-    set tile_sum [expr {$tile_sum + $power}]
-  }
-  set cells [expr {$top + $tile_sum}]
-  if {![string is double -strict $design] || abs($cells + $sram - $design) > 1e-3 * $design} {
-    fail "$load: the parts add up to [mw [expr {$cells + $sram}]] mW against [mw $design] mW for the design"
-  }
-  dict set results $load [dict create top $top tiles $tile_sum per_tile $per_tile cells $cells sram $sram]
-}
-
-# ratios and the table
-set full [dict get $results workload cells]
-if {!($full > 0.0)} {
-  fail "the workload's standard-cell power is [mw $full] mW"
-}
-set lines {}
-lappend lines "Manaslu-SGE standard-cell power at the bench's loads (TT, LVT and SLVT libraries)"
-lappend lines "top netlist $top_netlist"
-lappend lines "tile netlist $tile_netlist, parasitics $tile_spef in each of the $tiles instances"
-lappend lines "top parasitics [expr {$top_spef eq "" ? "none (development run)" : $top_spef}]"
-lappend lines "parasitics: $parasitics_note"
-foreach load $loads {
-  lassign [dict get $windows $load] from to
-  lappend lines "window $load [format %.3f $from] to [format %.3f $to] ns ([format %.3f [expr {$to - $from}]] ns)"
-}
-lappend lines ""
-lappend lines "activity from the VCD (mapped of netlist pins)"
-lappend lines [format "%-11s %-10s %-5s %8s %8s" load level kind mapped pins]
-foreach row $coverage {
-  lappend lines [format "%-11s %-10s %-5s %8d %8d" {*}$row]
-}
-foreach load $loads {
-  lassign [dict get $annotation $load] from_vcd unannotated
-  lappend lines "$load: $from_vcd pins annotated from the VCD, $unannotated propagated by the power analysis"
-}
-lappend lines "The VCD annotates the top's ports and the pins of flops, clock gates and SRAMs. The other cells'"
-lappend lines "activity is propagated from them as if their inputs were independent and toggled at different times."
-lappend lines ""
-lappend lines "power in mW"
-set header [format "%-11s %9s %9s %9s %9s" load top tiles cells sram]
+set enable [expr {$load eq "idle" ? 0 : [case_tiles $load]}]
 for {set t 0} {$t < $tiles} {incr t} {
-  append header [format " %7s" tile$t]
-}
-lappend lines $header
-foreach load $loads {
-  set row [dict get $results $load]
-  set text [format "%-11s %9s %9s %9s %9s" $load [mw [dict get $row top]] [mw [dict get $row tiles]] \
-              [mw [dict get $row cells]] [mw [dict get $row sram]]]
-  foreach power [dict get $row per_tile] {
-    append text [format " %7s" [mw $power]]
+  set name u_tile_$t/t0_valid_reg/QN
+  set valid [high_fraction [get_pins -quiet $name] $name]
+  if {(($enable >> $t) & 1) && $valid < 0.9} {
+    fail "tile $t is enabled and has valid input in [format %.1f [expr {100 * $valid}]] % of the window"
+  } elseif {!(($enable >> $t) & 1) && $valid != 0.0} {
+    fail "tile $t is not enabled and has valid input in [format %.1f [expr {100 * $valid}]] % of the window"
   }
-  lappend lines $text
 }
-lappend lines ""
-set failed 0
-foreach load {idle four_tiles} {
-  set ratio [expr {[dict get $results $load cells] / $full}]
-  set limit [dict get $limits $load]
-  set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
-  if {$verdict eq "FAIL"} {
-    incr failed
+
+# power by part
+proc power_of {cells} {
+  set sum 0.0
+  foreach cell $cells {
+    set sum [expr {$sum + [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
   }
-  lappend lines [format "ratio %-10s %6.2f %% of workload, limit %2.0f %%: %s" $load [expr {100 * $ratio}] [expr {100 * $limit}] $verdict]
+  return $sum
 }
-if {$development} {
-  lappend lines "DEVELOPMENT RUN: not the final netlists with their parasitics, and no result"
+lassign [sta::design_power [sta::cmd_scene]] - - - design
+set top [power_of $top_cells]
+set sram [power_of $macros]
+set lines {}
+set tile_sum 0.0
+for {set t 0} {$t < $tiles} {incr t} {
+  set power [lindex [sta::instance_power [get_cells u_tile_$t] [sta::cmd_scene]] 3]
+  set tile_sum [expr {$tile_sum + $power}]
+  lappend lines "tile $t $power"
 }
-set file [open $out/ratios.rpt w]
+if {![string is double -strict $design] || abs($top + $tile_sum + $sram - $design) > 1e-3 * $design} {
+  fail "the parts add up to [expr {$top + $tile_sum + $sram}] W against $design W for the design"
+}
+lappend lines "top $top" "sram $sram" "design $design" "enable $enable"
+lappend lines {*}$coverage
+lappend lines "unannotated_drivers $count $top_unannotated $partial"
+set file [open $out/power_$load.txt w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
-if {$failed} {
-  fail "$failed power ratios over their limits, see $out/ratios.rpt"
-}
-puts [expr {$development ? "POWER RATIOS DEVELOPMENT" : "POWER RATIOS PASS"}]
+puts "POWER LOAD DONE"

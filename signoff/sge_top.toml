@@ -28,7 +28,14 @@ lef = "build/sge_top/views/sge_tile.lef"
 gds = "build/sge_tile/final.gds"
 lib = { slow = "build/sge_top/views/sge_tile_slow.lib", typical = "build/sge_top/views/sge_tile_typical.lib", fast = "build/sge_top/views/sge_tile_fast.lib" }
 
-# scan ports carry no functional budget; shift mode gives every port half of a 10 ns cycle's slack
+# In the functional mode the scan ports get the fill port's budget, as the SDC gives them.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# shift mode gives every port half of a 10 ns cycle's slack
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -1,6 +1,6 @@
-// Dumps the bench's design from the start of its measurement window, for the power ratios. It is
-// bound into sge_tb, so that the bench itself writes no file. Verilator dumps the whole bench and
-// goes on to the end of the run, and scripts/power_vcd.py keeps the design and the window.
+// Bound into sge_tb, so that the bench itself writes no file. Verilator ignores $dumpoff, which is
+// why the dump runs on to the end of the run and scripts/power_vcd.py cuts it to the window. Two
+// levels below the design hold the top netlist's nets and the pins of its cells.
 
 `timescale 1ns/1ps
 
@@ -12,7 +12,8 @@ module sge_power_vcd;
     if ($value$plusargs("vcd=%s", file)) begin
       @(sge_tb.window_start_ns);
       $dumpfile(file);
-      $dumpvars(0, sge_tb.dut);
+      $dumpvars(2, sge_tb.dut);
+      $display("FIGURE dump_start_ns %0.3f", $realtime);
     end
   end
 
