@@ -1,11 +1,15 @@
 source flow/lib/stage.tcl
 set ::clock_tree_built 1
-open_stage route
-read_spef $build/$block/route.spef
+# The ECO runs twice: the clock pass starts from the routed database and delays early registers,
+# and the hold pass repairs what the clock pass's routed buffers left.
+set pass $::env(PASS)
+set from [dict get {clock route hold eco_clock} $pass]
+open_stage $from
+read_spef $build/$block/$from.spef
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set reports $build/$block/reports
-report_stage eco.before
+report_stage eco_$pass.before
 
 # Only new and resized cells may move, so the placed cells are locked while the edits are legalized.
 set db_block [ord::get_db_block]
@@ -21,11 +25,80 @@ foreach net [$db_block getNets] {
   dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
 
-# hold at the fast corner
-# The margin covers the difference between the flow's two-corner session and sign-off, which times
-# the fast corner alone.
-repair_timing -hold -hold_margin 6
-repair_timing -setup -setup_margin 3
+if {$pass eq "clock"} {
+  # early registers
+  # The tree builder balances gated branches against the rest coarsely, and it hangs a few registers
+  # on nets between buffers. After routing, the output registers of tile 8 and a few others got their
+  # clock up to 134 ps ahead of the registers' mean at SS, where the port registers must lie within
+  # 50 ps of it, and the registers on nets between buffers saw up to 109 ps of slew at TT. Buffers are
+  # put in front of each clock gate whose registers are all early, and in front of the other early
+  # registers of a net, one a round, until each group lies within 25 ps of the mean.
+  proc clock_arrival {pin} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $arrivals core_clk slow]]
+  }
+
+  # clock pin of the first clock gate above a register, or nothing on an ungated branch
+  proc clock_gate {pin} {
+    while {1} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver eq ""} { return "" }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[string match ICG* $master]} { return [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] }
+      if {![regexp {^(BUF|CKINV|INV)} $master]} { return "" }
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+  }
+
+  set registers {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set gate [clock_gate $pin]
+      lappend registers [list $pin [expr {$gate eq "" ? [list net [get_full_name [get_nets -of_objects $pin]]] : [list gate $gate]}]]
+    }
+  }
+  set clock_buffers 0
+  for {set round 0} {$round < 12} {incr round} {
+    sta::worst_slack_cmd max
+    set mean [mean_clock_arrival core_clk slow]
+    set groups [dict create]
+    foreach register $registers {
+      lassign $register pin key
+      dict lappend groups $key [list $pin [expr {[clock_arrival $pin] - $mean}]]
+    }
+    set loads {}
+    dict for {key members} $groups {
+      set offsets [lmap member $members {lindex $member 1}]
+      if {[lindex $key 0] eq "gate" && [tcl::mathfunc::max {*}$offsets] < -25} {
+        lappend loads [list [lindex $key 1]]
+      } else {
+        set early [dict create]
+        foreach member $members {
+          set pin [lindex $member 0]
+          if {[lindex $member 1] < -40} { dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin }
+        }
+        lappend loads {*}[dict values $early]
+      }
+    }
+    utl::info FLW 9 "round $round: [llength $loads] groups early, registers' mean [format %.1f $mean] ps"
+    if {[llength $loads] == 0} break
+    foreach pins $loads {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name eco_clock_$clock_buffers
+      [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
+      incr clock_buffers
+    }
+  }
+  utl::info FLW 8 "$clock_buffers clock buffers ahead of early registers in $round rounds"
+}
+
+# slew, capacitance and timing
+# Sign-off read a few slews over the limit at SS after routing, which the placement estimate missed.
+# The hold margin covers the difference between the flow's two-corner session and sign-off, which
+# times the fast corner alone.
+repair_design
+repair_timing -hold -hold_margin 8
+repair_timing -setup -setup_margin 8
 
 detailed_placement {*}$detail_place_args
 foreach inst $placed {
@@ -46,4 +119,4 @@ foreach net [$db_block getNets] {
   }
 }
 utl::info FLW 7 "$changed nets routed again"
-save_stage eco_edited
+save_stage eco_edited_$pass

@@ -1,6 +1,8 @@
 source flow/lib/stage.tcl
 set ::clock_tree_built 1
-open_stage eco_edited
+set pass $::env(PASS)
+set stage [dict get {clock eco_clock hold eco} $pass]
+open_stage eco_edited_$pass
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set reports $build/$block/reports
 
@@ -10,15 +12,15 @@ set reports $build/$block/reports
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 pin_access
-global_route -use_cugr -congestion_report_file $reports/eco.congestion.rpt
+global_route -use_cugr -congestion_report_file $reports/${stage}.congestion.rpt
 
-detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/eco.antenna.rpt
-save_stage eco
+detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/$stage.antenna.rpt
+save_stage $stage
 
 # extraction drops the router's patches, so it follows the save
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/$block/eco.spef
-read_spef $build/$block/eco.spef
-report_stage eco
+write_spef $build/$block/$stage.spef
+read_spef $build/$block/$stage.spef
+report_stage $stage
