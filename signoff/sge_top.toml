@@ -43,8 +43,8 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
 
