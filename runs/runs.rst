@@ -88,3 +88,48 @@ figures come from the stage's own log. Area is standard-cell area without the ti
      - --
      - --
      - sge_top_global_route.rst
+   * - top, CUGR, M4 clock estimate, two sessions
+     - grt
+     - +7.4
+     - 0
+     - -0.7
+     - 0
+     - --
+     - --
+     - sge_top_global_route.rst
+   * - top, detailed route
+     - route
+     - +13.7
+     - 0
+     - -10.7
+     - --
+     - 0
+     - --
+     - sge_top_first_pass.rst
+   * - top, ECO hold repair
+     - eco
+     - +13.0
+     - 0
+     - +0.8
+     - --
+     - 0
+     - --
+     - sge_top_first_pass.rst
+   * - top, ECO clock pass
+     - eco (clock)
+     - +0.7
+     - 0
+     - -20.8
+     - --
+     - 0
+     - --
+     - sge_top_first_pass.rst
+   * - top, ECO hold pass
+     - sign-off (FAIL)
+     - -2.1
+     - -2.1
+     - +0.8
+     - --
+     - router 0, deck not finished
+     - 2,166
+     - sge_top_first_pass.rst

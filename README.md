@@ -8,63 +8,63 @@ they disagree. The top (sge_top) holds the APB registers and fault status, the s
 weight-fill port and eight fakeram_256x64 SRAMs, and drives 48 lanes of 20-bit partial sums on the east
 edge. Full load is 384 multiply-accumulates per cycle with a fixed latency of 8 core cycles.
 
-![sge_top placed](runs/sge_top_place.png)
+![sge_top routed](runs/sge_top_final.png)
 
 The specification is doc/specification.rst, the ports and registers are in doc/interface.rst, and the
 design review is doc/design_review.rst.
 
 ## Status
 
-The tile is routed to GDS and its full sign-off run gives SIGNOFF PASS (27 checks passed). The top is placed, scan-stitched and clock-tree
-built, but it is not routed: global routing of the top is the open work, so the design is not signed
-off. RTL freeze has not been declared.
+Both levels are routed to GDS. The tile's full sign-off run gives SIGNOFF PASS (27 checks). The top
+is routed with CUGR, repaired by a two-pass ECO and run through sign-off, which fails: one open net
+left by the ECO, a setup miss of 2.1 ps on one input path, clock-pin slews of 74 ps at five registers,
+six slews over the Liberty limit, a static IR drop of 3.9 % against 2.0 %, and the gate-level bench
+from random starts. The design is therefore not signed off. The RTL is frozen at commit f509320.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 1.0 ns | setup slack +16.5 ps, hold +6.6 ps (FF), SIGNOFF PASS | tile sign-off |
-| Core clock at SS, top | 1.0 ns | +13.6 ps setup, +7.9 ps hold after the clock tree, not routed | top cts stage |
+| Core clock at SS, tile | 1.0 ns | setup +16.5 ps, hold +6.6 ps (FF), SIGNOFF PASS | tile sign-off |
+| Core clock at SS, top | 1.0 ns | setup -2.1 ps (one input path), hold +0.8 ps (FF) | top sign-off |
 | Latency | at most 13 cycles | 8 cycles, asserted for every slice | bench |
-| Throughput | 384 MAC per cycle | 384 | bench, workload run |
+| Throughput | 384 MAC per cycle | 384 | bench, workload run, both levels |
 | Tile cells | about 27,000 | 27,289 synthesized, 30,703 placed | trial synthesis, tile sign-off |
 | Top cells | about 12,000 | 8,818 synthesized | trial synthesis |
 | Tile utilization | 58 % | 59.5 % placed, 62.2 % routed | floorplan check, tile sign-off |
 | Top utilization | 53 % | 53.0 % placed | floorplan check |
-| Top aspect ratio | about 3:2 | 1.49 | floorplan check |
+| Top aspect ratio | about 3:2 | 1.49 (401.38 x 270.0 um die) | floorplan check |
 | Channels | at most 10 um | 8.10 um | floorplan check |
-| SLVT share | at most 35 % | 0.4 % of tile cells after placement | tile place stage |
+| SLVT share | at most 35 % | 0.4 % of tile cells, 0.8 % of top cells | place and grt stages |
 | Static IR drop, tile | 1.0 % | 0.27 % | tile sign-off |
-| Static IR drop, top | 2.0 % | not run | |
-| Idle power ratio | at most 15 % | not run | |
-| Four-tile power ratio | at most 45 % | not run | |
-| Tile power, workload | | 14.90 mW | tile sign-off |
-| Tile clock skew and latency | | 39.4 ps, 219 ps at SS | tile sign-off |
-| Tile DRC and router violations | 0 | 0 and 0 | tile sign-off |
-| Coverage | 90 % of lines and branches | 100 % and 100 %, both levels | CI |
+| Static IR drop, top | 2.0 % | 3.93 % VDD, 3.46 % VSS | top sign-off |
+| Idle power ratio | at most 15 % | 2.78 % | power-ratio script |
+| Four-tile power ratio | at most 45 % | 38.38 % | power-ratio script |
+| Power, workload | | tile 14.90 mW, top 246.87 mW with SRAMs | sign-off of each level |
+| M6 nets over a tile row | about 570 of 1,383 tracks | 584 | sge_top-tracks |
+| Port skew, top | 50 ps | within 50 ps | top sign-off |
+| Flat timing | 0 | setup -2.0 ps (same input path), hold +0.8 ps, boundary paths at least +7.8 ps | flat timing script |
+| DRC and router violations | 0 | tile 0 and 0, top router 0 | sign-off, route logs |
+| Coverage | 90 % of lines and branches | 100 % and 100 %, both levels | CI, top sign-off |
 
-The figures come from builds of commit e560069 on the build folder of one machine: the tile from
-`make sge_tile-views` and `signoff run signoff/sge_tile.toml`, the top from `make sge_top-cts`, and
-the placement figures from `make check-floorplan`. runs/runs.rst lists the runs, and runs/signoff.csv
-holds the tile's recorded sign-off figures.
+The tile's figures come from its sign-off run on a build of commit e560069, whose tile sources are
+unchanged since. The top's figures come from a build of commit f890571 (make through
+build/sge_top/final.gds, the ECO's hold pass run by hand with 10 threads) and its sign-off run
+(runs/sge_top_first_pass.rst). The power ratios are from `make power-ratios` on the final netlists of
+both levels with their extracted parasitics, at the same commit. runs/runs.rst lists the runs.
 
-Open items are listed in signoff/pending. The main ones are:
+Open items are listed in signoff/pending, each with its figure and cause. The main ones are:
 
-- The top is not routed. FastRoute did not clear its overflow over the third tile column, and the CUGR
-  router, which did, leaves net trees that repair_design cannot rebuild (RSZ-0074), so the top's
-  global-route stage stops (runs/sge_top_global_route.rst).
-- Without a routed top there is no top GDS, top sign-off, flat timing, top scan shift or power ratio
-  yet. scripts/flat_timing.sh, scripts/power_ratios.sh and the top part of scripts/scan_shift.sh are
-  written but have not been run on final netlists of both levels.
-- The top's scan stage unhooks scan_out[0] from a tie-low net that also drives prdata[19] to
-  prdata[31], but the kept net still carries the name scan_out[0], so the written netlist drives that
-  port from the tie cell and from chain 0. Icarus rejects the netlist and flat timing finds 14 partly
-  annotated drivers. The kept net must be renamed in flow/sge_top/scan.tcl.
-- Flat timing on a stand-in top (clock-tree database, estimated parasitics) read -1.9 ps setup at SS and
-  -28.0 ps hold at FF. These figures do not predict the routed top. The top scan shift passed on a
-  stand-in with the scan_out[0] short mended by hand in the copy, and failed with one SI pin tied low.
-- The power-ratio script leaves the activity of logic between registers to the analysis tool, which
-  put tile 0's workload power at 51.3 mW against 15.0 mW from a gate-level replay of the same window
-  and 14.90 mW from the tile's sign-off. That inflates full load and lowers both ratios, so the method
-  must change before its ratios count.
+- One net (net233) is open after the ECO's clock pass. repair_design resized a cell on it, and the ECO
+  routes again only nets whose connections changed. The ECO must also route the nets of resized cells.
+- The static IR drop at the top is 3.93 % on VDD at a tile's supply pin and 3.46 % on VSS at an SRAM,
+  against 2.0 %, with an average of 0.85 %. The path from the bump pads to the macros' pins has not
+  been analysed.
+- The top's gate-level bench fails from random starts, because the tile's bank_reuse assertion is
+  armed by the tile's rst_n, which comes from a top register that starts random. The RTL is frozen, so
+  the assertion was left as it is.
+- The top's scan shift failed on chain 6 (an off-by-one shift) on the first ECO's netlist, and the
+  final netlist was not simulated. The tile's scan shift passed on its final netlist.
+- There is no clock-path slew limit in the SDC, so the project has no own slew measurement; sign-off's
+  clock-pin slew check at TT stands.
 
 ## Tools
 
@@ -89,6 +89,11 @@ levels. The top is built there on views of the placed tile.
 |---|---|
 | `make sge_tile-views` | tile from synthesis to GDS and its views (LEF, Liberty by corner, netlist, SPEF) |
 | `make sge_top-cts` | top through scan and clock tree, on the routed tile's views |
+| `make build/sge_top/final.gds` | top through global route, detailed route and both ECO passes to GDS |
+| `make sge_top-tracks` | M6 nets over each tile row, from the top's global route |
+| `make flat-timing` | flat timing of the top with the tiles' netlists and parasitics |
+| `make scan-shift` | scan shift through every chain of the tile and of the top |
+| `make power-ratios` | the idle and four-tile power ratios from gate-level activity of both levels |
 | `make check-floorplan` | floorplan and scan targets on both placed levels |
 | `make signoff` | both levels to GDS, the sign-off command on each, hand-off views and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels under build/handoff |
