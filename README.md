@@ -42,11 +42,12 @@ from random starts. The design is therefore not signed off. The RTL is frozen at
 | M6 nets over a tile row | about 570 of 1,383 tracks | 584 | sge_top-tracks |
 | Port skew, top | 50 ps | within 50 ps | top sign-off |
 | Flat timing | 0 | setup -2.0 ps (same input path), hold +0.8 ps, boundary paths at least +7.8 ps | flat timing script |
-| DRC and router violations | 0 | tile 0 and 0, top router 0 | sign-off, route logs |
+| DRC and router violations | 0 | tile 0 and 0, top 0 on the clock pass's GDS and router 0 | sign-off, route logs |
 | Coverage | 90 % of lines and branches | 100 % and 100 %, both levels | CI, top sign-off |
 
-The tile's figures come from its sign-off run on a build of commit e560069, whose tile sources are
-unchanged since. The top's figures come from a build of commit f890571 (make through
+The tile's figures come from its sign-off run at commit aaea0f5 (SIGNOFF PASS, 27 checks), on a build
+of commit e560069. Between the two commits the tile's RTL and flow differ only in a
+clock parasitics setting that the tile does not use. The top's figures come from a build of commit f890571 (make through
 build/sge_top/final.gds, the ECO's hold pass run by hand with 10 threads) and its sign-off run
 (runs/sge_top_first_pass.rst). The power ratios are from `make power-ratios` on the final netlists of
 both levels with their extracted parasitics, at the same commit. runs/runs.rst lists the runs.
