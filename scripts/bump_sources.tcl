@@ -3,7 +3,8 @@
 # pad becomes three feed points on every M9 strap of its net that it covers.
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "signoff/sge_top.sources.toml"}]
-read_db $build/sge_top/floorplan.odb
+set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/sge_top/floorplan.odb"}]
+read_db $odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]

@@ -116,10 +116,24 @@ if [ "$level" = sge_top ]; then
   sram=("$out/fakeram_256x64.v")
 fi
 
+# Read without their timing paths, the models have no delay, and a register whose clock comes
+# through more buffers of the tree than its neighbour's samples in a later delta cycle, after the
+# neighbour has changed: on the top, chain 6 lost one bit that way. A copy of the sequential models
+# gives Q and QN 100 ps, a clock-to-output of the kit's order, so every register samples first.
+seq_models=("$models"/asap7sc7p5t_SEQ_RVT_TT_*.v)
+[ "${#seq_models[@]}" -eq 1 ] && [ -f "${seq_models[0]}" ] || fail "no single sequential model file in $models"
+sed -E 's/^([[:space:]]*)buf \((QN?), /\1buf #0.1 (\2, /' "${seq_models[0]}" > "$out/seq_models.v"
+delayed=$(grep -c 'buf #0.1 (Q' "$out/seq_models.v" || true)
+[ "$delayed" -gt 0 ] || fail "no register output found to delay in ${seq_models[0]}"
+other_models=()
+for model in "$models"/asap7sc7p5t_*_RVT_TT_*.v; do
+  [ "$model" = "${seq_models[0]}" ] || other_models+=("$model")
+done
+
 # compile
 # the kit's models carry timing paths that icarus does not support, and are read without them
 if ! iverilog -g2012 -o "$out/$bench.vvp" -s "$bench" "$out/netlist.v" "${sram[@]}" \
-    "$models"/asap7sc7p5t_*_RVT_TT_*.v "tests/scan_shift/$bench.sv" > "$out/compile.log" 2>&1; then
+    "${other_models[@]}" "$out/seq_models.v" "tests/scan_shift/$bench.sv" > "$out/compile.log" 2>&1; then
   grep -v 'sorry: ifnone with an edge-sensitive path' "$out/compile.log" || true
   fail "icarus could not compile the netlist, see $out/compile.log"
 fi

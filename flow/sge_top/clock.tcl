@@ -51,6 +51,9 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
 # Buffers stand only in the strips and channels, and the tree builder gives some leaf buffers
 # registers in two of them, up to 90 um apart. Such a leaf is split by strip or channel, with a copy
 # of the buffer for each further group, and every leaf buffer is moved to the middle of its registers.
+# repair_clock_nets can then put a buffer on a long leaf that again serves two channels (a leaf of 85 um
+# across a tile gave 74 ps of slew at TT, against 60), so the split is made once more after it, on
+# every buffer that drives registers.
 set edges {}
 foreach iterm $tile_pins {
   set box [[$iterm getInst] getBBox]
@@ -65,43 +68,58 @@ proc region {x} {
   }
   return $region
 }
-set copies 0
-foreach inst [$db_block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  set groups [dict create]
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-      dict lappend groups [region [lindex [[$iterm getInst] getLocation] 0]] $iterm
+proc split_leaves {pattern} {
+  set db_block [ord::get_db_block]
+  set copies 0
+  foreach inst [$db_block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set groups [dict create]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict lappend groups [region [lindex [[$iterm getInst] getLocation] 0]] $iterm
+      }
+    }
+    if {[dict size $groups] == 0} continue
+    set ordered [lsort -integer -decreasing -index 1 [lmap {key members} $groups {list $key [llength $members]}]]
+    foreach entry $ordered {
+      set members [dict get $groups [lindex $entry 0]]
+      set x [expr {round([mean [lmap iterm $members {lindex [[$iterm getInst] getLocation] 0}]])}]
+      set y [expr {round([mean [lmap iterm $members {lindex [[$iterm getInst] getLocation] 1}]])}]
+      if {$entry eq [lindex $ordered 0]} {
+        $inst setLocation $x $y
+        continue
+      }
+      set name [$inst getName]_copy_$copies
+      while {[$db_block findInst $name] ne "NULL"} { set name ${name}_1 }
+      set copy [odb::dbInst_create $db_block [$inst getMaster] $name]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      set net [odb::dbNet_create $db_block ${name}_net]
+      $net setSigType CLOCK
+      [$copy findITerm Y] connect $net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
     }
   }
-  if {[dict size $groups] == 0} continue
-  set ordered [lsort -integer -decreasing -index 1 [lmap {key members} $groups {list $key [llength $members]}]]
-  foreach entry $ordered {
-    set members [dict get $groups [lindex $entry 0]]
-    set x [expr {round([mean [lmap iterm $members {lindex [[$iterm getInst] getLocation] 0}]])}]
-    set y [expr {round([mean [lmap iterm $members {lindex [[$iterm getInst] getLocation] 1}]])}]
-    if {$entry eq [lindex $ordered 0]} {
-      $inst setLocation $x $y
-      continue
-    }
-    set copy [odb::dbInst_create $db_block [$inst getMaster] [$inst getName]_copy_$copies]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    set net [odb::dbNet_create $db_block [$inst getName]_copy_${copies}_net]
-    [$copy findITerm Y] connect $net
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    incr copies
-  }
+  return $copies
 }
+set copies [split_leaves clkbuf*]
 utl::info FLW 124 "$copies leaf buffers copied to serve their registers in another strip or channel"
 set_placement_padding -global -left 1 -right 1
 detailed_placement {*}$detail_place_args
 estimate_parasitics -placement
 repair_clock_nets
+set copies [split_leaves *]
+utl::info FLW 125 "$copies buffers copied after the clock nets' repair"
+if {$copies > 0} {
+  detailed_placement {*}$detail_place_args
+  estimate_parasitics -placement
+  repair_clock_nets
+}
 
 # tile trunk
 # A buffer at the clock pin starts a trunk east along the middle of the array, repeated west of

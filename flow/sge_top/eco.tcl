@@ -24,6 +24,12 @@ set connections {}
 foreach net [$db_block getNets] {
   dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
+# A resized or moved cell keeps its old wires, whose ends then miss its pins: the clock pass of the
+# first run left one net open that way. Each cell's master and place are kept to find them.
+set cells {}
+foreach inst [$db_block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 
 if {$pass eq "clock"} {
   # early registers
@@ -97,9 +103,61 @@ if {$pass eq "clock"} {
 # The hold margin covers the difference between the flow's two-corner session and sign-off, which
 # times the fast corner alone.
 repair_design
-repair_timing -hold -hold_margin 8
-repair_timing -setup -setup_margin 8
 
+# repair_design reads the new nets by wire load (EST-0027) and left six outputs over the slew limit
+# of 320 ps at SS in the first run (a BUFx2 driving one act_data bit to three tiles, 361 ps). Each
+# output over 300 ps at the slow corner gets the next larger cell of its kind and threshold voltage.
+proc stronger {master} {
+  global dont_use_cells
+  if {![regexp {^([A-Z]+[0-9]*)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> kind drive f vt]} { return "" }
+  set best ""
+  set best_drive 1000
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${kind}x(\[0-9\]+)f?_ASAP7_75t_${vt}\$" $name -> size] || $size <= $drive || $size >= $best_drive} continue
+      set barred 0
+      foreach pattern $dont_use_cells { if {[string match $pattern $name]} { set barred 1 } }
+      if {!$barred} {
+        set best $name
+        set best_drive $size
+      }
+    }
+  }
+  return $best
+}
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  set slow {}
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {[get_property $pin slew_max] > 300} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] getType] eq "CORE"} { lappend slow $inst }
+    }
+  }
+  if {[llength $slow] == 0} break
+  foreach inst $slow {
+    set master [stronger [[$inst getMaster] getName]]
+    if {$master eq ""} {
+      utl::warn FLW 10 "[$inst getName] ([[$inst getMaster] getName]) is over 300 ps of slew and has no larger size"
+      continue
+    }
+    replace_cell [$inst getName] $master
+    incr upsized
+  }
+}
+utl::info FLW 11 "$upsized cells resized for slew"
+
+# Sign-off read -2.1 ps of setup where the first run's last flow session read +12.3 ps (an input path
+# to u_loader.sram_ce[2]), so setup is repaired to 15 ps.
+repair_timing -hold -hold_margin 8
+repair_timing -setup -setup_margin 15
+
+# resized cells may move
+foreach inst $placed {
+  set name [$inst getName]
+  if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} { $inst setPlacementStatus PLACED }
+}
 detailed_placement {*}$detail_place_args
 foreach inst $placed {
   $inst setPlacementStatus PLACED
@@ -118,5 +176,19 @@ foreach net [$db_block getNets] {
     incr changed
   }
 }
-utl::info FLW 7 "$changed nets routed again"
+set moved {}
+foreach inst [$db_block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend moved $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+      }
+    }
+  }
+}
+utl::info FLW 7 "$changed nets routed again, [llength $moved] cells resized or moved"
 save_stage eco_edited_$pass

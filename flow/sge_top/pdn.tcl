@@ -18,20 +18,27 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # mesh
-# M8 runs east-west over the tile rows, where the top's signals have M6 alone. Every via stack from M8
-# down to the tiles' M5 pins leaves M6 pads across the row, so the stacks are cut to four cut rows
-# (about six tracks a strap instead of 26). At 10.8 um the straps take about 100 of a row's 1,367 M6
-# tracks, and the 570 that the signals need fill 60 % of the derated rest. A wider pitch would save
-# tracks that are not short and lengthen the M5 runs from the cells to the stacks.
-set m8_pitch 10.8
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$m8_pitch / 2 - 1.6}] -pitch $m8_pitch -offset 2.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+# M8 runs east-west over the tile rows, where the top's signals have M6 alone, and M9 north-south.
+# Neither carries signals, so both are as dense as the rules allow: a strap of each net every 5.8 um,
+# 1.9 um wide, so that the straps stand 1.0 um apart, the deck's spacing beside edges of 1 um or
+# longer, and a 16 um bump pad covers two or three M9 straps of its net. With 1.6 um straps every
+# 10.8 um the first full pass read a static drop of 3.93 % on VDD and 3.46 % on VSS against 2.0 %;
+# on the same routed database with this mesh it read 1.67 % and 1.81 % (runs/sge_top_ir.rst).
+# Every via stack from M8 down to M5 leaves M6 pads across a tile row, so the stacks in the strips and
+# channels are cut to four cut rows. Over the tiles, where each tile's current enters at its M5
+# straps, the stacks have ten cut rows: in the same comparison four rows left the tiles at up to
+# 2.06 %. Their pads then cover about 390 of a tile row's 1,384 M6 tracks, against 88 before, and the
+# signals need about 590 of the rest.
+set mesh_pitch 5.8
+set mesh_width 1.9
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 2.7
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
 define_pdn_grid -name tile -macro -cells sge_tile -halo {0 0 0 0}
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078 -max_rows 10
 
 # srams
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -halo {0.54 0.54 0.54 0.54}
