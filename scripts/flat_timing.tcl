@@ -150,7 +150,7 @@ sta::set_gated_clk_checks_enabled 1
 read_parasitics
 
 # Every driver with a net must be annotated in full. The outputs of the clock tree's dummy loads
-# have no net and are left out of the count.
+# have no net, and inputs that nothing reads have no load, so both are left out of the count.
 set annotation_report $out/${mode}_$corner.annotation.rpt
 report_parasitic_annotation -report_unannotated > $annotation_report
 set lines [split [read [set file [open $annotation_report]]] "\n"]
@@ -159,6 +159,7 @@ set section ""
 set unannotated 0
 set partial -1
 set dangling 0
+set unread 0
 foreach line $lines {
   if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
     set section unannotated
@@ -168,7 +169,14 @@ foreach line $lines {
   } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
     set pin [get_pins -quiet $name]
     if {[llength [get_ports -quiet $name]] == 1} {
-      incr unannotated
+      # an input port that nothing reads has no net in the parasitics
+      set net [get_nets -quiet $name]
+      if {[get_property [get_ports $name] direction] eq "input" && ($net eq ""
+          || ([llength [get_pins -quiet -of_objects $net]] == 0 && [llength [get_ports -quiet -of_objects $net]] == 1))} {
+        incr unread
+      } else {
+        incr unannotated
+      }
     } elseif {[llength $pin] != 1} {
       error "unannotated driver $name is no single pin or port"
     } elseif {[$pin net] eq "NULL"} {
@@ -200,7 +208,7 @@ note "flat timing of sge_top, $mode mode, $corner corner, $check"
 note "netlists: $top_netlist $tile_netlist"
 note "parasitics: $top_spef, and $tile_spef on [join $tiles {, }]"
 note "sdc: $sdc"
-note "drivers without parasitics: $unannotated, partially annotated: $partial, without a net: $dangling"
+note "drivers without parasitics: $unannotated, partially annotated: $partial, without a net: $dangling, unread inputs: $unread"
 foreach reference [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $reference ,] clock pin
   note "port budgets of $clock count from $pin"

@@ -73,8 +73,11 @@ proc split_leaves {pattern} {
   set copies 0
   foreach inst [$db_block getInsts] {
     if {![string match $pattern [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    # the tree's dummy loads drive no net
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
     set groups [dict create]
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    foreach iterm [$output getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
         dict lappend groups [region [lindex [[$iterm getInst] getLocation] 0]] $iterm
       }

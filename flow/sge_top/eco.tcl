@@ -127,26 +127,34 @@ proc stronger {master} {
   return $best
 }
 set upsized 0
+set buffered 0
+set dbu [$db_block getDbUnitsPerMicron]
 for {set round 0} {$round < 3} {incr round} {
   set slow {}
   foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     if {[get_property $pin slew_max] > 300} {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {[[$inst getMaster] getType] eq "CORE"} { lappend slow $inst }
+      if {[[$inst getMaster] getType] eq "CORE"} { lappend slow [list $inst $pin] }
     }
   }
   if {[llength $slow] == 0} break
-  foreach inst $slow {
+  foreach entry $slow {
+    lassign $entry inst pin
     set master [stronger [[$inst getMaster] getName]]
-    if {$master eq ""} {
-      utl::warn FLW 10 "[$inst getName] ([[$inst getMaster] getName]) is over 300 ps of slew and has no larger size"
+    if {$master ne ""} {
+      replace_cell [$inst getName] $master
+      incr upsized
       continue
     }
-    replace_cell [$inst getName] $master
-    incr upsized
+    # A register has no larger size (the first ECO met one driving three tiles): its net gets a
+    # buffer beside it, which then drives the wire.
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets -of_objects $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_slew_$buffered
+    incr buffered
   }
 }
-utl::info FLW 11 "$upsized cells resized for slew"
+utl::info FLW 11 "$upsized cells resized and $buffered outputs buffered for slew"
 
 # Sign-off read -2.1 ps of setup where the first run's last flow session read +12.3 ps (an input path
 # to u_loader.sram_ce[2]), so setup is repaired to 15 ps.
