@@ -159,6 +159,13 @@ utl::info FLW 11 "$upsized cells resized and $buffered outputs buffered for slew
 # Sign-off read -2.1 ps of setup where the first run's last flow session read +12.3 ps (an input path
 # to u_loader.sram_ce[2]), so setup is repaired to 15 ps.
 repair_timing -hold -hold_margin 8
+# In the hold pass, which starts from CUGR's route of the clock pass, setup repair stopped at once on
+# a net whose driver and one load share a cell of the routing grid: the resizer found a route to one of
+# its two pins (RSZ-0074, net233), with and without buffering and with the guides cleared. That pass
+# therefore repairs setup on placement estimates of the nets.
+if {$pass eq "hold"} {
+  estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin 15
 
 # resized cells may move
