@@ -133,3 +133,48 @@ figures come from the stage's own log. Area is standard-cell area without the ti
      - router 0, deck not finished
      - 2,166
      - sge_top_first_pass.rst
+   * - top, second pass, denser mesh, global route
+     - grt
+     - +16.8
+     - 0
+     - -1.9
+     - 0
+     - --
+     - --
+     - sge_top_second_pass.rst
+   * - top, second pass, detailed route
+     - route
+     - +19.5
+     - 0
+     - -38.0
+     - --
+     - 0
+     - --
+     - sge_top_second_pass.rst
+   * - top, second pass, ECO clock pass
+     - eco (clock)
+     - +2.7
+     - 0
+     - +2.5
+     - --
+     - 0
+     - --
+     - sge_top_second_pass.rst
+   * - top, second pass, ECO hold pass, ten-row stacks
+     - sign-off (FAIL)
+     - +19.6
+     - 0
+     - +7.9
+     - --
+     - router 0, deck 599 (M6.W.2)
+     - 2,156
+     - sge_top_second_pass.rst
+   * - top, second pass, detour pass, eight-row stacks
+     - sign-off (OPEN: gatesim, record)
+     - +18.4
+     - 0
+     - +7.1
+     - --
+     - router 0, deck 0
+     - 2,156
+     - sge_top_second_pass.rst

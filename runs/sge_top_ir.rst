@@ -91,7 +91,7 @@ tracks of a tile row that a supply shape covers (scripts/ir_mesh/m6_tracks.tcl),
      - 14.0, 2.00
      - 14.3, 2.05
      - --
-   * - v13 (chosen)
+   * - v13
      - 1.9 / 5.8
      - 4 / 10
      - 11.7, 1.67
@@ -112,5 +112,33 @@ Findings
   edges of 1 um or longer (M8.S.8, M9.S.8), read in the deck, not run: v13 keeps 1.0 um with
   1.9 um straps at 5.8 um.
 
-v13 went into flow/sge_top/pdn.tcl. Its figures come from the old routed database; the rebuilt top's
-own drop is in its sign-off run.
+v13 went into flow/sge_top/pdn.tcl, and the top was rebuilt from its floorplan with it (second full
+pass, build of 8d8f585 with the ECO fixes after it). Its sign-off read 1.68 % on VDD (at u_tile_8) and
+1.92 % on VSS (at a clock buffer in the west strip), but the deck failed 599 times on M6.W.2: the M6
+pads of the ten-row stacks stand 0.756 um tall, and M6 may be at most 0.64 um tall. Eight rows give
+0.60 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant, on the second pass's routed database
+     - M8 and M9 straps
+     - Stack cut rows
+     - Worst VDD (mV, %)
+     - Worst VSS (mV, %)
+     - M6 tracks
+   * - second pass as built
+     - 1.9 / 5.8
+     - 4 / 10
+     - 11.7, 1.68
+     - 13.4, 1.92
+     - about 385
+   * - r8 (now in pdn.tcl)
+     - 1.9 / 5.8
+     - 4 / 8
+     - 12.6, 1.81
+     - 13.7, 1.95
+     - 318
+
+r8 leaves 0.3 mV of the 14 mV on VSS. A wider margin needs more of the tile rows' M6 or a change of
+the tiles' own supply straps.

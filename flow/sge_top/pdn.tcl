@@ -23,12 +23,15 @@ add_pdn_connect -grid top -layers {M2 M5}
 # 1.9 um wide, so that the straps stand 1.0 um apart, the deck's spacing beside edges of 1 um or
 # longer, and a 16 um bump pad covers two or three M9 straps of its net. With 1.6 um straps every
 # 10.8 um the first full pass read a static drop of 3.93 % on VDD and 3.46 % on VSS against 2.0 %;
-# on the same routed database with this mesh it read 1.67 % and 1.81 % (runs/sge_top_ir.rst).
+# on the same routed database with this mesh and ten cut rows over the tiles it read 1.67 % and
+# 1.81 % (runs/sge_top_ir.rst).
 # Every via stack from M8 down to M5 leaves M6 pads across a tile row, so the stacks in the strips and
 # channels are cut to four cut rows. Over the tiles, where each tile's current enters at its M5
-# straps, the stacks have ten cut rows: in the same comparison four rows left the tiles at up to
-# 2.06 %. Their pads then cover about 390 of a tile row's 1,384 M6 tracks, against 88 before, and the
-# signals need about 590 of the rest.
+# straps, the stacks have eight cut rows, whose M6 pads stand 0.60 um tall: ten rows gave 0.756 um,
+# which the deck forbids (M6.W.2, at most 0.64 um), and four rows left the tiles at up to 2.06 % in
+# the comparison. On the second full pass's routed database, eight rows read 1.81 % on VDD and
+# 1.95 % on VSS. The pads cover about 320 of a tile row's 1,384 M6 tracks, against 88 with the first
+# mesh, and the signals need about 580 of the rest.
 set mesh_pitch 5.8
 set mesh_width 1.9
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch -offset 2.7
@@ -38,7 +41,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
 define_pdn_grid -name tile -macro -cells sge_tile -halo {0 0 0 0}
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078 -max_rows 10
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 # srams
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -halo {0.54 0.54 0.54 0.54}
