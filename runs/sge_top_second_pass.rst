@@ -106,7 +106,13 @@ at scan_out[0]``). On the first pass's netlist, where chain 6 had failed, it pas
 
 Flat timing on this build::
 
-FLAT_THIRD
+   mode   corner check   worst ps      tns ps top>tile ps tile>top ps tile>tile ps  in tile ps  seconds
+   func   slow  setup     -132.8      -132.8      -132.8       405.8        499.8        16.5      302
+   func   fast  hold         6.6         0.0        11.3        12.5         99.6         6.6      282
+   shift  slow  setup      439.6         0.0      8867.2      9405.8       9499.8      9016.5      267
+   shift  fast  hold         6.6         0.0        11.3        12.5         99.6         6.6      278
+
+The one setup miss is net10220, as before: -132.8 ps. Unread inputs are now counted apart (18).
 
 ``make flat-timing`` on this build began to rebuild the top from its floorplan, since pdn.tcl had
 changed; it was stopped in detailed routing. That build, with eight-row stacks from the floorplan,

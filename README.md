@@ -43,7 +43,7 @@ The RTL is frozen at commit f509320.
 | Power, workload | | tile 14.90 mW, top 247.88 mW with SRAMs | sign-off of each level |
 | M6 nets over a tile row | about 570 of 1,383 tracks | 580, with supply pads on about 320 | sge_top-tracks, scripts/ir_mesh/m6_tracks.tcl |
 | Port skew, top | 50 ps | 38.8 ps | top sign-off |
-| Flat timing | 0 | setup -132.9 ps on one detoured net, hold +6.6 ps, boundary hold at least +11.2 ps | flat timing script |
+| Flat timing | 0 | setup -132.8 ps on one detoured net, hold +6.6 ps, boundary hold at least +11.3 ps | flat timing script |
 | DRC and router violations | 0 | tile 0 and 0, top deck passed (258 rules), router 0 | sign-off, route logs |
 | Coverage | 90 % of lines and branches | 100 % and 100 %, both levels | CI, top sign-off |
 
@@ -68,7 +68,7 @@ Open items are listed in signoff/pending, each with its figure and cause. The ma
   then of the top, which did not fit in this pass.
 - One net (net10220, a buffer to the act_data[25] pins of three tiles) was routed by the ECO up a
   channel and back, 737 um for pins 179 um apart, and routed again the same way by the detour pass.
-  Its 1.56 ns of slew at u_tile_11 gives -132.9 ps in flat timing; the top's own timing passes it
+  Its 1.56 ns of slew at u_tile_11 gives -132.8 ps in flat timing; the top's own timing passes it
   through the tile's timing view.
 - The top's static drop on VSS is 1.95 % against 2.0 %, with 0.3 mV to spare.
 - The top's scan shift passed on its final netlist (9 chains at 100 MHz) once the simulation gives the
