@@ -1,10 +1,13 @@
-THREADS ?= 6
 BUILD ?= build
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-export BUILD THREADS
+# Thread counts are pinned, since detailed routing depends on them: the tile builds on 8 threads and
+# the top on 12. THREADS on make's command line sets both.
+TILE_THREADS ?= $(or $(THREADS),8)
+TOP_THREADS ?= $(or $(THREADS),12)
+export BUILD TILE_THREADS TOP_THREADS
 
 YOSYS = TERM=dumb TMPDIR=/tmp yosys -q
-OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:

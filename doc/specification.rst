@@ -454,6 +454,17 @@ The west strip is 51.79 um wide, the channels 8.10 um, and top utilization at pl
 goal follows from these figures. Later RTL changes need a reason from a report, a review finding or a failing
 test.
 
+Utilization targets
+-------------------
+
+The tile's target of 58% is measured as its outline was derived: the synthesized, scan-swapped cells and the
+taps of the tile's floorplan database, over its core, within one point, since the tile's height steps by 2.16 um.
+The top's target of 53% is measured in the flat definition above, at placement: the placed standard cells of the
+top, twelve times the placed cells of the tile (the area from which the top's outline is sized) and the SRAMs,
+over the top's core, within half a point. The floorplan check (scripts/check_floorplan.tcl) fails outside these
+bands. It also prints the tile's placed and routed figures and the top's sums at the floorplan and after routing,
+for information only: clock tree, repair and hold buffers add to them.
+
 Top signals over the tiles
 --------------------------
 
@@ -549,7 +560,9 @@ Threshold voltages
 ==================
 
 Cells are mapped to LVT, which may be used without limit. SLVT cells are used on critical paths and make up at
-most 35% of the cells at each level, counted on the final netlist by the project's SLVT share script.
+most 35% of the cells at each level, and over both levels with every tile copy counted. The project's SLVT share
+script (scripts/check_slvt.tcl) counts the standard cells of class CORE in the final database of each level (taps,
+fill and macros are not counted) and fails ``make signoff`` above the limit.
 
 
 Checksum coverage

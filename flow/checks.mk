@@ -2,10 +2,14 @@
 flat-timing: $(BUILD)/sge_top/final.v $(BUILD)/sge_tile/final.v scripts/flat_timing.sh scripts/flat_timing.tcl | libs
 	scripts/flat_timing.sh
 
-# scan shift through every chain of the tile, then of the top with its tiles
-scan-shift: $(BUILD)/sge_top/final.v $(BUILD)/sge_tile/final.v scripts/scan_shift.sh \
-    tests/scan_shift/scan_shift_tb.sv tests/scan_shift/scan_shift_top_tb.sv
+# scan shift through every chain of the tile, and of the top with its tiles
+scan-shift: scan-shift-tile scan-shift-top
+
+scan-shift-tile: $(BUILD)/sge_tile/final.v scripts/scan_shift.sh tests/scan_shift/scan_shift_tb.sv
 	scripts/scan_shift.sh sge_tile
+
+scan-shift-top: $(BUILD)/sge_top/final.v $(BUILD)/sge_tile/final.v scripts/scan_shift.sh \
+    tests/scan_shift/scan_shift_top_tb.sv
 	scripts/scan_shift.sh sge_top
 
-.PHONY: flat-timing scan-shift
+.PHONY: flat-timing scan-shift scan-shift-tile scan-shift-top

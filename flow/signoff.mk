@@ -20,19 +20,34 @@ handoff: $(SGE_TILE_VIEWS) $(SGE_TOP_VIEWS) $(BUILD)/sge_tile/final.gds $(BUILD)
 	done
 
 # Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own
-# checks. Every step runs even when an earlier one fails, and the target fails if any did.
+# checks. Every step runs even when an earlier one fails, and the target fails if any did. Four steps
+# run side by side: while the top is built, the tile's sign-off and scan shift run beside it.
+SIGNOFF_STEPS ?= 4
+SIGNOFF_JOBS_TILE ?= 3
+SIGNOFF_JOBS_TOP ?= 8
+
 signoff:
-	$(MAKE) -k signoff-steps
+	$(MAKE) -k -j$(SIGNOFF_STEPS) signoff-steps
 
 signoff-tile: $(SGE_TILE_VIEWS) $(BUILD)/sge_tile/final.gds
-	signoff run signoff/sge_tile.toml -j $(THREADS)
+	signoff run signoff/sge_tile.toml -j $(SIGNOFF_JOBS_TILE)
 
 signoff-top: signoff-tile $(BUILD)/sge_top/final.gds
-	signoff run signoff/sge_top.toml -j $(THREADS)
+	signoff run signoff/sge_top.toml -j $(SIGNOFF_JOBS_TOP)
 
-signoff-steps: signoff-tile signoff-top handoff four-state scan-shift flat-timing power-ratios check-floorplan
+signoff-steps: signoff-tile signoff-top handoff four-state scan-shift flat-timing power-ratios \
+    check-floorplan-final check-slvt
 
 four-state:
 	scripts/four_state.sh
 
-.PHONY: handoff signoff signoff-tile signoff-top signoff-steps four-state
+# the floorplan check with the routed databases' utilization beside it
+check-floorplan-final: $(BUILD)/sge_tile/final.odb $(BUILD)/sge_top/final.odb \
+    $(foreach level,sge_tile sge_top,$(BUILD)/$(level)/place.odb)
+	LEVELS="sge_tile sge_top" ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl
+
+# SLVT share of the final databases, at each level and over both
+check-slvt: $(BUILD)/sge_tile/final.odb $(BUILD)/sge_top/final.odb scripts/check_slvt.tcl
+	$(OPENROAD) scripts/check_slvt.tcl
+
+.PHONY: handoff signoff signoff-tile signoff-top signoff-steps four-state check-floorplan-final check-slvt

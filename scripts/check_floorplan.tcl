@@ -1,6 +1,8 @@
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set levels [expr {[info exists ::env(LEVELS)] ? $::env(LEVELS) : "sge_tile sge_top"}]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+# ROUTED=1 requires the final databases, whose utilization is shown for information
+set routed_required [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
 
 set passed 0
 set failed 0
@@ -29,11 +31,12 @@ proc area {master} {
   return [expr {[$master getWidth] * [$master getHeight] / 1e6}]
 }
 
-# cell area of a block without its macros
+# cell area of a block without its macros and filler cells
 proc cell_area {block} {
   set total 0.0
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
       set total [expr {$total + [area [$inst getMaster]]}]
     }
   }
@@ -184,6 +187,27 @@ proc read_setup {level} {
   return $settings
 }
 
+# Cell area of a level's database at another stage, for utilization. A missing floorplan fails; a missing
+# routed database fails only when ROUTED=1, and is otherwise shown as not built.
+proc stage_cells {level stage_name required} {
+  global build
+  set path $build/$level/$stage_name.odb
+  if {![file exists $path]} {
+    if {$required} {
+      fail "$level $stage_name database" "$path does not exist"
+    } else {
+      puts "INFO $level $stage_name: $path not built"
+    }
+    return ""
+  }
+  set database [odb::dbDatabase_create]
+  odb::read_db $database $path
+  set block [[$database getChip] getBlock]
+  set result [list [cell_area $block] [core_area $block]]
+  odb::dbDatabase_destroy $database
+  return $result
+}
+
 # inputs
 set blocks [dict create]
 foreach level [lsort -decreasing $levels] {
@@ -237,13 +261,25 @@ foreach level {sge_tile sge_top} {
 }
 
 # tile
-# Placement adds buffers to the floorplan's 58 %, so the tile passes within four points of its target.
+# The tile's target is measured as its outline was derived: the synthesized, scan-swapped cells and the
+# taps of the floorplan database, over the core, within one point of 58 % (the height steps by 2.16 um).
+# The placed and routed figures are shown for information only.
 if {[dict exists $blocks sge_tile]} {
   set tile [dict get $blocks sge_tile]
   set tile_cells [cell_area $tile]
-  set utilization [expr {100 * $tile_cells / [core_area $tile]}]
-  set detail [format "%.1f %% (%.0f um2 of cells over %.0f um2 of core), target 58 +- 4" $utilization $tile_cells [core_area $tile]]
-  if {abs($utilization - 58) <= 4} { pass "sge_tile utilization" $detail } else { fail "sge_tile utilization" $detail }
+  set planned [stage_cells sge_tile floorplan 1]
+  set routed [stage_cells sge_tile final $routed_required]
+  if {$planned ne ""} {
+    lassign $planned cells core
+    set utilization [expr {100 * $cells / $core}]
+    set detail [format "%.2f %% at floorplan (%.1f um2 of cells and taps over %.1f um2 of core), target 58 +- 1" $utilization $cells $core]
+    if {abs($utilization - 58) <= 1} { pass "sge_tile utilization" $detail } else { fail "sge_tile utilization" $detail }
+  }
+  puts [format "INFO sge_tile utilization placed: %.2f %% (%.1f um2), for information" [expr {100 * $tile_cells / [core_area $tile]}] $tile_cells]
+  if {$routed ne ""} {
+    lassign $routed cells core
+    puts [format "INFO sge_tile utilization routed: %.2f %% (%.1f um2 without fill), for information" [expr {100 * $cells / $core}] $cells]
+  }
 
   set rows [expr {[[$tile getDieArea] dy] / 270.0}]
   if {$rows != round($rows) || round($rows) % 2} {
@@ -281,16 +317,29 @@ if {[dict exists $blocks sge_top]} {
     fail "sge_top macros" "expected 12 tiles and 8 SRAMs"
   }
 
-  # utilization over both levels
+  # Utilization over both levels, in the specification's flat definition: the standard cells of the top and of
+  # twelve tiles and the SRAMs, over the top's core, at placement, within half a point of 53 %. The tile
+  # counts with its placed cells, the area from which the top's outline is sized. The same sum at the
+  # floorplan and after routing is shown for information only.
   if {[dict exists $blocks sge_tile]} {
     set sram_area 0.0
     foreach inst $srams { set sram_area [expr {$sram_area + [area [$inst getMaster]]}] }
     set top_cells [cell_area $top]
     set used [expr {$top_cells + [llength $tiles] * $tile_cells + $sram_area}]
     set utilization [expr {100 * $used / [core_area $top]}]
-    set detail [format "%.1f %% (top cells %.0f, tile cells %d x %.0f, SRAMs %.0f um2 over %.0f um2 of core), target 53 +- 4" \
+    set detail [format "%.2f %% placed (top cells %.1f, tile cells %d x %.1f, SRAMs %.1f um2 over %.1f um2 of core), target 53 +- 0.5" \
       $utilization $top_cells [llength $tiles] $tile_cells $sram_area [core_area $top]]
-    if {abs($utilization - 53) <= 4} { pass "sge_top utilization" $detail } else { fail "sge_top utilization" $detail }
+    if {abs($utilization - 53) <= 0.5} { pass "sge_top utilization" $detail } else { fail "sge_top utilization" $detail }
+    set top_planned [stage_cells sge_top floorplan 1]
+    if {$top_planned ne "" && $planned ne ""} {
+      set used [expr {[lindex $top_planned 0] + [llength $tiles] * [lindex $planned 0] + $sram_area}]
+      puts [format "INFO sge_top utilization at floorplan: %.2f %% (both levels' floorplan cells), for information" [expr {100 * $used / [core_area $top]}]]
+    }
+    set top_routed [stage_cells sge_top final $routed_required]
+    if {$top_routed ne "" && $routed ne ""} {
+      set used [expr {[lindex $top_routed 0] + [llength $tiles] * [lindex $routed 0] + $sram_area}]
+      puts [format "INFO sge_top utilization routed: %.2f %% (both levels' routed cells without fill), for information" [expr {100 * $used / [core_area $top]}]]
+    }
   } else {
     fail "sge_top utilization" "needs the placed tile for its cell area"
   }

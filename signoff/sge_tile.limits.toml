@@ -20,3 +20,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at 58 % utilization, within one point (the height steps by 2.16 um)
+[[goal]]
+figure = "die_area_um2"
+min = 6560
+max = 6800

@@ -66,3 +66,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 384
+
+# outline at 53 % utilization of both levels' cells and the SRAMs, within half a point
+[[goal]]
+figure = "die_area_um2"
+min = 107350
+max = 109400

@@ -2,7 +2,8 @@ source flow/lib/platform.tcl
 set block $::env(BLOCK)
 set build $::env(BUILD)
 source flow/$block/setup.tcl
-set_thread_count $::env(THREADS)
+# the thread count pinned for the level (Makefile)
+set_thread_count [expr {$block eq "sge_tile" ? $::env(TILE_THREADS) : $::env(TOP_THREADS)}]
 source $platform_dir/liberty_suppressions.tcl
 suppress_message PPL 70
 
