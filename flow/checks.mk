@@ -13,3 +13,10 @@ scan-shift-top: $(BUILD)/sge_top/final.v $(BUILD)/sge_tile/final.v scripts/scan_
 	scripts/scan_shift.sh sge_top
 
 .PHONY: flat-timing scan-shift scan-shift-tile scan-shift-top
+
+# broken copies of the built databases, each of which its check must fail
+check-cases: $(foreach level,sge_tile sge_top,$(foreach stage,floorplan place final,$(BUILD)/$(level)/$(stage).odb)) \
+    scripts/check_cases.sh scripts/check_floorplan.tcl scripts/check_slvt.tcl
+	scripts/check_cases.sh
+
+.PHONY: check-cases
