@@ -109,4 +109,4 @@ ci-tile-early: $(BUILD)/sge_tile/place.odb
 -include flow/sge_top.mk
 include flow/ci.mk
 include flow/signoff.mk
--include flow/checks.mk flow/power.mk
+-include flow/checks.mk flow/power.mk flow/faults.mk flow/formal.mk
