@@ -1,8 +1,9 @@
 #!/bin/bash
-# Standard-cell power ratios of the idle and four-tile runs to the workload, on the final netlists of
-# both levels with their parasitics. The bench runs on the top's netlist with the tiles as RTL and
-# records the ports of every tile; each tile's record is then replayed on the tile's netlist. The
-# table goes to $POWER_OUT/ratios.rpt.
+# Power of both levels at the workload, idle and four-tile loads, and the standard-cell power ratios
+# of the idle and four-tile runs to the workload, on the final netlists of both levels with their
+# parasitics. The bench runs on the top's netlist with the tiles as RTL and records the ports of
+# every tile; each tile's record is then replayed on the tile's netlist. Each load's report goes to
+# $POWER_OUT/power_<load>.rpt and the ratios to $POWER_OUT/ratios.rpt.
 #
 # Inputs, each replaced by the variable of its name when set:
 #   TILE_NETLIST  build/sge_tile/final.v
@@ -10,6 +11,7 @@
 #   TILE_SPEF     the tile's routed parasitics, build/sge_tile/eco.spef or route.spef as the flow writes them
 #   TOP_SPEF      the top's, likewise; empty only with POWER_DEVELOPMENT=1, whose run gives no result
 #   POWER_OUT     build/power
+#   POWER_THREADS 4, the most threads in use at any time
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,7 +32,7 @@ export TILE_SPEF=${TILE_SPEF:-build/sge_tile/$(routed sge_tile).spef}
 export TOP_SPEF=${TOP_SPEF-build/sge_top/$(routed sge_top).spef}
 export POWER_DEVELOPMENT=${POWER_DEVELOPMENT:-0}
 export POWER_OUT=$out
-threads=4
+threads=${POWER_THREADS:-4}
 tiles=12
 loads=(workload idle four_tiles)
 sim=$out/sim
@@ -38,13 +40,18 @@ replay=$out/replay
 started_all=$SECONDS
 
 # an earlier run's results go first, so that a failed run leaves none behind
-rm -rf "$out/ratios.rpt" "$out/windows.txt" "$out/times.txt" "$out"/power_*.txt "$out"/sta_*.log "$out/vcd" "$sim" "$replay"
+rm -rf "$out/ratios.rpt" "$out/windows.txt" "$out/times.txt" "$out/report.log" "$out"/power_*.txt "$out"/power_*.rpt \
+  "$out"/sta_*.log "$out"/sta_*.status "$out/vcd" "$sim" "$replay"
 mkdir -p "$sim" "$replay" "$out/vcd"
 
 for tool in verilator sta python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+[[ "$threads" =~ ^[0-9]+$ ]] && [ "$threads" -ge 2 ] || fail "POWER_THREADS is '$threads'; the two bench builds need at least 2"
+for file in signoff/sge_top.toml signoff/sge_top.limits.toml constraints/sge_top.func.sdc; do
+  [ -f "$file" ] || fail "missing file $file"
+done
 for file in "$TILE_NETLIST" "$TOP_NETLIST" "$TILE_SPEF"; do
   [ -f "$file" ] || fail "missing input $file"
 done
@@ -153,20 +160,30 @@ figure() {
   echo "$value"
 }
 
-# the three loads on the top, side by side
-started=$SECONDS
-jobs=()
-for load in "${loads[@]}"; do
+# background jobs, at most one a thread
+throttle() {
+  while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do
+    wait -n || true
+  done
+}
+
+# the three loads on the top
+simulate() {
+  local load=$1 status=0
   mkdir -p "$sim/ports_$load"
   timeout 600 "$sim/obj/sge_tb" +verilator+seed+1 "+test=$load" "+vcd=$sim/$load.vcd" "+ports=$sim/ports_$load" \
-    > "$sim/$load.log" 2>&1 &
-  jobs+=($!)
+    > "$sim/$load.log" 2>&1 || status=$?
+  echo "$status" > "$sim/$load.status"
+}
+started=$SECONDS
+for load in "${loads[@]}"; do
+  throttle
+  simulate "$load" &
 done
-for index in "${!loads[@]}"; do
-  load=${loads[$index]}
-  status=0
-  wait "${jobs[$index]}" || status=$?
-  [ "$status" -eq 0 ] || fail "test=$load ended with status $status, see $sim/$load.log"
+wait
+for load in "${loads[@]}"; do
+  status=$(cat "$sim/$load.status" 2> /dev/null || echo none)
+  [ "$status" = 0 ] || fail "test=$load ended with status $status, see $sim/$load.log"
   grep -q '^BENCH PASS' "$sim/$load.log" && ! grep -q 'BENCH FAIL' "$sim/$load.log" \
     || fail "test=$load did not pass on the top netlist, see $sim/$load.log"
   [ -s "$sim/$load.vcd" ] || fail "test=$load wrote no VCD"
@@ -227,14 +244,11 @@ replay_one() {
     > "$replay/$name.done"
 }
 
-# the 36 replays, at most one a thread
+# the 36 replays
 started=$SECONDS
-jobs=()
 while read -r load start end; do
   for ((t = 0; t < tiles; t++)); do
-    while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do
-      wait -n || true
-    done
+    throttle
     replay_one "$load" "u_tile_$t" "$start" "$end" &
   done
 done < "$out/windows.txt"
@@ -256,18 +270,22 @@ done < "$out/windows.txt"
 echo "tile replays $((SECONDS - started)) s" | tee -a "$out/times.txt"
 
 # power, one session a load
+power_one() {
+  local load=$1 status=0
+  POWER_LOAD=$load timeout 1800 sta -no_init -no_splash -threads 1 -exit scripts/power_ratios.tcl > "$out/sta_$load.log" 2>&1 \
+    || status=$?
+  echo "$status" > "$out/sta_$load.status"
+}
 started=$SECONDS
-jobs=()
 for load in "${loads[@]}"; do
-  POWER_LOAD=$load timeout 1800 sta -no_init -no_splash -threads 1 -exit scripts/power_ratios.tcl > "$out/sta_$load.log" 2>&1 &
-  jobs+=($!)
+  throttle
+  power_one "$load" &
 done
-for index in "${!loads[@]}"; do
-  load=${loads[$index]}
-  status=0
-  wait "${jobs[$index]}" || status=$?
+wait
+for load in "${loads[@]}"; do
   grep -v '^Warning: .*\.lib line [0-9]*, ' "$out/sta_$load.log" | tail -25
-  [ "$status" -eq 0 ] || fail "the power session of $load ended with status $status, see $out/sta_$load.log"
+  status=$(cat "$out/sta_$load.status" 2> /dev/null || echo none)
+  [ "$status" = 0 ] || fail "the power session of $load ended with status $status, see $out/sta_$load.log"
   ! grep -q '^FAIL' "$out/sta_$load.log" || fail "see $out/sta_$load.log"
   if grep -q '^Error' "$out/sta_$load.log"; then
     fail "$(grep -m 1 '^Error' "$out/sta_$load.log")"
@@ -279,9 +297,12 @@ echo "power $((SECONDS - started)) s" | tee -a "$out/times.txt"
 development=()
 [ "$POWER_DEVELOPMENT" = 1 ] && development=(--development)
 python3 scripts/power_report.py --folder "$out" --top-netlist "$TOP_NETLIST" --tile-netlist "$TILE_NETLIST" \
-  --top-spef "$TOP_SPEF" --tile-spef "$TILE_SPEF" --checks "$replay/checks.txt" "${development[@]}" > "$out/report.log" \
-  || { cat "$out/report.log"; fail "no power ratios"; }
+  --top-spef "$TOP_SPEF" --tile-spef "$TILE_SPEF" --checks "$replay/checks.txt" --signoff signoff/sge_top.toml \
+  "${development[@]}" > "$out/report.log" || { cat "$out/report.log"; fail "no power ratios"; }
 cat "$out/report.log"
+for load in "${loads[@]}"; do
+  [ -s "$out/power_$load.rpt" ] || fail "no report $out/power_$load.rpt"
+done
 echo "total $((SECONDS - started_all)) s" | tee -a "$out/times.txt"
 verdict=$(tail -1 "$out/report.log")
 if [ "$POWER_DEVELOPMENT" = 1 ]; then
@@ -289,5 +310,5 @@ if [ "$POWER_DEVELOPMENT" = 1 ]; then
   echo "DEVELOPMENT RUN: no result"
 else
   [ "$verdict" = "POWER RATIOS PASS" ] || fail "no verdict from the power report"
-  echo "PASS: power ratios, see $out/ratios.rpt"
+  echo "PASS: power ratios, see $out/ratios.rpt and $out/power_<load>.rpt"
 fi

@@ -1,7 +1,7 @@
-# Standard-cell power of both levels at one of the bench's loads. Run by scripts/power_ratios.sh
-# once per load, with the top's VCD for the top's own cells and one replay VCD for each tile
-# instance. The figures go to $POWER_OUT/power_<load>.txt, and scripts/power_report.py forms the
-# ratios from them.
+# Power of both levels by part at one of the bench's loads. Run by scripts/power_ratios.sh once per
+# load, with the top's VCD for the top's own cells and one replay VCD for each tile instance. The
+# figures go to $POWER_OUT/power_<load>.txt, from which scripts/power_report.py writes the load's
+# report and the ratios.
 
 proc env_or {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
@@ -117,6 +117,7 @@ foreach line [lrange [split $section \n] 1 end] {
     set pin [sta::get_port_pin [get_ports $name]]
   }
   if {[llength $pin] != 1} continue
+  if {[$pin net] eq "NULL"} continue
   set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     dict lappend unannotated [group_of $name] $name
@@ -243,28 +244,104 @@ for {set t 0} {$t < $tiles} {incr t} {
   }
 }
 
-# power by part
+# The top's clock tree is every cell whose outputs all carry a clock, which takes in the clock gates
+# and the buffers and inverters of both clocks. The tree's dummy loads drive no net, and they count
+# with the tree when their input is a clock.
+proc clock_cell {cell} {
+  set outputs 0
+  set clocked 0
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set direction [get_property $pin direction]
+    if {$direction eq "output"} {
+      incr outputs
+      if {![sta::is_clock $pin] && [$pin net] ne "NULL"} {
+        return 0
+      }
+    } elseif {$direction eq "input" && [sta::is_clock $pin]} {
+      set clocked 1
+    }
+  }
+  return [expr {$outputs > 0 && $clocked}]
+}
+set top_clock {}
+set top_logic {}
+set gates 0
+foreach cell $top_cells {
+  set gate [string match ICG* [get_property $cell ref_name]]
+  if {[clock_cell $cell]} {
+    lappend top_clock $cell
+    incr gates $gate
+  } elseif {$gate} {
+    fail "the clock gate [get_full_name $cell] drives no clock"
+  } else {
+    lappend top_logic $cell
+  }
+}
+set kinds [dict create]
+set dummies 0
+foreach cell $top_clock {
+  dict incr kinds [regsub {x.*$} [get_property $cell ref_name] ""]
+  set driven 0
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    incr driven [expr {[$pin net] ne "NULL"}]
+  }
+  incr dummies [expr {$driven == 0}]
+}
+foreach {name cells} [list top_logic $top_logic top_clock $top_clock] {
+  if {[llength $cells] == 0} {
+    fail "no cells in $name"
+  }
+}
+if {$gates == 0} {
+  fail "no clock gates in the top's clock tree"
+}
+
+# the SDC's clock period, which scripts/power_report.py checks against the simulation
+set clock [get_clocks -quiet core_clk]
+if {[llength $clock] != 1} {
+  fail "no clock core_clk in constraints/sge_top.func.sdc"
+}
+set period [sta::time_ui_sta [get_property $clock period]]
+
+# power by part, each as internal, switching, leakage and total
 proc power_of {cells} {
-  set sum 0.0
+  set sum {0.0 0.0 0.0 0.0}
   foreach cell $cells {
-    set sum [expr {$sum + [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+    set sum [lmap a $sum b [sta::instance_power $cell [sta::cmd_scene]] {expr {$a + $b}}]
   }
   return $sum
 }
-lassign [sta::design_power [sta::cmd_scene]] - - - design
-set top [power_of $top_cells]
-set sram [power_of $macros]
+set design_groups [sta::design_power [sta::cmd_scene]]
+if {[llength $design_groups] != 24} {
+  fail "design_power gives [llength $design_groups] figures, not 24"
+}
+set design [lrange $design_groups 0 3]
+set parts [list top_logic [power_of $top_logic] top_clock [power_of $top_clock] sram [power_of $macros]]
 set lines {}
-set tile_sum 0.0
+set sum [lindex $parts 1]
+foreach {name power} [lrange $parts 2 end] {
+  set sum [lmap a $sum b $power {expr {$a + $b}}]
+}
 for {set t 0} {$t < $tiles} {incr t} {
-  set power [lindex [sta::instance_power [get_cells u_tile_$t] [sta::cmd_scene]] 3]
-  set tile_sum [expr {$tile_sum + $power}]
+  set power [sta::instance_power [get_cells u_tile_$t] [sta::cmd_scene]]
+  set sum [lmap a $sum b $power {expr {$a + $b}}]
   lappend lines "tile $t $power"
 }
-if {![string is double -strict $design] || abs($top + $tile_sum + $sram - $design) > 1e-3 * $design} {
-  fail "the parts add up to [expr {$top + $tile_sum + $sram}] W against $design W for the design"
+foreach {name power} $parts {
+  lappend lines "$name $power"
 }
-lappend lines "top $top" "sram $sram" "design $design" "enable $enable"
+foreach kind {internal switching leakage total} a $sum b $design {
+  if {![string is double -strict $b] || abs($a - $b) > 1e-3 * [lindex $design 3]} {
+    fail "the parts add up to $a W of $kind power against $b W for the design"
+  }
+}
+lappend lines "design $design"
+foreach name {sequential combinational clock macro pad} index {1 2 3 4 5} {
+  lappend lines "design_$name [lrange $design_groups [expr {4 * $index}] [expr {4 * $index + 3}]]"
+}
+lappend lines "cells top_logic [llength $top_logic]" "cells top_clock [llength $top_clock]" "cells top_gates $gates" \
+  "cells top_dummies $dummies" "cells sram [llength $macros]" "clock_kinds $kinds"
+lappend lines "period $period" "enable $enable"
 lappend lines {*}$coverage
 lappend lines "unannotated_drivers $count $top_unannotated $partial"
 set file [open $out/power_$load.txt w]
