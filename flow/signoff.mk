@@ -19,6 +19,13 @@ handoff: $(SGE_TILE_VIEWS) $(SGE_TOP_VIEWS) $(BUILD)/sge_tile/final.gds $(BUILD)
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
 
+# the hand-off views against each other, and the top through the tile's timing views against the
+# saved flat timing of the same build
+check-handoff: handoff
+	scripts/check_handoff.sh
+
+.PHONY: check-handoff
+
 # Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own
 # checks. Every step runs even when an earlier one fails, and the target fails if any did. Four steps
 # run side by side: while the top is built, the tile's sign-off and scan shift run beside it.
