@@ -129,3 +129,15 @@ the testbench with that plusarg.
      - high
      - The set wins.
      - test=faults
+
+The mutation runs of the sign-off leave one mutant alive at the top: the check group's enable of u_tile_0.u_bank_1
+(check_enable in sge_tile_bank) stuck at load_en, so that every weight beat of that bank also writes its check
+weights. It is not caught by a test but proven unobservable (``make proof``, formal/bank_check_enable.sby,
+SymbiYosys with smtbmc and z3). The proof runs the RTL of the sequencer, loader, input stage and tile with every
+other input of sge_top free, places the mutated bank beside bank 1 on the same strobe, group and data, and shows
+by k-induction that values and positions are always equal and that the check weights are equal at every edge at
+which tile 0 takes a slice of bank 1. Row 0 receives the check group last, and no slice of bank 1 reaches T1
+between its first weight beat and the check beat. The proof assumes that both copies power up in the same state
+and that no start reaches the sequencer during a run, which CTRL refuses (test=apb), and covers the functional
+mode of the RTL only. In rows 1 and 2, which receive the check group earlier, the same mutant is observable: the
+proof's second task finds the counterexample in tile 4.
