@@ -1,0 +1,727 @@
+=============================
+Manaslu-SGE integration notes
+=============================
+
+sge_top is delivered as a hard block for ASAP7, and the NPU places four copies of it. Each copy holds the whole
+engine: twelve sge_tile blocks in three rows of four, eight fakeram_256x64 SRAMs in the west strip, and the top's
+own logic in the strips and channels. It takes core_clk (1.0 GHz) and pclk (200 MHz, asynchronous to core_clk),
+receives its supply at bump pads on its own M9 mesh, and has signal pins on all four edges. The ports and
+registers are specified in the Manaslu-SGE interface specification, and the function and pipeline in the
+Manaslu-SGE specification. Every figure below comes from the clean build of commit 5a4a9ae (see Sources of the figures).
+
+
+Outline and pins
+================
+
+The block is 401.382 um wide and 270.000 um tall (108,373 um2). Its core is 397.062 um by 265.68 um (105,491 um2),
+set 2.16 um inside the die edge on every side. The tile array fills the height of the core. West of it a strip
+51.786 um wide holds the SRAMs in two columns of four, the input, load and fill logic and the APB registers, and
+east of it a strip 15.12 um wide holds the output registers. The channels between tile columns are 8.1 um wide.
+
+.. list-table:: Macros (lower-left corners in um, from the die's south-west corner)
+   :header-rows: 1
+   :widths: 28 16 14 8 34
+
+   * - Instances
+     - Master
+     - Size (um)
+     - Orient
+     - Placement
+   * - u_tile_0 to u_tile_3, u_tile_4 to u_tile_7, u_tile_8 to u_tile_11 (rows 0, 1 and 2)
+     - sge_tile
+     - 76.464 x 88.56
+     - R0
+     - columns at x = 53.946, 138.510, 223.074 and 307.638, rows at y = 179.280, 90.720 and 2.160
+   * - u_sram_0 to u_sram_3
+     - fakeram_256x64
+     - 16.72 x 42.00
+     - MY
+     - x = 29.140, y = 189.120, 139.056, 88.944 and 38.832
+   * - u_sram_4 to u_sram_7
+     - fakeram_256x64
+     - 16.72 x 42.00
+     - MY
+     - x = 4.320, y as for u_sram_0 to u_sram_3
+
+The top routes its signals on M2 to M7 and keeps M8 and M9 for its supply mesh. The LEF abstract obstructs every
+layer from M1 to M9 over the whole outline, so no wire of the SoC may cross the block, and the supply connects only
+at the M9 straps of VDD and VSS (see Supply mesh and IR drop).
+
+Signal pins lie on the die edge. The data ports of the west and east edges use the horizontal layers M4 and M6,
+and the APB and scan ports of the north and south edges the vertical layers M5 and M7. Within a group the pins
+alternate between the two layers in bit order, so that neighbouring pins sit on different metals. Each pin is a
+rectangle at the edge, 0.084 um deep and 0.024 um wide on M4 and M5, and 0.070 um deep and 0.032 um wide on M6 and
+M7.
+
+==========  ====  ====  ====  ====  =====
+Edge        M4    M5    M6    M7    Pins
+==========  ====  ====  ====  ====  =====
+West        102         96          198
+East        487         486         973
+North             42          42    84
+South             10          9     19
+All         589   52    582   51    1,274
+==========  ====  ====  ====  ====  =====
+
+.. list-table:: Pin positions (pin centres in um along the edge, y on the west and east edges, x on the north and
+   south edges)
+   :header-rows: 1
+   :widths: 9 57 12 22
+
+   * - Edge
+     - Pins, in order along the edge
+     - Layers
+     - Position (um)
+   * - West
+     - wfill_data[0] to wfill_data[63]
+     - M4, M6
+     - 10.476 to 51.856
+   * - West
+     - act_data[0] to act_data[63]
+     - M4, M6
+     - 65.532 to 130.512
+   * - West
+     - wfill_ready, wfill_valid, core_clk, core_rst_n, act_valid, act_ready, 0.96 um apart
+     - M4
+     - 133.068 to 137.868
+   * - West
+     - act_data[64] to act_data[127]
+     - M4, M6
+     - 139.500 to 204.496
+   * - East
+     - psum_data[640] to psum_data[959], fault_flag[8] to fault_flag[11] (tile row 2)
+     - M4, M6
+     - 3.276 to 89.616
+   * - East
+     - psum_data[320] to psum_data[639], fault_flag[4] to fault_flag[7], psum_valid (tile row 1)
+     - M4, M6
+     - 91.836 to 178.140
+   * - East
+     - psum_data[0] to psum_data[319], fault_flag[0] to fault_flag[3] (tile row 0)
+     - M4, M6
+     - 180.396 to 266.704
+   * - North
+     - pclk, presetn, psel, penable, pwrite, paddr[0] to paddr[11], pwdata[0] to pwdata[31], prdata[0] to
+       prdata[31], pready, pslverr, irq
+     - M5, M7
+     - 4.428 to 51.664
+   * - South
+     - scan_en, scan_in[0] to scan_in[8], scan_out[0] to scan_out[8]
+     - M5, M7
+     - 4.908 to 31.404
+
+The lanes and flags of each tile row leave beside that row, and the north and south pins lie over the west strip.
+
+``make handoff`` writes the block's views to build/handoff/sge_top: the GDS, the LEF abstract, Liberty at the slow,
+typical and fast corners, the netlist, the SPEF and the constraints of both modes. The Liberty views limit the
+transition at every input pin to 320 ps, the kit's limit. The constraints take their reference clock arrival from
+the sign-off's SDC procedures (at_mean_arrival), which must be installed where they are read. In standalone
+OpenSTA these procedures count the tiles' and SRAMs' clock pins into the mean (441.2 ps at SS instead of
+442.1 ps), which picks another reference register and moves the worst port slack by 3.7 ps. The figures here were
+read in OpenROAD, as the flow and the sign-off read them.
+
+
+Clocks
+======
+
+core_clk enters on the west edge at mid-height (M4, centre at y = 134.988 um) and pclk on the north edge next to
+the north-west corner (M5, centre at x = 4.428 um). From the core_clk pin a register tree serves the top's
+registers and the SRAMs, and a trunk along the middle of the array serves the twelve tile clock pins, each through
+a buffer at the middle of the tile's west edge. pclk drives a small tree in the north-west corner.
+
+The arrivals below were read with OpenSTA on the final netlist and the sign-off's extraction, one corner a
+session, with the input driver of Port budgets at the clock pins. The arrival at a register is the mean of its
+early and late arrival, as the port budgets take it. The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C). The largest offset is that of the 1,264 core_clk and 77 pclk registers on port paths, against the
+sign-off's limit of 5% of the period.
+
+.. list-table:: Clock arrival at the top's registers (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min
+     - Mean
+     - Max
+     - Spread
+     - Largest offset of a port register from the mean
+     - Limit
+   * - core_clk
+     - SS
+     - 2,375
+     - 403.7
+     - 442.1
+     - 476.4
+     - 72.8
+     - 36.9
+     - 50
+   * - core_clk
+     - TT
+     - 2,375
+     - 313.1
+     - 344.6
+     - 375.3
+     - 62.2
+     - 27.0
+     - 50
+   * - core_clk
+     - FF
+     - 2,375
+     - 262.2
+     - 290.2
+     - 320.0
+     - 57.8
+     - 27.7
+     - 50
+   * - pclk
+     - SS
+     - 85
+     - 66.6
+     - 68.0
+     - 69.7
+     - 3.0
+     - 1.7
+     - 250
+   * - pclk
+     - TT
+     - 85
+     - 49.0
+     - 50.3
+     - 51.8
+     - 2.8
+     - 1.5
+     - 250
+   * - pclk
+     - FF
+     - 85
+     - 38.9
+     - 40.2
+     - 41.7
+     - 2.8
+     - 1.5
+     - 250
+
+The mean is the insertion delay that the SoC's clock tree must allow for at each clock pin, because the port
+budgets count from it. The SoC's registers that exchange data with the block are balanced to the arrival at the
+block's pin plus this mean. The largest clock-pin slew is 47.4 ps at TT (limit 60 ps).
+
+The hand-off Liberty views give core_clk a clock tree path that is not the insertion delay of the registers (at SS
+391.8 ps early and 287.8 ps late, where the registers' arrivals lie between 403.7 ps and 476.4 ps). Clock
+balancing in the SoC should take the means in the table above.
+
+.. list-table:: Clock arrival at the macros' clock pins (ps, min / mean / max, all estimates)
+   :header-rows: 1
+
+   * - Corner
+     - Tile clock pins
+     - Clock tree path inside the tile, early / late (tile's view)
+     - SRAM clock pins
+   * - SS
+     - 240.7 / 254.8 / 284.4
+     - 166.8 / 220.1
+     - 404.7 / 442.5 / 473.0
+   * - TT
+     - 179.6 / 192.9 / 212.5
+     - 125.2 / 166.9
+     - 315.6 / 348.9 / 374.9
+   * - FF
+     - 143.7 / 157.1 / 170.5
+     - 101.5 / 137.0
+     - 266.4 / 297.1 / 320.5
+
+The tiles' registers follow their clock pins by the clock tree path of the tile's view, and the tile pins are
+clocked about that much earlier than the top's registers, so that paths between the top and the tiles see little
+skew. Inside the tiles the figures rest on the tile's abstract view, and at the SRAM pins on the typical-only SRAM
+model, so both are estimates. The arrivals at the top's registers come from the top's netlist and extraction alone.
+
+The table below gives the arrival at the registers that launch or capture each port group. act_valid and
+wfill_valid also reach the enables of two clock gates (u_input.u_gate_a0 and u_fill.u_gate_data), whose clocks
+arrive 187.0 ps and 76.0 ps before the registers' mean at SS. Their checks pass with 94.7 ps and 87.1 ps of setup
+slack at SS and are part of the slacks in Port budgets.
+
+.. list-table:: Clock arrival at the registers of each port group (ps, mean and range)
+   :header-rows: 1
+   :widths: 30 10 10 17 17 16
+
+   * - Ports
+     - Clock
+     - Registers
+     - SS
+     - TT
+     - FF
+   * - act_valid, act_data
+     - core_clk
+     - 197
+     - 427.9 (414.6 to 445.8)
+     - 333.1 (317.5 to 357.6)
+     - 280.7 (262.6 to 308.6)
+   * - act_ready
+     - core_clk
+     - 1
+     - 439.8
+     - 352.2
+     - 303.5
+   * - wfill_valid, wfill_data
+     - core_clk
+     - 97
+     - 443.7 (437.1 to 446.6)
+     - 350.2 (346.2 to 357.6)
+     - 297.6 (291.8 to 308.6)
+   * - wfill_ready
+     - core_clk
+     - 1
+     - 439.5
+     - 352.0
+     - 303.3
+   * - psum_valid, psum_data
+     - core_clk
+     - 961
+     - 452.4 (409.7 to 475.7)
+     - 350.5 (318.2 to 366.7)
+     - 293.4 (266.6 to 306.1)
+   * - fault_flag, irq
+     - core_clk
+     - 13
+     - 425.1 (405.3 to 446.2)
+     - 334.1 (317.7 to 358.0)
+     - 283.5 (263.1 to 309.0)
+   * - scan_in[0] to scan_in[7]
+     - core_clk
+     - 8
+     - 431.3 (418.5 to 460.3)
+     - 334.7 (320.5 to 360.7)
+     - 281.1 (266.3 to 305.9)
+   * - scan_out[0] to scan_out[7]
+     - core_clk
+     - 8
+     - 440.4 (419.6 to 461.3)
+     - 346.5 (321.0 to 361.7)
+     - 294.7 (266.6 to 308.4)
+   * - core_rst_n
+     - core_clk
+     - 1
+     - 438.2
+     - 346.2
+     - 295.7
+   * - psel, penable, pwrite, paddr, pwdata
+     - pclk
+     - 77
+     - 68.0 (66.6 to 69.7)
+     - 50.3 (49.0 to 51.8)
+     - 40.2 (38.9 to 41.7)
+   * - prdata, pready, pslverr
+     - pclk
+     - 20
+     - 67.7 (67.2 to 68.7)
+     - 50.1 (49.5 to 50.8)
+     - 40.0 (39.3 to 40.6)
+   * - scan_in[8]
+     - pclk
+     - 1
+     - 68.0
+     - 50.2
+     - 40.0
+   * - scan_out[8]
+     - pclk
+     - 1
+     - 69.6
+     - 51.7
+     - 41.6
+   * - presetn
+     - pclk
+     - 1
+     - 68.6
+     - 50.7
+     - 40.6
+
+
+Port budgets
+============
+
+Each budget is the external delay that the SoC may use on its side of a port, counted from the mean clock arrival
+at the block's registers (see Clocks). Inputs are assumed to be driven by BUFx4_ASAP7_75t_L and outputs to drive
+5 fF, and the transition at an input pin must stay within 320 ps. The budgets, the driver and the load are those
+of the Manaslu-SGE specification, Clocks and port budgets, and stand in the block's locked limits. The scan ports
+get the fill port's 500 ps in func mode. Every minimum external delay is 0 ps, and the SoC meets it where its
+registers at these ports are clocked with the block's mean arrival.
+
+The slacks below are the worst of each group in func mode, setup at SS and hold at SS and FF, with 30 ps of setup
+and 8 ps of hold uncertainty and 5% OCV. The worst port path, wfill_valid to u_loader.sram_ce[3]_reg at 27.9 ps, is
+also the worst setup path of the top's sign-off.
+
+.. list-table:: Port budgets in func mode and the slack left inside the block (ps)
+   :header-rows: 1
+   :widths: 30 10 10 10 14 13 13
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Setup slack, SS
+     - Hold slack, SS
+     - Hold slack, FF
+   * - act_valid, act_data
+     - core_clk
+     - 400
+     -
+     - 74.1
+     - 34.2
+     - 20.2
+   * - act_ready
+     - core_clk
+     -
+     - 400
+     - 341.1
+     - 184.8
+     - 126.7
+   * - wfill_valid, wfill_data
+     - core_clk
+     - 500
+     -
+     - 27.9
+     - 63.6
+     - 18.7
+   * - wfill_ready
+     - core_clk
+     -
+     - 500
+     - 254.5
+     - 171.3
+     - 118.9
+   * - psum_valid, psum_data
+     - core_clk
+     -
+     - 400
+     - 120.8
+     - 66.4
+     - 24.4
+   * - fault_flag, irq
+     - core_clk
+     -
+     - 550
+     - 122.1
+     - 95.6
+     - 45.7
+   * - scan_in[0] to scan_in[7]
+     - core_clk
+     - 500
+     -
+     - 203.0
+     - 32.3
+     - 20.2
+   * - scan_out[0] to scan_out[7]
+     - core_clk
+     -
+     - 500
+     - 141.1
+     - 114.7
+     - 57.7
+   * - psel, penable, pwrite, paddr, pwdata
+     - pclk
+     - 2,250
+     -
+     - 2,145.3
+     - 30.4
+     - 8.7
+   * - prdata, pready, pslverr
+     - pclk
+     -
+     - 2,250
+     - 2,552.3
+     - 101.5
+     - 49.4
+   * - scan_in[8]
+     - pclk
+     - 500
+     -
+     - 4,232.6
+     - 154.4
+     - 94.6
+   * - scan_out[8]
+     - pclk
+     -
+     - 500
+     - 4,109.1
+     - 298.4
+     - 170.4
+
+In shift mode both clocks have a period of 10 ns, and every data, APB and scan port gets 500 ps on the SoC's
+side. scan_en is held constant by the case analysis of each mode and is timed in neither.
+
+core_rst_n and presetn have no budget. Each must reach the first stage of its synchronizer within 1 ns, which the
+constraints bound without a hold check. The paths inside the block have 953.4 ps (core_rst_n) and 953.7 ps
+(presetn) of slack against that bound at SS.
+
+
+Resets
+======
+
+core_rst_n and presetn are asynchronous and active low. Each is synchronized by a two-flop synchronizer in its
+own domain, and a copy of each synchronized reset is taken into the other domain (Manaslu-SGE specification,
+Resets). The SoC must keep the rules below.
+
+- Both clocks run while either reset is asserted.
+- At power-up both resets are asserted together.
+- Each reset, alone or together with the other, is held low for at least 20 ns (four pclk cycles). The largest
+  need is 18 ns, for core_rst_n, so 2 ns are margin.
+- After power-up either reset may be asserted alone, for the same minimum length, and the two releases need no
+  order between them.
+
+After core_rst_n rises, a core-domain APB access or a CTRL start can complete with pslverr for up to 18 ns, and it
+is served as usual after that. After presetn rises, pready stays low for two or three pclk edges, and the waiting
+access is then served (Manaslu-SGE interface specification, Collisions). A core reset ends a run, which software
+must start again. The SRAM contents survive every reset. A fill beat waiting in the buffer when the core reset
+asserts is lost, and its word must be written again. The four-state reset simulation of the RTL (Icarus) released
+both resets at 22.2 ns and found every control output known after reset, and psum_data and fault_flag at zero.
+
+
+Scan
+====
+
+The block has nine scan chains, each from scan_in[i] to scan_out[i] on the south edge, with scan_en beside them.
+Chains 0 to 7 shift on core_clk, and each joins 296 to 298 flops of the top with six tile chains. Chain 8 shifts on
+pclk and holds the 85 pclk flops. Tile chains 0 to 2 hold 670 flops and tile chain 3 holds 669.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top flops
+     - Tile chains
+     - Flops
+     - Stream at scan_out
+   * - 0
+     - core_clk
+     - 298
+     - chain 0 of u_tile_0 to u_tile_5
+     - 4,318
+     - as shifted in
+   * - 1
+     - core_clk
+     - 298
+     - chain 0 of u_tile_6 to u_tile_11
+     - 4,318
+     - as shifted in
+   * - 2
+     - core_clk
+     - 297
+     - chain 1 of u_tile_0 to u_tile_5
+     - 4,317
+     - inverted
+   * - 3
+     - core_clk
+     - 297
+     - chain 1 of u_tile_6 to u_tile_11
+     - 4,317
+     - inverted
+   * - 4
+     - core_clk
+     - 297
+     - chain 2 of u_tile_0 to u_tile_5
+     - 4,317
+     - inverted
+   * - 5
+     - core_clk
+     - 296
+     - chain 2 of u_tile_6 to u_tile_11
+     - 4,316
+     - as shifted in
+   * - 6
+     - core_clk
+     - 296
+     - chain 3 of u_tile_0 to u_tile_5
+     - 4,310
+     - as shifted in
+   * - 7
+     - core_clk
+     - 296
+     - chain 3 of u_tile_6 to u_tile_11
+     - 4,310
+     - as shifted in
+   * - 8
+     - pclk
+     - 85
+     - none
+     - 85
+     - inverted
+
+Every scan flop (SDFH) has only an inverted output, so a chain of odd length returns its stream inverted. In shift
+mode both clocks run at 100 MHz and in phase, as the shift constraints time them, and scan_en high selects the scan
+inputs and opens every clock gate through its test enable. The longest chain takes 4,318 shift cycles, 43.18 us at
+100 MHz. In func mode scan_en must be held low. Only the func and shift modes are constrained.
+
+The scan shift simulation of the final netlists of both levels passed a pattern through all nine chains at
+100 MHz. It needs the registers' outputs delayed by 100 ps in simulation (see Open items and known weaknesses).
+
+
+Supply mesh and IR drop
+=======================
+
+The top's mesh is made of M8 straps running east to west and M9 straps running north to south, both 1.9 um wide
+with one strap of each net every 5.8 um, 1.0 um from the neighbouring strap of the other net. The top's standard
+cells have M1 and M2 rails along their rows and M5 straps (0.12 um wide, a pair every 5.4 um), which also cross the
+SRAMs and pick up their M4 supply pins. Via stacks join M5 to M8 with four cut rows in the strips and channels and
+eight over the tiles, whose current enters at their own M5 straps. The supply pins of the block are these M9
+straps, 68 for VDD and 68 for VSS, running from y = 2.151 um to 267.849 um.
+
+The SoC is assumed to feed the block at bump pads of 16 um on M9, VDD and VSS each on a 50 um grid, with the VSS
+grid offset by 25 um in x and in y and the pattern centred on the die. This gives 40 pads a net in eight columns
+and five rows. Each pad covers two or three M9 straps of its net (30 pads cover three, 10 cover two), and the
+sign-off feeds each covered strap at three points 6 um apart under the pad, 330 points a net, as ideal supplies.
+
+=====  =====  ==========================  ====================
+Net    Pads   Pad centres x (um)          Pad centres y (um)
+=====  =====  ==========================  ====================
+VDD    40     13.191 + 50i, i = 0 to 7    22.5 + 50j, j = 0 to 4
+VSS    40     38.191 + 50i, i = 0 to 7    47.5 + 50j, j = 0 to 4
+=====  =====  ==========================  ====================
+
+This pattern is an assumption about the SoC, not a figure taken from it (Manaslu-SGE specification, Power grid and
+IR drop), and the drop below holds only where the SoC's bumps fall on it. Each of the four copies must therefore be
+placed where the SoC's VDD bump grid passes through (13.191, 22.5) um and its VSS grid through (38.191, 47.5) um of
+the block's own coordinates.
+
+The static limit of 3% per rail (Manaslu-SGE requirements, Targets) belongs to the engine, from its bump pads
+inward, and is divided between the levels because their drops add. The top takes 2.0% (14 mV at 0.70 V) and the
+tile 1.0% (7 mV). The drops are judged at full-load power with each SRAM counted at 3 mW, and they are estimates,
+because the SRAMs' current rests on that assumed figure and the tiles' current on each tile's own run.
+
+.. list-table:: Static IR drop at full load (estimates)
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+   * - sge_top, from the bumps to the tiles' M5 straps and the top's cells
+     - 2.0 % (14 mV)
+     - 1.81 % (12.6 mV, at u_tile_9)
+     - 1.95 % (13.6 mV, at u_tile_4)
+   * - sge_tile, inside a tile
+     - 1.0 % (7 mV)
+     - 0.25 % (1.74 mV)
+     - 0.27 % (1.91 mV)
+   * - engine, the sum of both levels
+     - 3.0 %
+     - 2.05 %
+     - 2.22 %
+
+Neither the Manaslu-SGE specification nor its requirements assign a share to the SoC's own grid and package. The
+SoC must therefore budget its drop from the supply to the bump pads on top of the engine's 3%. At the workload
+power of the top's sign-off (247.67 mW, an estimate) one engine draws about 354 mA at 0.70 V, or about 8.8 mA a
+pad of each net.
+
+
+Power
+=====
+
+Standard-cell power comes from the final netlists of both levels with their extracted parasitics, at TT, with
+each tile copy driven by its own activity from the testbench's workload, idle and four-tile runs (Manaslu-SGE
+specification, Clock gating and power). The simulations have zero delay, so glitch power is not included. The
+SRAMs' power comes from the kit's typical-only model and is an estimate, and it does not enter the ratios. The
+figures are for one engine.
+
+.. list-table:: Power of one engine at the three loads (mW)
+   :header-rows: 1
+
+   * - Load
+     - Top cells
+     - Tiles
+     - Standard cells
+     - SRAMs (estimate)
+     - Standard cells against the workload
+   * - workload
+     - 21.345
+     - 179.436
+     - 200.782
+     - 22.576
+     - 100 %
+   * - idle (weights loaded, no valid input)
+     - 1.863
+     - 3.523
+     - 5.386
+     - 22.551
+     - 2.68 % (limit 15 %)
+   * - four tiles (TILE_EN = 0x4A1, full input rate)
+     - 12.432
+     - 64.763
+     - 77.196
+     - 22.610
+     - 38.45 % (limit 45 %)
+
+In the workload each tile draws between 14.756 mW and 15.150 mW. The top's sign-off gives 247.67 mW for the
+workload with the SRAMs (an estimate), over the run's window from 584.5 ns to 853.5 ns.
+
+
+SRAM model
+==========
+
+The kit's fakeram_256x64 comes with one Liberty view, at typical (0.70 V, 25 C), which the flow and the sign-off
+read at every corner. The constraints of both modes therefore derate the SRAM's own cell delays by 10% (0.90 early
+and 1.10 late), where every other cell and net has 5%. Every timing figure of a path that starts or ends at an SRAM
+pin, the arrivals at the SRAM clock pins, the SRAMs' power and the IR drop are estimates for that reason.
+
+The kit has no layout of the SRAM. The block's GDS holds an empty cell for each of the eight instances, which the
+SoC's stream-out must fill with the SRAM's layout, and the sign-off traced the SRAMs by their LEF pins only. The
+kit's simulation model ORs a written word into the stored one, and the project's testbench uses a copy corrected to
+replace the word (Manaslu-SGE specification, Verification). A simulation of the block in the SoC must use such a
+model too.
+
+
+Open items and known weaknesses
+===============================
+
+The block is signed off at both levels. The items below are those of the Manaslu-SGE README, Status.
+
+- The hand-off views hide timing at the tile's pins. Timed through the tile's Liberty views, the top reads up
+  to 8.4 ps more hold slack and 32.8 ps more setup slack than flat timing does. The top's own views are written
+  the same way, and their error at sge_top's ports has not been measured. An SoC that times through sge_top's
+  Liberty alone should therefore hold margin at the block's ports until the views are rewritten.
+- The detour pass of the top's ECO measures spans between instance origins and leaves one net with 285 um of
+  wire for a 109 um span (load_row_data[565], 289 ps of slew against the 320 ps limit). Timing is met.
+- The top's static drop on VSS is 1.95% against 2.0%, with 0.4 mV to spare. It holds only for the assumed bump
+  pattern (see Supply mesh and IR drop).
+- Flat hold from the tiles' outputs to the top's output registers is +3.3 ps at FF (u_tile_6/t5_lane[74]_reg to
+  u_output.g_tile[6].lanes[77]_reg).
+- One mutant survives the top's mutation run (check_enable of u_tile_0.u_bank_1 stuck at load_en). A formal
+  proof shows that it cannot be observed, under the assumptions listed in the Manaslu-SGE design review.
+- The scan shift of the top's final netlist passes only once the simulation gives the registers' outputs 100 ps.
+  With the models' zero delay, a chain loses a bit in a delta-cycle race, so a gate-level shift simulation in the
+  SoC needs the same delay.
+- The clock tree paths that the top's Liberty views give for core_clk are not consistent with each other (at SS
+  the early path is 391.8 ps and the late one 287.8 ps). Balance to the measured arrivals in Clocks instead.
+
+
+Sources of the figures
+======================
+
+The figures come from ``make signoff`` on a clean checkout of commit 5a4a9ae (run record Clean sign-off run
+of commit 5a4a9ae), which rebuilt both levels from synthesis to GDS and ran the sign-off command on each.
+Its databases and views are byte for byte those of the earlier third full build, on which some of the
+measurements below were first taken. The build folder's paths are written build/ below.
+
+- The outline, macros and pins come from build/sge_top/final.odb and the abstract
+  build/handoff/sge_top/sge_top.lef.
+- The clock arrivals and port slacks were read with OpenSTA in OpenROAD, one corner a session, on
+  build/sge_top/final.v with build/handoff/sge_top/sge_top.spef (the sign-off's extraction), the tile's views
+  build/sge_top/views/sge_tile_slow.lib, sge_tile_typical.lib and sge_tile_fast.lib, the kit's
+  fakeram_256x64.lib and constraints/sge_top.func.sdc. The registers are those of all_registers without the
+  macros, and the registers of a port group are the ends of the timing paths from or to its ports. The means and
+  the port registers' offsets equal those of the clocks check of the top's sign-off, and the clock-pin slew is
+  that check's. The tiles' clock tree paths come from the tile's views, and those of the hand-off Liberty from
+  build/handoff/sge_top/sge_top_slow.lib.
+- The port budgets come from constraints/sge_top.func.sdc, constraints/sge_top.shift.sdc,
+  signoff/sge_top.limits.toml and signoff/sge_top.toml.
+- The reset rules come from the Manaslu-SGE specification, Resets, and the reset figures from
+  scripts/four_state.sh on the RTL.
+- The scan chains come from build/sge_top/reports/scan.chains.rpt and build/sge_tile/reports/scan.chains.rpt, and
+  the shift result from ``scripts/scan_shift.sh sge_top``.
+- The supply mesh comes from flow/sge_top/pdn.tcl and the LEF abstract, and the bump pattern from
+  signoff/sge_top.sources.toml, which scripts/bump_sources.tcl writes.
+- The IR drops come from the ir checks of the top's and the tile's sign-off runs, with the mesh's history in the run
+  record Top supply mesh, static drop comparison.
+- The power comes from ``scripts/power_ratios.sh`` (build/power/ratios.rpt, run record Power ratios) and the power
+  check of the top's sign-off. The supply current is that power divided by 0.70 V and by the 40 pads of a net.
+- The open items come from the Manaslu-SGE README, Status, and the run record Third full pass of sge_top.
