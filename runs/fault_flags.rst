@@ -1,8 +1,9 @@
 Fault flags on the RTL and the netlists
 =======================================
 
-test=faults of tb/sge_tb.sv was run with both seeds on the RTL and on the netlists of the third full
-build (top of commit f74a077, tile of commit e560069). The RTL, the bench, the model and the case files
+test=faults of tb/sge_tb.sv was run with both seeds on the RTL and on the netlists of the clean
+sign-off run of commit 5a4a9ae (closure.rst), whose netlists are those of the third full build, where
+the runs were first made with the same results. The RTL, the bench, the model and the case files
 are unchanged since. ``scripts/fault_demo.sh LEVEL`` builds the unchanged bench with Verilator around
 one design, runs it and checks the output. ``tests/fault_demo/fault_monitor.sv`` is bound into sge_tb
 and prints, for every slice that the bench compares, the model's flags (the bench's a2_flags) next to
@@ -13,7 +14,7 @@ prints no ``BENCH PASS``, or if a count, a flag or the set-wins case disagrees w
 
 ::
 
-   make -f Makefile -f flow/faults.mk fault-demo BUILD=<third full build> FAULT_OUT=<folder> FAULT_JOBS=1
+   make fault-demo BUILD=<build folder> FAULT_OUT=<folder> FAULT_JOBS=1
 
 The netlists are simulated with no delays, with the kit's RVT combinational models (LVT and SLVT cells
 renamed to their RVT twins by scripts/power_netlist.py), functional models of SDFHx1, DFFHQNx1 and

@@ -2,9 +2,10 @@ Power reports and ratios
 ========================
 
 ``make power-ratios`` (or ``make power-reports``) runs ``scripts/power_ratios.sh`` on the final netlists
-of both levels with their extracted ECO parasitics. The figures below are from the third full build
-(netlists of commit f74a077, the tile as built at commit e560069) and will be replaced by those of the
-clean build. The bench runs on the top's netlist with RTL tiles, and each tile's ports are replayed on
+of both levels with their extracted ECO parasitics. The figures below come from the build folder of
+the clean sign-off run of commit 5a4a9ae (closure.rst), on which the scripts of commit bdb305d ran in
+13 minutes on two threads; every report equals the one first made on the third full build, whose
+netlists are the same, but for the file paths in its header. The bench runs on the top's netlist with RTL tiles, and each tile's ports are replayed on
 the tile's netlist for every tile and load (36 replays, no mismatch). Every tile copy thus has its own
 activity, and every cell pin of both levels takes its activity from the simulations (0 drivers
 without parasitics).

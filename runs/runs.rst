@@ -223,3 +223,21 @@ figures come from the stage's own log. Area is standard-cell area without the ti
      - router 0, deck 0
      - 2,178
      - sge_top_third_pass.rst
+   * - tile, clean run of 5a4a9ae
+     - sign-off (PASS)
+     - +16.5
+     - 0
+     - +6.6
+     - --
+     - router 0, deck 0
+     - 4,155
+     - closure.rst
+   * - top, clean run of 5a4a9ae
+     - sign-off (PASS)
+     - +27.9
+     - 0
+     - +6.7
+     - 0
+     - router 0, deck 0
+     - 2,178
+     - closure.rst
