@@ -13,11 +13,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # electrical
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-# write_timing_model adds the clock port's driver to every arc of the block's view, so the session
-# that writes the views sets writing_views and leaves the clock undriven
+# The session that writes the views sets writing_views and leaves every input undriven, because
+# write_timing_model adds the clock port's driver to every arc and the views are tabulated against
+# the slews the top gives the tile's pins.
 if {![info exists ::writing_views]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports core_clk]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
 
@@ -26,13 +26,16 @@ set_load 5 [all_outputs]
 # tiles and their channels), about 300 ps with skew and derates, and the lanes of the west-most tile
 # reach the east strip in about 250 ps, so the top is given 350 ps on each side. The east strip's
 # registers need the lanes held for about 30 ps after the edge.
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
-set inputs [get_ports {rst_n act_* load_* scan_in*}]
-set outputs [get_ports {psum_* fault_flag scan_out*}]
+# The views session measures every port from the clock's own edge, so it leaves the budgets out.
+if {![info exists ::writing_views]} {
+  source /opt/signoff/sdc.tcl
+  set outside [at_mean_arrival core_clk]
+  set inputs [get_ports {rst_n act_* load_* scan_in*}]
+  set outputs [get_ports {psum_* fault_flag scan_out*}]
 
-set_input_delay {*}$outside -max 350 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+  set_input_delay {*}$outside -max 350 $inputs
+  set_input_delay {*}$outside -min 0 $inputs
 
-set_output_delay {*}$outside -max 350 $outputs
-set_output_delay {*}$outside -min -30 $outputs
+  set_output_delay {*}$outside -max 350 $outputs
+  set_output_delay {*}$outside -min -30 $outputs
+}

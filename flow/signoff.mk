@@ -21,7 +21,7 @@ handoff: $(SGE_TILE_VIEWS) $(SGE_TOP_VIEWS) $(BUILD)/sge_tile/final.gds $(BUILD)
 
 # the hand-off views against each other, and the top through the tile's timing views against the
 # saved flat timing of the same build
-check-handoff: handoff
+check-handoff: handoff flat-timing
 	scripts/check_handoff.sh
 
 .PHONY: check-handoff
@@ -43,7 +43,7 @@ signoff-top: signoff-tile $(BUILD)/sge_top/final.gds
 	signoff run signoff/sge_top.toml -j $(SIGNOFF_JOBS_TOP)
 
 signoff-steps: signoff-tile signoff-top handoff four-state scan-shift flat-timing power-ratios \
-    check-floorplan-final check-slvt
+    check-floorplan-final check-slvt check-handoff check-cases
 
 four-state:
 	scripts/four_state.sh

@@ -11,10 +11,12 @@ rm -f "$out"/liberty_pins/* "$out"/view_*.figures
 report=$out/report.txt
 started=$(date +%s)
 
-# The view may read a path at most 5 ps better than flat timing does. Both analyses time the top's
-# own netlist, parasitics and cell libraries, so the difference is the tile's model alone, and 5 ps is
-# the smallest margin that the top's timing repair keeps: a larger error can hide a violation.
-tolerance=5.0
+# The view may read a path at most 2 ps better than flat timing does. Both analyses time the top's
+# own netlist, parasitics and cell libraries, so the difference is the tile's model alone: the
+# interpolation of its slew tables and its lumped output wires. 2 ps is under half of the smallest
+# margin that the top's timing repair keeps (5 ps), so an error the check lets pass cannot hide a
+# violation that the repair would otherwise have mended.
+tolerance=2.0
 
 failures=0
 fail() {

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
-"""Signal nets routed far out of their way, from a routed DEF.
+"""Signal nets routed far out of their way, from a routed DEF and a list of pin positions.
 
 A net is listed when its wire is longer than twice the span of its instance pins plus 40 um, the span
-being the half perimeter of the box around the pins' instances. Prints one net name a line; with
---report, also the lengths. Fails on a DEF without COMPONENTS or NETS.
+being the half perimeter of the box around the pins. The pins come from a file with one pin a line
+(net name, then the x and y of the pin's centre in database units), which flow/sge_top/detour.tcl
+writes from the database. Instance origins would not do, since a pin of an SRAM or a tile can lie
+40 um or more from its macro's origin. Prints one net name a line; with --report, also the lengths.
+Fails on a DEF without NETS and on a pin list that names no net of the DEF.
 """
 import re
 import sys
@@ -19,28 +22,41 @@ def points(text):
     return result
 
 
+def read_pins(path):
+    pins = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 3:
+            sys.exit(f"{path}:{number}: expected a net name and two coordinates")
+        pins.setdefault(fields[0], []).append((int(fields[1]), int(fields[2])))
+    return pins
+
+
 def main():
     args = [a for a in sys.argv[1:] if not a.startswith("--")]
     report = "--report" in sys.argv
-    if len(args) != 1:
-        sys.exit("usage: detours.py [--report] FILE.def")
+    if len(args) != 2:
+        sys.exit("usage: detours.py [--report] FILE.def PINS")
     text = open(args[0]).read()
-    if "\nCOMPONENTS" not in text or "\nNETS" not in text:
-        sys.exit(f"{args[0]}: no COMPONENTS or NETS section")
+    if "\nNETS" not in text:
+        sys.exit(f"{args[0]}: no NETS section")
+    pins = read_pins(args[1])
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    places = {}
-    for match in re.finditer(r"- (\S+) \S+ .*?\+ (?:PLACED|FIXED|LOCKED) \( (-?\d+) (-?\d+) \)", components):
-        places[match.group(1)] = (int(match.group(2)), int(match.group(3)))
     nets = text[text.index("\nNETS"):text.index("END NETS")]
     listed = []
+    matched = 0
     for block in re.split(r"\n\s*- ", nets)[1:]:
         name = block.split()[0]
-        head = block.split("+")[0]
-        pins = [places[inst] for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if inst in places]
-        if len(pins) < 2 or "+ ROUTED" not in block:
+        if name in pins:
+            matched += 1
+        net_pins = pins.get(name, [])
+        if len(net_pins) < 2 or "+ ROUTED" not in block:
             continue
-        span = max(p[0] for p in pins) - min(p[0] for p in pins) + max(p[1] for p in pins) - min(p[1] for p in pins)
+        xs = [p[0] for p in net_pins]
+        ys = [p[1] for p in net_pins]
+        span = max(xs) - min(xs) + max(ys) - min(ys)
         length = 0
         for path in re.split(r"\+ ROUTED|\bNEW\b", block[block.index("+ ROUTED"):])[1:]:
             path_points = points(path)
@@ -48,6 +64,8 @@ def main():
                 length += abs(x2 - x1) + abs(y2 - y1)
         if length > 2 * span + 40 * units:
             listed.append((length, span, name))
+    if matched == 0:
+        sys.exit(f"{args[1]}: names no net of {args[0]}")
     for length, span, name in sorted(listed, reverse=True):
         print(f"{name} {length / units:.1f} {span / units:.1f}" if report else name)
 

@@ -10,7 +10,20 @@ set db_block [ord::get_db_block]
 set reports $build/$block/reports
 file mkdir $reports
 write_def $reports/eco_hold.def
-set names [split [string trim [exec python3 scripts/detours.py $reports/eco_hold.def]] "\n"]
+set pins [open $reports/eco_hold.pins w]
+foreach net [$db_block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    puts $pins "[$net getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    puts $pins "[$net getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+  }
+}
+close $pins
+set names [split [string trim [exec python3 scripts/detours.py $reports/eco_hold.def $reports/eco_hold.pins]] "\n"]
 set destroyed 0
 foreach name $names {
   if {$name eq ""} continue
@@ -21,6 +34,6 @@ foreach name $names {
   odb::dbWire_destroy [$net getWire]
   incr destroyed
 }
-file delete $reports/eco_hold.def
+file delete $reports/eco_hold.def $reports/eco_hold.pins
 utl::info FLW 12 "$destroyed nets far out of their way routed again: [join $names {, }]"
 save_stage eco_edited_detour
