@@ -38,12 +38,21 @@ $(BUILD)/sge_top/grt.odb: $(BUILD)/sge_top/cts.odb flow/sge_top/grt.tcl flow/sge
 # one session and routes it in another. A last pass routes again the nets that came out far out of
 # their way.
 $(BUILD)/sge_top/eco.odb: $(BUILD)/sge_top/route.odb flow/sge_top/eco.tcl flow/sge_top/eco_route.tcl flow/sge_top/detour.tcl scripts/detours.py $(LIBRARY) constraints/sge_top.func.sdc constraints/sge_top.shift.sdc
-	for pass in clock hold; do \
-	  BLOCK=sge_top PASS=$$pass $(OPENROAD) -log $(BUILD)/sge_top/eco_$$pass.log flow/sge_top/eco.tcl && \
-	  BLOCK=sge_top PASS=$$pass $(OPENROAD) -log $(BUILD)/sge_top/eco_$${pass}_route.log flow/sge_top/eco_route.tcl || exit 1; \
+	rm -f $(BUILD)/sge_top/reports/*.no_access
+	for pass in clock hold detour; do \
+	  if [ $$pass = detour ]; then \
+	    BLOCK=sge_top $(OPENROAD) -log $(BUILD)/sge_top/eco_detour.log flow/sge_top/detour.tcl || exit 1; \
+	  else \
+	    BLOCK=sge_top PASS=$$pass $(OPENROAD) -log $(BUILD)/sge_top/eco_$$pass.log flow/sge_top/eco.tcl || exit 1; \
+	  fi; \
+	  for attempt in 1 2 3 4; do \
+	    BLOCK=sge_top PASS=$$pass $(OPENROAD) -log $(BUILD)/sge_top/eco_$${pass}_route.log flow/sge_top/eco_route.tcl; \
+	    status=$$?; \
+	    [ $$status -eq 3 ] || break; \
+	    cp $(BUILD)/sge_top/eco_$${pass}_route.log $(BUILD)/sge_top/eco_$${pass}_route.$$attempt.log; \
+	  done; \
+	  [ $$status -eq 0 ] || exit 1; \
 	done
-	BLOCK=sge_top $(OPENROAD) -log $(BUILD)/sge_top/eco_detour.log flow/sge_top/detour.tcl
-	BLOCK=sge_top PASS=detour $(OPENROAD) -log $(BUILD)/sge_top/eco_detour_route.log flow/sge_top/eco_route.tcl
 
 # the kit has no layout of fakeram_256x64, which stays an empty cell in the gds
 $(BUILD)/sge_top/final.odb $(BUILD)/sge_top/final.def $(BUILD)/sge_top/final.v $(BUILD)/sge_top/final.gds: export GDS_ALLOW_EMPTY = fakeram_256x64

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 set pass $::env(PASS)
 set stage [dict get {clock eco_clock hold eco_hold detour eco} $pass]
 open_stage eco_edited_$pass
+set db_block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set reports $build/$block/reports
 
@@ -14,7 +15,43 @@ set_global_routing_layer_adjustment M6-M7 0.0
 pin_access
 global_route -use_cugr -congestion_report_file $reports/${stage}.congestion.rpt
 
-detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter 64 -verbose 1
+# A pin can lose its access point to an edit beside it (DRT-1231). Its net is then listed, and the
+# next session routes that net again from scratch (the make recipe runs up to four sessions a pass).
+set unreachable $reports/$stage.no_access
+if {[file exists $unreachable]} {
+  set file [open $unreachable]
+  set nets [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $nets {
+    set net [$db_block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 28 "$unreachable names $name, which is not a net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 29 "[llength $nets] nets with a pin that had no access point routed again"
+}
+
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter 64 -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $log -> inst_name pin_name]} {
+    error $message
+  }
+  set inst [$db_block findInst $inst_name]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "no net on $inst_name/$pin_name, which has no access point"
+  }
+  set file [open $unreachable a]
+  puts $file [[$iterm getNet] getName]
+  close $file
+  puts "no access point on $inst_name/$pin_name: its net is listed in $unreachable"
+  exit 3
+}
 check_antennas -report_file $reports/$stage.antenna.rpt
 save_stage $stage
 
