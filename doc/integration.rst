@@ -7,7 +7,8 @@ engine: twelve sge_tile blocks in three rows of four, eight fakeram_256x64 SRAMs
 own logic in the strips and channels. It takes core_clk (1.0 GHz) and pclk (200 MHz, asynchronous to core_clk),
 receives its supply at bump pads on its own M9 mesh, and has signal pins on all four edges. The ports and
 registers are specified in the Manaslu-SGE interface specification, and the function and pipeline in the
-Manaslu-SGE specification. Every figure below comes from the clean build of commit 5a4a9ae (see Sources of the figures).
+Manaslu-SGE specification. Every figure below comes from the build of commit b1fad4c, resumed at commit f081c9b
+(see Sources of the figures).
 
 
 Outline and pins
@@ -116,8 +117,8 @@ The lanes and flags of each tile row leave beside that row, and the north and so
 typical and fast corners, the netlist, the SPEF and the constraints of both modes. The Liberty views limit the
 transition at every input pin to 320 ps, the kit's limit. The constraints take their reference clock arrival from
 the sign-off's SDC procedures (at_mean_arrival), which must be installed where they are read. In standalone
-OpenSTA these procedures count the tiles' and SRAMs' clock pins into the mean (441.2 ps at SS instead of
-442.1 ps), which picks another reference register and moves the worst port slack by 3.7 ps. The figures here were
+OpenSTA these procedures count the tiles' and SRAMs' clock pins into the mean (439.1 ps at SS instead of
+440.0 ps), which picks another reference register and moves the worst port slack by 1.2 ps. The figures here were
 read in OpenROAD, as the flow and the sign-off read them.
 
 
@@ -132,7 +133,7 @@ a buffer at the middle of the tile's west edge. pclk drives a small tree in the 
 The arrivals below were read with OpenSTA on the final netlist and the sign-off's extraction, one corner a
 session, with the input driver of Port budgets at the clock pins. The arrival at a register is the mean of its
 early and late arrival, as the port budgets take it. The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-(0.77 V, 0 C). The largest offset is that of the 1,264 core_clk and 77 pclk registers on port paths, against the
+(0.77 V, 0 C). The largest offset is that of the 1,263 core_clk and 77 pclk registers on port paths, against the
 sign-off's limit of 5% of the period.
 
 .. list-table:: Clock arrival at the top's registers (ps)
@@ -150,64 +151,64 @@ sign-off's limit of 5% of the period.
    * - core_clk
      - SS
      - 2,375
-     - 403.7
-     - 442.1
-     - 476.4
-     - 72.8
-     - 36.9
+     - 399.9
+     - 440.0
+     - 530.9
+     - 131.0
+     - 90.9
      - 50
    * - core_clk
      - TT
      - 2,375
-     - 313.1
-     - 344.6
-     - 375.3
-     - 62.2
-     - 27.0
+     - 310.0
+     - 341.1
+     - 426.2
+     - 116.2
+     - 85.1
      - 50
    * - core_clk
      - FF
      - 2,375
-     - 262.2
-     - 290.2
-     - 320.0
-     - 57.8
-     - 27.7
+     - 258.3
+     - 285.8
+     - 369.0
+     - 110.7
+     - 83.2
      - 50
    * - pclk
      - SS
      - 85
-     - 66.6
-     - 68.0
-     - 69.7
-     - 3.0
-     - 1.7
+     - 65.9
+     - 67.6
+     - 69.0
+     - 3.1
+     - 1.6
      - 250
    * - pclk
      - TT
      - 85
-     - 49.0
-     - 50.3
-     - 51.8
-     - 2.8
+     - 48.6
+     - 49.9
+     - 51.4
+     - 2.9
      - 1.5
      - 250
    * - pclk
      - FF
      - 85
-     - 38.9
-     - 40.2
-     - 41.7
-     - 2.8
-     - 1.5
+     - 38.4
+     - 40.0
+     - 41.5
+     - 3.1
+     - 1.6
      - 250
 
 The mean is the insertion delay that the SoC's clock tree must allow for at each clock pin, because the port
 budgets count from it. The SoC's registers that exchange data with the block are balanced to the arrival at the
-block's pin plus this mean. The largest clock-pin slew is 47.4 ps at TT (limit 60 ps).
+block's pin plus this mean. The largest clock-pin slew is 40.6 ps at TT (limit 60 ps).
 
 The hand-off Liberty views give core_clk a clock tree path that is not the insertion delay of the registers (at SS
-391.8 ps early and 287.8 ps late, where the registers' arrivals lie between 403.7 ps and 476.4 ps). Clock
+391.5 ps early and 539.9 ps late, where the registers' arrivals lie between 399.9 ps and 530.9 ps). Clock
 balancing in the SoC should take the means in the table above.
 
 .. list-table:: Clock arrival at the macros' clock pins (ps, min / mean / max, all estimates)
@@ -218,17 +219,17 @@ balancing in the SoC should take the means in the table above.
      - Clock tree path inside the tile, early / late (tile's view)
      - SRAM clock pins
    * - SS
-     - 240.7 / 254.8 / 284.4
+     - 235.6 / 251.7 / 272.3
      - 166.8 / 220.1
-     - 404.7 / 442.5 / 473.0
+     - 414.0 / 448.6 / 477.4
    * - TT
-     - 179.6 / 192.9 / 212.5
+     - 177.5 / 190.9 / 202.7
      - 125.2 / 166.9
-     - 315.6 / 348.9 / 374.9
+     - 319.5 / 348.2 / 373.8
    * - FF
-     - 143.7 / 157.1 / 170.5
+     - 144.1 / 155.5 / 163.8
      - 101.5 / 137.0
-     - 266.4 / 297.1 / 320.5
+     - 266.9 / 292.3 / 315.9
 
 The tiles' registers follow their clock pins by the clock tree path of the tile's view, and the tile pins are
 clocked about that much earlier than the top's registers, so that paths between the top and the tiles see little
@@ -237,7 +238,7 @@ model, so both are estimates. The arrivals at the top's registers come from the 
 
 The table below gives the arrival at the registers that launch or capture each port group. act_valid and
 wfill_valid also reach the enables of two clock gates (u_input.u_gate_a0 and u_fill.u_gate_data), whose clocks
-arrive 187.0 ps and 76.0 ps before the registers' mean at SS. Their checks pass with 94.7 ps and 87.1 ps of setup
+arrive 162.9 ps and 73.9 ps before the registers' mean at SS. Their checks pass with 107.2 ps and 79.7 ps of setup
 slack at SS and are part of the slacks in Port budgets.
 
 .. list-table:: Clock arrival at the registers of each port group (ps, mean and range)
@@ -253,87 +254,87 @@ slack at SS and are part of the slacks in Port budgets.
    * - act_valid, act_data
      - core_clk
      - 197
-     - 427.9 (414.6 to 445.8)
-     - 333.1 (317.5 to 357.6)
-     - 280.7 (262.6 to 308.6)
+     - 431.4 (419.2 to 469.3)
+     - 336.2 (322.8 to 369.0)
+     - 283.3 (269.7 to 313.1)
    * - act_ready
      - core_clk
      - 1
-     - 439.8
-     - 352.2
-     - 303.5
+     - 434.5
+     - 343.4
+     - 292.1
    * - wfill_valid, wfill_data
      - core_clk
      - 97
-     - 443.7 (437.1 to 446.6)
-     - 350.2 (346.2 to 357.6)
-     - 297.6 (291.8 to 308.6)
+     - 441.0 (425.4 to 462.6)
+     - 346.1 (335.2 to 363.1)
+     - 292.4 (284.6 to 307.7)
    * - wfill_ready
      - core_clk
      - 1
-     - 439.5
-     - 352.0
-     - 303.3
+     - 434.0
+     - 342.9
+     - 291.6
    * - psum_valid, psum_data
      - core_clk
      - 961
-     - 452.4 (409.7 to 475.7)
-     - 350.5 (318.2 to 366.7)
-     - 293.4 (266.6 to 306.1)
+     - 442.2 (423.8 to 463.3)
+     - 340.4 (327.2 to 355.3)
+     - 283.3 (272.9 to 295.0)
    * - fault_flag, irq
      - core_clk
      - 13
-     - 425.1 (405.3 to 446.2)
-     - 334.1 (317.7 to 358.0)
-     - 283.5 (263.1 to 309.0)
+     - 446.2 (402.8 to 530.9)
+     - 350.6 (312.5 to 426.2)
+     - 297.7 (258.3 to 369.0)
    * - scan_in[0] to scan_in[7]
      - core_clk
      - 8
-     - 431.3 (418.5 to 460.3)
-     - 334.7 (320.5 to 360.7)
-     - 281.1 (266.3 to 305.9)
+     - 438.0 (425.4 to 462.7)
+     - 341.8 (328.5 to 363.3)
+     - 288.1 (275.1 to 307.8)
    * - scan_out[0] to scan_out[7]
      - core_clk
      - 8
-     - 440.4 (419.6 to 461.3)
-     - 346.5 (321.0 to 361.7)
-     - 294.7 (266.6 to 308.4)
+     - 438.3 (424.0 to 454.0)
+     - 342.2 (328.0 to 353.3)
+     - 289.2 (275.0 to 300.1)
    * - core_rst_n
      - core_clk
      - 1
-     - 438.2
-     - 346.2
-     - 295.7
+     - 399.9
+     - 310.0
+     - 260.1
    * - psel, penable, pwrite, paddr, pwdata
      - pclk
      - 77
-     - 68.0 (66.6 to 69.7)
-     - 50.3 (49.0 to 51.8)
-     - 40.2 (38.9 to 41.7)
+     - 67.5 (65.9 to 69.0)
+     - 49.9 (48.6 to 51.4)
+     - 39.9 (38.4 to 41.5)
    * - prdata, pready, pslverr
      - pclk
      - 20
-     - 67.7 (67.2 to 68.7)
-     - 50.1 (49.5 to 50.8)
-     - 40.0 (39.3 to 40.6)
+     - 67.3 (66.2 to 68.1)
+     - 49.8 (48.8 to 50.6)
+     - 39.8 (38.9 to 40.7)
    * - scan_in[8]
      - pclk
      - 1
-     - 68.0
-     - 50.2
-     - 40.0
+     - 68.8
+     - 51.2
+     - 41.3
    * - scan_out[8]
      - pclk
      - 1
-     - 69.6
-     - 51.7
-     - 41.6
+     - 67.3
+     - 49.8
+     - 39.9
    * - presetn
      - pclk
      - 1
-     - 68.6
+     - 68.3
      - 50.7
-     - 40.6
+     - 40.7
 
 
 Port budgets
@@ -347,8 +348,8 @@ get the fill port's 500 ps in func mode. Every minimum external delay is 0 ps, a
 registers at these ports are clocked with the block's mean arrival.
 
 The slacks below are the worst of each group in func mode, setup at SS and hold at SS and FF, with 30 ps of setup
-and 8 ps of hold uncertainty and 5% OCV. The worst port path, wfill_valid to u_loader.sram_ce[3]_reg at 27.9 ps, is
-also the worst setup path of the top's sign-off.
+and 8 ps of hold uncertainty and 5% OCV. The worst port path, u_output.fault_flag[9]_reg to fault_flag[9] at
+52.2 ps, is also the worst setup path of the top's sign-off.
 
 .. list-table:: Port budgets in func mode and the slack left inside the block (ps)
    :header-rows: 1
@@ -365,92 +366,92 @@ also the worst setup path of the top's sign-off.
      - core_clk
      - 400
      -
-     - 74.1
-     - 34.2
-     - 20.2
+     - 74.3
+     - 39.9
+     - 13.0
    * - act_ready
      - core_clk
      -
      - 400
-     - 341.1
-     - 184.8
-     - 126.7
+     - 344.6
+     - 180.2
+     - 119.6
    * - wfill_valid, wfill_data
      - core_clk
      - 500
      -
-     - 27.9
-     - 63.6
-     - 18.7
+     - 79.7
+     - 64.2
+     - 15.8
    * - wfill_ready
      - core_clk
      -
      - 500
-     - 254.5
-     - 171.3
-     - 118.9
+     - 265.1
+     - 162.0
+     - 107.5
    * - psum_valid, psum_data
      - core_clk
      -
      - 400
-     - 120.8
-     - 66.4
-     - 24.4
+     - 179.0
+     - 72.9
+     - 31.2
    * - fault_flag, irq
      - core_clk
      -
      - 550
-     - 122.1
-     - 95.6
-     - 45.7
+     - 52.2
+     - 98.3
+     - 53.9
    * - scan_in[0] to scan_in[7]
      - core_clk
      - 500
      -
-     - 203.0
-     - 32.3
-     - 20.2
+     - 208.3
+     - 37.6
+     - 14.5
    * - scan_out[0] to scan_out[7]
      - core_clk
      -
      - 500
-     - 141.1
-     - 114.7
-     - 57.7
+     - 152.6
+     - 131.4
+     - 70.3
    * - psel, penable, pwrite, paddr, pwdata
      - pclk
      - 2,250
      -
-     - 2,145.3
-     - 30.4
-     - 8.7
+     - 2,155.8
+     - 27.4
+     - 9.2
    * - prdata, pready, pslverr
      - pclk
      -
      - 2,250
-     - 2,552.3
-     - 101.5
-     - 49.4
+     - 2,547.4
+     - 93.1
+     - 45.1
    * - scan_in[8]
      - pclk
      - 500
      -
-     - 4,232.6
-     - 154.4
-     - 94.6
+     - 4,250.8
+     - 136.8
+     - 82.2
    * - scan_out[8]
      - pclk
      -
      - 500
-     - 4,109.1
-     - 298.4
-     - 170.4
+     - 4,154.7
+     - 263.0
+     - 148.6
 
 In shift mode both clocks have a period of 10 ns, and every data, APB and scan port gets 500 ps on the SoC's
 side. scan_en is held constant by the case analysis of each mode and is timed in neither.
 
 core_rst_n and presetn have no budget. Each must reach the first stage of its synchronizer within 1 ns, which the
-constraints bound without a hold check. The paths inside the block have 953.4 ps (core_rst_n) and 953.7 ps
+constraints bound without a hold check. The paths inside the block have 954.7 ps (core_rst_n) and 950.7 ps
 (presetn) of slack against that bound at SS.
 
 
@@ -500,10 +501,10 @@ pclk and holds the 85 pclk flops. Tile chains 0 to 2 hold 670 flops and tile cha
      - as shifted in
    * - 1
      - core_clk
-     - 298
+     - 297
      - chain 0 of u_tile_6 to u_tile_11
-     - 4,318
-     - as shifted in
+     - 4,317
+     - inverted
    * - 2
      - core_clk
      - 297
@@ -524,10 +525,10 @@ pclk and holds the 85 pclk flops. Tile chains 0 to 2 hold 670 flops and tile cha
      - inverted
    * - 5
      - core_clk
-     - 296
+     - 297
      - chain 2 of u_tile_6 to u_tile_11
-     - 4,316
-     - as shifted in
+     - 4,317
+     - inverted
    * - 6
      - core_clk
      - 296
@@ -605,12 +606,12 @@ because the SRAMs' current rests on that assumed figure and the tiles' current o
      - 0.27 % (1.91 mV)
    * - engine, the sum of both levels
      - 3.0 %
-     - 2.05 %
+     - 2.06 %
      - 2.22 %
 
 Neither the Manaslu-SGE specification nor its requirements assign a share to the SoC's own grid and package. The
 SoC must therefore budget its drop from the supply to the bump pads on top of the engine's 3%. At the workload
-power of the top's sign-off (247.67 mW, an estimate) one engine draws about 354 mA at 0.70 V, or about 8.8 mA a
+power of the top's sign-off (247.22 mW, an estimate) one engine draws about 353 mA at 0.70 V, or about 8.8 mA a
 pad of each net.
 
 
@@ -633,25 +634,25 @@ figures are for one engine.
      - SRAMs (estimate)
      - Standard cells against the workload
    * - workload
-     - 21.345
-     - 179.436
-     - 200.782
+     - 20.913
+     - 179.458
+     - 200.371
      - 22.576
      - 100 %
    * - idle (weights loaded, no valid input)
-     - 1.863
+     - 1.813
      - 3.523
-     - 5.386
+     - 5.336
      - 22.551
-     - 2.68 % (limit 15 %)
+     - 2.66 % (limit 15 %)
    * - four tiles (TILE_EN = 0x4A1, full input rate)
-     - 12.432
-     - 64.763
-     - 77.196
+     - 12.182
+     - 64.793
+     - 76.975
      - 22.610
-     - 38.45 % (limit 45 %)
+     - 38.42 % (limit 45 %)
 
-In the workload each tile draws between 14.756 mW and 15.150 mW. The top's sign-off gives 247.67 mW for the
+In the workload each tile draws between 14.743 mW and 15.186 mW. The top's sign-off gives 247.22 mW for the
 workload with the SRAMs (an estimate), over the run's window from 584.5 ns to 853.5 ns.
 
 
@@ -697,10 +698,11 @@ The block is signed off at both levels. The items below are those of the Manaslu
 Sources of the figures
 ======================
 
-The figures come from ``make signoff`` on a clean checkout of commit 5a4a9ae (run record Clean sign-off run
-of commit 5a4a9ae), which rebuilt both levels from synthesis to GDS and ran the sign-off command on each.
-Its databases and views are byte for byte those of the earlier third full build, on which some of the
-measurements below were first taken. The build folder's paths are written build/ below.
+The figures come from ``make signoff`` on a clean checkout of commit b1fad4c, which rebuilt both levels from
+synthesis to GDS and ran the sign-off command on each. The top's ECO detailed route stopped, and the build was
+resumed in the same folder at commit f081c9b, which changes only the top's ECO stages. The tile is that of the
+earlier builds apart from its Liberty timing views, and the top was rebuilt with those views. The build folder's
+paths are written build/ below.
 
 - The outline, macros and pins come from build/sge_top/final.odb and the abstract
   build/handoff/sge_top/sge_top.lef.
@@ -722,6 +724,6 @@ measurements below were first taken. The build folder's paths are written build/
   signoff/sge_top.sources.toml, which scripts/bump_sources.tcl writes.
 - The IR drops come from the ir checks of the top's and the tile's sign-off runs, with the mesh's history in the run
   record Top supply mesh, static drop comparison.
-- The power comes from ``scripts/power_ratios.sh`` (build/power/ratios.rpt, run record Power ratios) and the power
-  check of the top's sign-off. The supply current is that power divided by 0.70 V and by the 40 pads of a net.
+- The power comes from ``scripts/power_ratios.sh`` (build/power/ratios.rpt) and the power check of the top's
+  sign-off. The supply current is that power divided by 0.70 V and by the 40 pads of a net.
 - The open items come from the Manaslu-SGE README, Status, and the run record Third full pass of sge_top.

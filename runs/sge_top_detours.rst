@@ -50,12 +50,39 @@ east strip and along the die's south edge. The ECO's fresh global route gives it
 wire is never taken out, since the detour pass is not asked to route it. It gives 289 ps of slew at
 place11456/A, against the 320 ps limit (the sign-off's worst is 297.8 ps elsewhere).
 
-Fix, not yet in the flow
-------------------------
+Fix
+---
 
-flow/sge_top/detour.tcl is to write each instance pin's centre next to the DEF, and scripts/detours.py to
-take spans between pins, failing on a DEF without nets, an unparsed line, a net without pins and a missing
-file (each case seen to fail once). Run on the third pass's eco_hold database, the changed check lists
-load_row_data[565] alone. The detailed route of that pass was not run (it needs more memory than the trial
-could take beside the clean build), so the rerouted length and the final timing are not measured. The
-change alters the ECO's last pass and so the top's final database, and waits for the next full build.
+flow/sge_top/detour.tcl writes the centre of each instance pin and top-level pin next to the DEF, and
+scripts/detours.py takes each net's span between those pins. The script fails on a DEF without nets, a pin
+list that names no net of the DEF, and a malformed pin line. Run on the third pass's eco_hold database, the
+changed check listed load_row_data[565] alone.
+
+Release build
+-------------
+
+In the release build (runs/release.rst) the top was routed on new tile views, so its nets differ from the
+third pass's. The detour pass listed three nets, and routed them again from scratch. Their lengths, read
+from the eco_hold and final databases with scripts/detours.py's measure (pins included):
+
+.. list-table:: Wire length in um
+   :header-rows: 1
+
+   * - Net
+     - Pin span
+     - Before the detour pass
+     - Final
+   * - net11963
+     - 103.7
+     - 300.8
+     - 104.5
+   * - act_row_data[149]
+     - 99.5
+     - 282.4
+     - 100.9
+   * - act_row_data[135]
+     - 90.9
+     - 274.6
+     - 91.3
+
+The final database has no net over twice its span plus 40 um.

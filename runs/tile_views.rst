@@ -5,7 +5,8 @@ The top is built and signed off through the tile's Liberty views, which flow/sta
 write_timing_model, one corner a session. Flat timing (scripts/flat_timing.sh) times the same top with the
 tile's netlist and parasitics on all twelve copies. Both were compared on the third full pass (top built at
 commit f74a077, tile at e560069), with the same top netlist, parasitics, constraints and 5 % OCV, by
-scripts/check_handoff.sh and by path reports of one arc.
+scripts/check_handoff.sh and by path reports of one arc. The views of that pass were written by
+write_timing_model alone, and the sections up to Fix describe them.
 
 Hold into the east strip
 ------------------------
@@ -115,44 +116,50 @@ timing flat (setup +16.5 ps, hold +3.3 ps), and flat timing is part of ``make si
 from the project. The views are part of the hand-off, and an integrator who times through them alone reads
 up to 8.4 ps too much hold slack and up to 32.8 ps too much setup slack at the tile's pins.
 
-Fix, tested on the fast view only
----------------------------------
+Fix
+---
 
-A change to flow/stages/views.tcl moves each clock-to-output table of the fast view back by the gap between
-the late and early arrival at its output, both taken without derates (5.3 to 9.9 ps over 172 tables, 9.41 ps
-on psum_data[77] fall), and stops with an error if an arrival is missing, negative or has no arc to move. On
-a copy of the third pass's fast view, the arc above then reads +2.14 ps (1.17 ps below flat), and no
-tile-to-top endpoint reads better than flat (view minus flat from -0.67 to -1.22 ps at the median):
+flow/stages/views.tcl now measures the tile's pins again in the session that writes each view, and
+rewrites the model's tables from those measurements:
 
-.. list-table:: Tile-to-top hold at FF in ps
-   :header-rows: 1
+- Every setup and hold check at an input becomes a table over the data pin's slew (0 to 320 ps) and the
+  clock's slew (0 to 80 ps), measured with the tile's derates and propagated clock.
+- Every clock-to-output arc is tabulated over the clock's slew as well, and the fast view takes the early
+  arrival at the output, the slow and typical views the late one.
+- Each input gets its early and late load as a capacitance range, in place of the late load alone.
+- The tile's SDC leaves every input undriven in that session, since write_timing_model adds a driver's
+  delay to each arc and the tables are read against the slews that the top gives.
 
-   * - Endpoint
-     - Flat
-     - View as built
-     - Patched view
-   * - lanes[77]
-     - 3.31
-     - 11.09
-     - 2.14
-   * - lanes[39]
-     - 6.74
-     - 14.89
-     - 5.55
-   * - lanes[21]
-     - 7.07
-     - 14.46
-     - 5.83
-   * - lanes[79]
-     - 7.08
-     - 15.33
-     - 5.92
-   * - lanes[75]
-     - 7.31
-     - 14.95
-     - 6.06
+The session stops with an error where a measured value does not match the model's own at the model's slew,
+an arrival is missing, an early arrival is later than the late one, or a table line is not parsed. Each view
+is still written in a session of its own.
 
-The change is not in the flow yet, because it changes the views that the top is built on, and with them
-the top's hold repair: it needs a full rebuild of the top. Not done: the slow and typical views (setup at
-the tile's inputs and outputs), the scalar constraints at the tile's inputs, the top's rebuild and
-sign-off on the patched views, and the same correction for the top's own views in the hand-off.
+Release build
+-------------
+
+On the release build (``make signoff``, runs/release.rst) the top was built on the new views, and
+scripts/check_handoff.sh, now part of ``make signoff`` with a tolerance of 2 ps, compared them with flat
+timing::
+
+   corner check  paths              view      flat   view-flat
+   slow   setup  worst_slack        52.0      16.5       +35.5  (flat worst inside a tile)
+   slow   setup  top_to_tile       213.9     215.3        -1.4
+   slow   setup  tile_to_top       412.6     412.4        +0.2
+   slow   setup  tile_to_tile      489.7     489.7        +0.0
+   fast   hold   worst_slack         6.0       6.0        +0.0
+   fast   hold   top_to_tile        27.5      27.9        -0.4
+   fast   hold   tile_to_top        17.6      17.4        +0.2
+   fast   hold   tile_to_tile      100.7     101.0        -0.3
+   PASS: hand-off views of sge_tile sge_top agree
+
+The worst setup slack differs because flat timing's worst path lies inside a tile, which the view does not
+contain. Seeing the tile-to-top hold as it is, the top's hold repair now fixed the east strip's lanes, and
+flat hold from a tile to the top rose from +3.3 ps to +17.4 ps.
+
+One table still serves both checks of a corner. The slow view's clock-to-output arcs come from the late
+arrival, so hold read at SS through it is optimistic by the early-to-late gap (5 to 10 ps), and the fast
+view's early arcs make setup at FF optimistic by the same amount. Through the views, the top's last ECO
+session reads hold at SS of +16.0 ps and setup at FF of +228.2 ps, both above that gap, but flat timing in
+``make signoff`` checks only setup at SS and hold at FF, so neither corner's other check has been timed
+flat. Early and late views per corner would need the top's flow to read them with -min and -max, which it
+does not.

@@ -1,9 +1,11 @@
 source flow/lib/stage.tcl
+source flow/sge_top/neighbours.tcl
 set ::clock_tree_built 1
-# The ECO runs twice: the clock pass starts from the routed database and delays early registers,
-# and the hold pass repairs what the clock pass's routed buffers left.
+# The clock pass starts from the routed database and delays early registers, and the hold pass
+# repairs what the clock pass's routed buffers left. After the detour pass (detour.tcl), the skew
+# pass moves late registers onto earlier clock nets.
 set pass $::env(PASS)
-set from [dict get {clock route hold eco_clock} $pass]
+set from [dict get {clock route hold eco_clock skew eco_detour} $pass]
 open_stage $from
 read_spef $build/$block/$from.spef
 set_dont_use $dont_use_cells
@@ -31,6 +33,29 @@ foreach inst [$db_block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+proc clock_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrivals core_clk slow]]
+}
+
+# clock pin of the first clock gate above a register, or nothing on an ungated branch
+proc clock_gate {pin} {
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} { return "" }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} { return [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] }
+    if {![regexp {^(BUF|CKINV|INV)} $master]} { return "" }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+
+proc gate_name {pin} {
+  set gate [clock_gate $pin]
+  return [expr {$gate eq "" ? "" : [get_full_name $gate]}]
+}
+
 if {$pass eq "clock"} {
   # early registers
   # The tree builder balances gated branches against the rest coarsely, and it hangs a few registers
@@ -39,24 +64,6 @@ if {$pass eq "clock"} {
   # 50 ps of it, and the registers on nets between buffers saw up to 109 ps of slew at TT. Buffers are
   # put in front of each clock gate whose registers are all early, and in front of the other early
   # registers of a net, one a round, until each group lies within 25 ps of the mean.
-  proc clock_arrival {pin} {
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    return [sta::time_sta_ui [dict get $arrivals core_clk slow]]
-  }
-
-  # clock pin of the first clock gate above a register, or nothing on an ungated branch
-  proc clock_gate {pin} {
-    while {1} {
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-      if {$driver eq ""} { return "" }
-      set cell [get_cells -of_objects $driver]
-      set master [get_property $cell ref_name]
-      if {[string match ICG* $master]} { return [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] }
-      if {![regexp {^(BUF|CKINV|INV)} $master]} { return "" }
-      set pin [get_pins -of_objects $cell -filter "direction == input"]
-    }
-  }
-
   set registers {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
     if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -96,6 +103,90 @@ if {$pass eq "clock"} {
     }
   }
   utl::info FLW 8 "$clock_buffers clock buffers ahead of early registers in $round rounds"
+}
+
+if {$pass eq "skew"} {
+  # late registers
+  # In the release build the tree reached three fault-flag registers in the channels between tile
+  # columns through a chain of four wire repeaters, 59 to 91 ps after the registers' mean at SS, where
+  # a port register must lie within 50 ps of it. Each register more than 35 ps late gets a buffer of
+  # its own beside it, fed from the nearest clock net under the same clock gate whose driver switches
+  # 25 to 75 ps before the mean. The candidates are tried in order of distance until the register
+  # reads within -20 and +25 ps of the mean on placement estimates.
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival core_clk slow]
+  set late {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]
+        && [clock_arrival $pin] - $mean > 35} {
+      lappend late $pin
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival core_clk slow]
+  set drivers {}
+  foreach net [$db_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} continue
+    set pin [get_pins -of_objects $sta_net -filter "direction == output"]
+    # nets of pclk's tree have no core_clk arrival
+    if {[catch {clock_arrival $pin} arrival]} continue
+    set offset [expr {$arrival - $mean}]
+    if {$offset < -75 || $offset > -25} continue
+    set load [lindex [get_pins -of_objects $sta_net -filter "direction == input"] 0]
+    if {$load eq ""} continue
+    lappend drivers [list $net [$driver getInst] [gate_name $load]]
+  }
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set skew_buffers 0
+  foreach pin $late {
+    set name [get_full_name $pin]
+    set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set clock_term [$register findITerm CLK]
+    set old_net [$clock_term getNet]
+    set gate [gate_name $pin]
+    lassign [$register getLocation] x y
+    set candidates {}
+    foreach entry $drivers {
+      lassign $entry net driver driver_gate
+      if {$driver_gate ne $gate || $net eq $old_net} continue
+      lassign [$driver getLocation] driver_x driver_y
+      lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
+    }
+    set buffer [odb::dbInst_create $db_block $buffer_master eco_skew_$skew_buffers]
+    set buffer_net [odb::dbNet_create $db_block eco_skew_${skew_buffers}_net]
+    $buffer_net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $clock_term disconnect
+    $clock_term connect $buffer_net
+    [$buffer findITerm Y] connect $buffer_net
+    set placed_offset ""
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 9] {
+      set net [lindex $candidate 1]
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set offset [expr {[clock_arrival $pin] - [mean_clock_arrival core_clk slow]}]
+      if {$offset >= -20 && $offset <= 25} {
+        set placed_offset $offset
+        break
+      }
+      [$buffer findITerm A] disconnect
+    }
+    if {$placed_offset eq ""} {
+      utl::error FLW 30 "$name: no clock net within reach brings it within 25 ps of the mean"
+    }
+    utl::info FLW 31 "$name: [format %+.1f $placed_offset] ps from the mean through eco_skew_$skew_buffers on [[[$buffer findITerm A] getNet] getName]"
+    incr skew_buffers
+  }
+  global_connect
+  estimate_parasitics -placement
+  utl::info FLW 32 "$skew_buffers late registers moved onto earlier clock nets"
 }
 
 # slew, capacitance and timing
@@ -207,11 +298,6 @@ foreach inst [$db_block getInsts] {
 }
 utl::info FLW 7 "$changed nets routed again, [llength $moved] cells resized or moved"
 
-# The detailed router stopped in the release build's clock pass (DRT-1231) on a scan-enable pin of an
-# unmoved register beside a new hold buffer, whose old wire kept an access point that the new cell
-# had blocked. The signal nets of every cell that abuts a new or moved cell, in its row or the rows
-# next to it, are therefore routed again too. Clock nets keep their wires, as the clock pass balanced
-# them on those routes.
 set edited {}
 foreach inst $moved {
   dict set edited [$inst getName] $inst
@@ -221,39 +307,5 @@ foreach inst [$db_block getInsts] {
     dict set edited [$inst getName] $inst
   }
 }
-set row_height [[lindex [$db_block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set reach [expr {$dbu / 2}]
-set near {}
-foreach inst [dict values $edited] {
-  set box [$inst getBBox]
-  dict lappend near [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-}
-set neighbours 0
-set rerouted 0
-foreach inst [$db_block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE" || [dict exists $edited [$inst getName]]} continue
-  set box [$inst getBBox]
-  set touching 0
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $near $y]} continue
-    foreach span [dict get $near $y] {
-      if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
-        set touching 1
-        break
-      }
-    }
-    if {$touching} break
-  }
-  if {!$touching} continue
-  incr neighbours
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-}
-utl::info FLW 27 "$rerouted nets of $neighbours cells beside [dict size $edited] new or moved cells routed again"
+reroute_neighbours $db_block $edited
 save_stage eco_edited_$pass
