@@ -142,12 +142,14 @@ if {$pass eq "skew"} {
     lappend drivers [list $net [$driver getInst] [gate_name $load]]
   }
   set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set old_nets {}
   set skew_buffers 0
   foreach pin $late {
     set name [get_full_name $pin]
     set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set clock_term [$register findITerm CLK]
     set old_net [$clock_term getNet]
+    lappend old_nets [$old_net getName]
     set gate [gate_name $pin]
     lassign [$register getLocation] x y
     set candidates {}
@@ -184,6 +186,34 @@ if {$pass eq "skew"} {
     utl::info FLW 31 "$name: [format %+.1f $placed_offset] ps from the mean through eco_skew_$skew_buffers on [[[$buffer findITerm A] getNet] getName]"
     incr skew_buffers
   }
+
+  # A clock net left without loads keeps its driver, which then has no route to guide it (DRT-0222),
+  # so such drivers are taken out, up the tree while their input net loses its last load.
+  set removed 0
+  set names [lsort -unique $old_nets]
+  while {[llength $names] > 0} {
+    set net [$db_block findNet [lindex $names 0]]
+    set names [lrange $names 1 end]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
+    set input "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    set placed [lsearch -all -inline -not -exact $placed $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend names [$input getName]
+    }
+  }
+  utl::info FLW 33 "$removed clock buffers left without loads taken out"
   global_connect
   estimate_parasitics -placement
   utl::info FLW 32 "$skew_buffers late registers moved onto earlier clock nets"
