@@ -106,18 +106,40 @@ if {$pass eq "clock"} {
 }
 
 if {$pass eq "skew"} {
-  # late registers
+  # late port registers
   # In the release build the tree reached three fault-flag registers in the channels between tile
   # columns through a chain of four wire repeaters, 59 to 91 ps after the registers' mean at SS, where
-  # a port register must lie within 50 ps of it. Each register more than 35 ps late gets a buffer of
-  # its own beside it, fed from the nearest clock net under the same clock gate whose driver switches
-  # 25 to 75 ps before the mean. The candidates are tried in order of distance until the register
-  # reads within -20 and +25 ps of the mean on placement estimates.
+  # a port register must lie within 50 ps of it. Each port register more than 35 ps late gets a buffer
+  # of its own beside it, fed from the nearest clock net under the same clock gate whose driver
+  # switches 25 to 75 ps before the mean. The candidates are tried in order of distance until the
+  # register reads 5 to 30 ps after the mean on placement estimates. Moving a register further ahead
+  # cut the hold margin of its scan successor (a first trial, which also moved three late registers
+  # that reach no port, left -15 ps at FF on one of them).
   sta::worst_slack_cmd max
   set mean [mean_clock_arrival core_clk slow]
+  # registers that an input reaches, and those behind each output's buffers and inverters
+  set port_registers {}
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1] {
+    dict set port_registers [get_full_name [get_cells -of_objects [$end pin]]] 1
+  }
+  foreach port [all_outputs] {
+    set net [get_nets -quiet [get_full_name $port]]
+    set driver [expr {$net eq "" ? "" : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+    while {$driver ne ""} {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[string match SDFH* $master]} {
+        dict set port_registers [get_full_name $cell] 1
+      }
+      if {![regexp {^(BUF|INV)} $master]} break
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    }
+  }
   set late {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]
+    set register [get_cells -of_objects $pin]
+    if {[string match SDFH* [get_property $register ref_name]] && [dict exists $port_registers [get_full_name $register]]
         && [clock_arrival $pin] - $mean > 35} {
       lappend late $pin
     }
@@ -167,6 +189,7 @@ if {$pass eq "skew"} {
     $clock_term disconnect
     $clock_term connect $buffer_net
     [$buffer findITerm Y] connect $buffer_net
+    # of the ten nearest, the net that moves the register least
     set placed_offset ""
     foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 9] {
       set net [lindex $candidate 1]
@@ -174,15 +197,16 @@ if {$pass eq "skew"} {
       estimate_parasitics -placement
       sta::worst_slack_cmd max
       set offset [expr {[clock_arrival $pin] - [mean_clock_arrival core_clk slow]}]
-      if {$offset >= -20 && $offset <= 25} {
+      if {$offset >= 5 && $offset <= 30 && ($placed_offset eq "" || $offset > $placed_offset)} {
         set placed_offset $offset
-        break
+        set placed_net $net
       }
       [$buffer findITerm A] disconnect
     }
     if {$placed_offset eq ""} {
-      utl::error FLW 30 "$name: no clock net within reach brings it within 25 ps of the mean"
+      utl::error FLW 30 "$name: no clock net within reach brings it 5 to 30 ps after the mean"
     }
+    [$buffer findITerm A] connect $placed_net
     utl::info FLW 31 "$name: [format %+.1f $placed_offset] ps from the mean through eco_skew_$skew_buffers on [[[$buffer findITerm A] getNet] getName]"
     incr skew_buffers
   }
