@@ -7,8 +7,8 @@ engine: twelve sge_tile blocks in three rows of four, eight fakeram_256x64 SRAMs
 own logic in the strips and channels. It takes core_clk (1.0 GHz) and pclk (200 MHz, asynchronous to core_clk),
 receives its supply at bump pads on its own M9 mesh, and has signal pins on all four edges. The ports and
 registers are specified in the Manaslu-SGE interface specification, and the function and pipeline in the
-Manaslu-SGE specification. Every figure below comes from the build of commit b1fad4c, resumed at commit f081c9b
-(see Sources of the figures).
+Manaslu-SGE specification. Every figure below comes from the build of commit b1fad4c, resumed at commits f081c9b
+and fe0f6c1 (see Sources of the figures).
 
 
 Outline and pins
@@ -117,8 +117,8 @@ The lanes and flags of each tile row leave beside that row, and the north and so
 typical and fast corners, the netlist, the SPEF and the constraints of both modes. The Liberty views limit the
 transition at every input pin to 320 ps, the kit's limit. The constraints take their reference clock arrival from
 the sign-off's SDC procedures (at_mean_arrival), which must be installed where they are read. In standalone
-OpenSTA these procedures count the tiles' and SRAMs' clock pins into the mean (439.1 ps at SS instead of
-440.0 ps), which picks another reference register and moves the worst port slack by 1.2 ps. The figures here were
+OpenSTA these procedures count the tiles' and SRAMs' clock pins into the mean (442.1 ps at SS instead of
+443.0 ps), which picks another reference register and moves the worst port slack by 0.8 ps. The figures here were
 read in OpenROAD, as the flow and the sign-off read them.
 
 
@@ -151,35 +151,35 @@ sign-off's limit of 5% of the period.
    * - core_clk
      - SS
      - 2,375
-     - 399.9
-     - 440.0
-     - 530.9
-     - 131.0
-     - 90.9
+     - 400.9
+     - 443.0
+     - 514.6
+     - 113.7
+     - 35.2
      - 50
    * - core_clk
      - TT
      - 2,375
-     - 310.0
-     - 341.1
-     - 426.2
-     - 116.2
-     - 85.1
+     - 310.7
+     - 343.3
+     - 411.5
+     - 100.8
+     - 28.4
      - 50
    * - core_clk
      - FF
      - 2,375
-     - 258.3
-     - 285.8
-     - 369.0
-     - 110.7
-     - 83.2
+     - 258.8
+     - 287.5
+     - 353.8
+     - 95.0
+     - 28.7
      - 50
    * - pclk
      - SS
      - 85
      - 65.9
-     - 67.6
+     - 67.5
      - 69.0
      - 3.1
      - 1.6
@@ -205,10 +205,10 @@ sign-off's limit of 5% of the period.
 
 The mean is the insertion delay that the SoC's clock tree must allow for at each clock pin, because the port
 budgets count from it. The SoC's registers that exchange data with the block are balanced to the arrival at the
-block's pin plus this mean. The largest clock-pin slew is 40.6 ps at TT (limit 60 ps).
+block's pin plus this mean. The largest clock-pin slew is 40.5 ps at TT (limit 60 ps).
 
 The hand-off Liberty views give core_clk a clock tree path that is not the insertion delay of the registers (at SS
-391.5 ps early and 539.9 ps late, where the registers' arrivals lie between 399.9 ps and 530.9 ps). Clock
+392.6 ps early and 522.5 ps late, where the registers' arrivals lie between 400.9 ps and 514.6 ps). Clock
 balancing in the SoC should take the means in the table above.
 
 .. list-table:: Clock arrival at the macros' clock pins (ps, min / mean / max, all estimates)
@@ -219,17 +219,17 @@ balancing in the SoC should take the means in the table above.
      - Clock tree path inside the tile, early / late (tile's view)
      - SRAM clock pins
    * - SS
-     - 235.6 / 251.7 / 272.3
+     - 235.6 / 251.9 / 272.3
      - 166.8 / 220.1
-     - 414.0 / 448.6 / 477.4
+     - 415.1 / 449.6 / 478.4
    * - TT
-     - 177.5 / 190.9 / 202.7
+     - 177.5 / 191.1 / 202.7
      - 125.2 / 166.9
-     - 319.5 / 348.2 / 373.8
+     - 320.2 / 348.9 / 374.5
    * - FF
-     - 144.1 / 155.5 / 163.8
+     - 144.1 / 155.7 / 165.0
      - 101.5 / 137.0
-     - 266.9 / 292.3 / 315.9
+     - 267.4 / 292.7 / 316.4
 
 The tiles' registers follow their clock pins by the clock tree path of the tile's view, and the tile pins are
 clocked about that much earlier than the top's registers, so that paths between the top and the tiles see little
@@ -238,7 +238,7 @@ model, so both are estimates. The arrivals at the top's registers come from the 
 
 The table below gives the arrival at the registers that launch or capture each port group. act_valid and
 wfill_valid also reach the enables of two clock gates (u_input.u_gate_a0 and u_fill.u_gate_data), whose clocks
-arrive 162.9 ps and 73.9 ps before the registers' mean at SS. Their checks pass with 107.2 ps and 79.7 ps of setup
+arrive 164.8 ps and 72.4 ps before the registers' mean at SS. Their checks pass with 108.0 ps and 86.3 ps of setup
 slack at SS and are part of the slacks in Port budgets.
 
 .. list-table:: Clock arrival at the registers of each port group (ps, mean and range)
@@ -254,57 +254,57 @@ slack at SS and are part of the slacks in Port budgets.
    * - act_valid, act_data
      - core_clk
      - 197
-     - 431.4 (419.2 to 469.3)
-     - 336.2 (322.8 to 369.0)
-     - 283.3 (269.7 to 313.1)
+     - 432.4 (420.3 to 470.2)
+     - 336.9 (323.7 to 369.6)
+     - 283.9 (270.4 to 313.5)
    * - act_ready
      - core_clk
      - 1
-     - 434.5
-     - 343.4
-     - 292.1
+     - 435.2
+     - 343.8
+     - 292.4
    * - wfill_valid, wfill_data
      - core_clk
      - 97
-     - 441.0 (425.4 to 462.6)
-     - 346.1 (335.2 to 363.1)
-     - 292.4 (284.6 to 307.7)
+     - 444.3 (426.2 to 463.5)
+     - 349.1 (335.8 to 363.8)
+     - 295.1 (284.9 to 308.2)
    * - wfill_ready
      - core_clk
      - 1
-     - 434.0
-     - 342.9
-     - 291.6
+     - 434.8
+     - 343.4
+     - 291.9
    * - psum_valid, psum_data
      - core_clk
      - 961
-     - 442.2 (423.8 to 463.3)
-     - 340.4 (327.2 to 355.3)
-     - 283.3 (272.9 to 295.0)
+     - 446.5 (423.4 to 478.3)
+     - 343.0 (326.8 to 365.1)
+     - 285.1 (272.5 to 302.3)
    * - fault_flag, irq
      - core_clk
      - 13
-     - 446.2 (402.8 to 530.9)
-     - 350.6 (312.5 to 426.2)
-     - 297.7 (258.3 to 369.0)
+     - 432.0 (409.0 to 456.0)
+     - 336.5 (314.8 to 361.0)
+     - 283.3 (258.8 to 309.0)
    * - scan_in[0] to scan_in[7]
      - core_clk
      - 8
-     - 438.0 (425.4 to 462.7)
-     - 341.8 (328.5 to 363.3)
-     - 288.1 (275.1 to 307.8)
+     - 439.9 (426.5 to 463.7)
+     - 343.4 (329.4 to 363.9)
+     - 289.5 (275.8 to 308.3)
    * - scan_out[0] to scan_out[7]
      - core_clk
      - 8
-     - 438.3 (424.0 to 454.0)
-     - 342.2 (328.0 to 353.3)
-     - 289.2 (275.0 to 300.1)
+     - 439.8 (425.1 to 454.8)
+     - 343.5 (328.8 to 355.1)
+     - 290.2 (275.7 to 301.5)
    * - core_rst_n
      - core_clk
      - 1
-     - 399.9
-     - 310.0
-     - 260.1
+     - 400.9
+     - 310.7
+     - 260.6
    * - psel, penable, pwrite, paddr, pwdata
      - pclk
      - 77
@@ -314,7 +314,7 @@ slack at SS and are part of the slacks in Port budgets.
    * - prdata, pready, pslverr
      - pclk
      - 20
-     - 67.3 (66.2 to 68.1)
+     - 67.3 (66.2 to 68.0)
      - 49.8 (48.8 to 50.6)
      - 39.8 (38.9 to 40.7)
    * - scan_in[8]
@@ -349,7 +349,7 @@ registers at these ports are clocked with the block's mean arrival.
 
 The slacks below are the worst of each group in func mode, setup at SS and hold at SS and FF, with 30 ps of setup
 and 8 ps of hold uncertainty and 5% OCV. The worst port path, u_output.fault_flag[9]_reg to fault_flag[9] at
-52.2 ps, is also the worst setup path of the top's sign-off.
+56.1 ps, is also the worst setup path of the top's sign-off.
 
 .. list-table:: Port budgets in func mode and the slack left inside the block (ps)
    :header-rows: 1
@@ -366,63 +366,63 @@ and 8 ps of hold uncertainty and 5% OCV. The worst port path, u_output.fault_fla
      - core_clk
      - 400
      -
-     - 74.3
-     - 39.9
-     - 13.0
+     - 74.6
+     - 43.5
+     - 14.3
    * - act_ready
      - core_clk
      -
      - 400
-     - 344.6
+     - 343.1
      - 180.2
-     - 119.6
+     - 119.5
    * - wfill_valid, wfill_data
      - core_clk
      - 500
      -
-     - 79.7
-     - 64.2
-     - 15.8
+     - 86.3
+     - 71.7
+     - 19.5
    * - wfill_ready
      - core_clk
      -
      - 500
-     - 265.1
-     - 162.0
-     - 107.5
+     - 267.4
+     - 159.6
+     - 106.0
    * - psum_valid, psum_data
      - core_clk
      -
      - 400
-     - 179.0
-     - 72.9
-     - 31.2
+     - 181.2
+     - 69.5
+     - 29.1
    * - fault_flag, irq
      - core_clk
      -
      - 550
-     - 52.2
-     - 98.3
-     - 53.9
+     - 56.1
+     - 96.1
+     - 50.7
    * - scan_in[0] to scan_in[7]
      - core_clk
      - 500
      -
-     - 208.3
-     - 37.6
-     - 14.5
+     - 199.6
+     - 39.5
+     - 15.5
    * - scan_out[0] to scan_out[7]
      - core_clk
      -
      - 500
-     - 152.6
-     - 131.4
-     - 70.3
+     - 153.0
+     - 132.7
+     - 69.2
    * - psel, penable, pwrite, paddr, pwdata
      - pclk
      - 2,250
      -
-     - 2,155.8
+     - 2,155.7
      - 27.4
      - 9.2
    * - prdata, pready, pslverr
@@ -436,22 +436,22 @@ and 8 ps of hold uncertainty and 5% OCV. The worst port path, u_output.fault_fla
      - pclk
      - 500
      -
-     - 4,250.8
-     - 136.8
-     - 82.2
+     - 4,249.2
+     - 138.2
+     - 83.4
    * - scan_out[8]
      - pclk
      -
      - 500
-     - 4,154.7
-     - 263.0
-     - 148.6
+     - 4,154.9
+     - 262.9
+     - 148.4
 
 In shift mode both clocks have a period of 10 ns, and every data, APB and scan port gets 500 ps on the SoC's
 side. scan_en is held constant by the case analysis of each mode and is timed in neither.
 
 core_rst_n and presetn have no budget. Each must reach the first stage of its synchronizer within 1 ns, which the
-constraints bound without a hold check. The paths inside the block have 954.7 ps (core_rst_n) and 950.7 ps
+constraints bound without a hold check. The paths inside the block have 954.7 ps (core_rst_n) and 950.8 ps
 (presetn) of slack against that bound at SS.
 
 
@@ -554,7 +554,8 @@ inputs and opens every clock gate through its test enable. The longest chain tak
 100 MHz. In func mode scan_en must be held low. Only the func and shift modes are constrained.
 
 The scan shift simulation of the final netlists of both levels passed a pattern through all nine chains at
-100 MHz. It needs the registers' outputs delayed by 100 ps in simulation (see Open items and known weaknesses).
+100 MHz on the clean build of commit 5a4a9ae, whose chains are those of this build. On this build it passed on
+the tile's netlist and was not run to its end on the top's. It needs the registers' outputs delayed by 100 ps in simulation (see Open items and known weaknesses).
 
 
 Supply mesh and IR drop
@@ -611,7 +612,7 @@ because the SRAMs' current rests on that assumed figure and the tiles' current o
 
 Neither the Manaslu-SGE specification nor its requirements assign a share to the SoC's own grid and package. The
 SoC must therefore budget its drop from the supply to the bump pads on top of the engine's 3%. At the workload
-power of the top's sign-off (247.22 mW, an estimate) one engine draws about 353 mA at 0.70 V, or about 8.8 mA a
+power of the top's sign-off (247.30 mW, an estimate) one engine draws about 353 mA at 0.70 V, or about 8.8 mA a
 pad of each net.
 
 
@@ -634,25 +635,25 @@ figures are for one engine.
      - SRAMs (estimate)
      - Standard cells against the workload
    * - workload
-     - 20.913
-     - 179.458
-     - 200.371
+     - 21.006
+     - 179.435
+     - 200.441
      - 22.576
      - 100 %
    * - idle (weights loaded, no valid input)
-     - 1.813
+     - 1.802
      - 3.523
-     - 5.336
+     - 5.325
      - 22.551
      - 2.66 % (limit 15 %)
    * - four tiles (TILE_EN = 0x4A1, full input rate)
-     - 12.182
-     - 64.793
-     - 76.975
+     - 12.223
+     - 64.791
+     - 77.015
      - 22.610
      - 38.42 % (limit 45 %)
 
-In the workload each tile draws between 14.743 mW and 15.186 mW. The top's sign-off gives 247.22 mW for the
+In the workload each tile draws between 14.722 mW and 15.186 mW. The top's sign-off gives 247.30 mW for the
 workload with the SRAMs (an estimate), over the run's window from 584.5 ns to 853.5 ns.
 
 
@@ -674,25 +675,26 @@ model too.
 Open items and known weaknesses
 ===============================
 
-The block is signed off at both levels. The items below are those of the Manaslu-SGE README, Status.
+Both levels pass sign-off on the build that these notes describe, but that build was resumed twice after
+fixes of the top's ECO, and release 1.0, a clean build of one commit with the release checks, is not made.
+The items below are those of the Manaslu-SGE README.
 
-- The hand-off views hide timing at the tile's pins. Timed through the tile's Liberty views, the top reads up
-  to 8.4 ps more hold slack and 32.8 ps more setup slack than flat timing does. The top's own views are written
-  the same way, and their error at sge_top's ports has not been measured. An SoC that times through sge_top's
-  Liberty alone should therefore hold margin at the block's ports until the views are rewritten.
-- The detour pass of the top's ECO measures spans between instance origins and leaves one net with 285 um of
-  wire for a 109 um span (load_row_data[565], 289 ps of slew against the 320 ps limit). Timing is met.
-- The top's static drop on VSS is 1.95% against 2.0%, with 0.4 mV to spare. It holds only for the assumed bump
-  pattern (see Supply mesh and IR drop).
-- Flat hold from the tiles' outputs to the top's output registers is +3.3 ps at FF (u_tile_6/t5_lane[74]_reg to
-  u_output.g_tile[6].lanes[77]_reg).
+- The top's scan shift was not run to its end on this build's final netlist. It passed on the earlier
+  clean build, and the chains are unchanged.
+- One table serves both checks of a corner in the tile's views, so hold at SS and setup at FF read through
+  them are optimistic by 5 to 10 ps. The top's own views are written by write_timing_model alone, and their
+  error at sge_top's ports has not been measured. An SoC that times through sge_top's Liberty alone should
+  hold margin at the block's ports.
+- The top's static drop on VSS is 1.95 % against 2.0 %, with 0.4 mV to spare. It holds only for the assumed
+  bump pattern (see Supply mesh and IR drop).
+- Flat hold of the top is +5.1 ps at FF, and from the tiles to the top +20.0 ps.
 - One mutant survives the top's mutation run (check_enable of u_tile_0.u_bank_1 stuck at load_en). A formal
   proof shows that it cannot be observed, under the assumptions listed in the Manaslu-SGE design review.
 - The scan shift of the top's final netlist passes only once the simulation gives the registers' outputs 100 ps.
   With the models' zero delay, a chain loses a bit in a delta-cycle race, so a gate-level shift simulation in the
   SoC needs the same delay.
-- The clock tree paths that the top's Liberty views give for core_clk are not consistent with each other (at SS
-  the early path is 391.8 ps and the late one 287.8 ps). Balance to the measured arrivals in Clocks instead.
+- The clock tree paths that the top's Liberty views give for core_clk do not bound the registers' arrivals (at
+  TT the early path is 304.7 ps and the late one 205.1 ps). Balance to the measured arrivals in Clocks instead.
 
 
 Sources of the figures
@@ -700,9 +702,10 @@ Sources of the figures
 
 The figures come from ``make signoff`` on a clean checkout of commit b1fad4c, which rebuilt both levels from
 synthesis to GDS and ran the sign-off command on each. The top's ECO detailed route stopped, and the build was
-resumed in the same folder at commit f081c9b, which changes only the top's ECO stages. The tile is that of the
-earlier builds apart from its Liberty timing views, and the top was rebuilt with those views. The build folder's
-paths are written build/ below.
+resumed in the same folder at commit f081c9b, which changes only the top's ECO stages. It was resumed there once
+more at commit fe0f6c1, after a fourth pass had been added to the top's ECO that moves late port registers onto
+earlier clock nets. The tile is that of the earlier builds apart from its Liberty timing views, and the top was
+rebuilt with those views. The build folder's paths are written build/ below.
 
 - The outline, macros and pins come from build/sge_top/final.odb and the abstract
   build/handoff/sge_top/sge_top.lef.
@@ -719,11 +722,11 @@ paths are written build/ below.
 - The reset rules come from the Manaslu-SGE specification, Resets, and the reset figures from
   scripts/four_state.sh on the RTL.
 - The scan chains come from build/sge_top/reports/scan.chains.rpt and build/sge_tile/reports/scan.chains.rpt, and
-  the shift result from ``scripts/scan_shift.sh sge_top``.
+  the shift result from ``scripts/scan_shift.sh sge_top`` on the clean build of commit 5a4a9ae.
 - The supply mesh comes from flow/sge_top/pdn.tcl and the LEF abstract, and the bump pattern from
   signoff/sge_top.sources.toml, which scripts/bump_sources.tcl writes.
 - The IR drops come from the ir checks of the top's and the tile's sign-off runs, with the mesh's history in the run
   record Top supply mesh, static drop comparison.
 - The power comes from ``scripts/power_ratios.sh`` (build/power/ratios.rpt) and the power check of the top's
   sign-off. The supply current is that power divided by 0.70 V and by the 40 pads of a net.
-- The open items come from the Manaslu-SGE README, Status, and the run record Third full pass of sge_top.
+- The open items come from the Manaslu-SGE README, Status, and the run record Fourth full pass of sge_top.

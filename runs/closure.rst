@@ -178,8 +178,9 @@ After the run, the scripts of later commits ran on the same build folder:
 Layout
 ------
 
-runs/sge_top_final.png and runs/sge_tile_final.png are the final DEFs of this build drawn by
-scripts/layout_picture.py (cell outlines and M4 to M9).
+runs/sge_tile_final.png is the tile's final DEF of this build drawn by scripts/layout_picture.py (cell
+outlines and M4 to M9). runs/sge_top_final.png now shows the top of the fourth full pass
+(sge_top_fourth_pass.rst).
 
 Left alone
 ----------

@@ -35,6 +35,26 @@ figure. Note that the sign-off adds the 3.0 mW to each SRAM's Liberty power, so 
 third pass took 5.91 mW for u_sram_0 (2.91 mW from Liberty).
 
 
+Fourth full pass
+----------------
+
+``make signoff`` of the fourth full pass (sge_top_fourth_pass.rst) ran the same script on its final
+netlists, after the skew pass. The tile is unchanged, and the top was rebuilt on the new tile views.
+Its reports, in mW:
+
+==========  =======  =========  ==========  ==============  =========  ==============  =========
+Load        Tiles    Top logic  Top clock   Standard cells  SRAMs      Leakage of the  Ratio
+                                tree                        (Liberty)  standard cells
+==========  =======  =========  ==========  ==============  =========  ==============  =========
+workload    179.435  16.836     4.170       200.441         22.576     0.628           reference
+idle        3.523    0.369      1.433       5.325           22.551     0.934           2.66 %
+four tiles  64.791   9.259      2.965       77.015          22.610     0.855           38.42 %
+==========  =======  =========  ==========  ==============  =========  ==============  =========
+
+The top's clock tree has 614 cells there (407 BUF, 132 INV, 55 CKINVDC, 20 ICG, 203 dummy loads) and
+its logic 16,345 cells. The sections below describe the reports of the clean run of 5a4a9ae.
+
+
 Results
 -------
 

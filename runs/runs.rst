@@ -241,3 +241,21 @@ figures come from the stage's own log. Area is standard-cell area without the ti
      - router 0, deck 0
      - 2,178
      - closure.rst
+   * - top, fourth pass, ECO clock and hold passes on corrected tile views
+     - eco (hold)
+     - +49.6
+     - 0
+     - +7.1
+     - --
+     - router 0
+     - --
+     - sge_top_fourth_pass.rst
+   * - top, fourth pass, detour and skew passes
+     - sign-off (PASS in the --record run)
+     - +56.1
+     - 0
+     - +5.1
+     - --
+     - router 0, deck 0
+     - 2,168
+     - sge_top_fourth_pass.rst

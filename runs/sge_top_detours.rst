@@ -58,10 +58,10 @@ scripts/detours.py takes each net's span between those pins. The script fails on
 list that names no net of the DEF, and a malformed pin line. Run on the third pass's eco_hold database, the
 changed check listed load_row_data[565] alone.
 
-Release build
--------------
+Fourth full pass
+----------------
 
-In the release build (runs/release.rst) the top was routed on new tile views, so its nets differ from the
+In the fourth full pass (sge_top_fourth_pass.rst) the top was routed on new tile views, so its nets differ from the
 third pass's. The detour pass listed three nets, and routed them again from scratch. Their lengths, read
 from the eco_hold and final databases with scripts/detours.py's measure (pins included):
 

@@ -134,32 +134,32 @@ The session stops with an error where a measured value does not match the model'
 an arrival is missing, an early arrival is later than the late one, or a table line is not parsed. Each view
 is still written in a session of its own.
 
-Release build
--------------
+Fourth full pass
+----------------
 
-On the release build (``make signoff``, runs/release.rst) the top was built on the new views, and
+On the fourth full pass (sge_top_fourth_pass.rst) the top was built on the new views, and
 scripts/check_handoff.sh, now part of ``make signoff`` with a tolerance of 2 ps, compared them with flat
 timing::
 
    corner check  paths              view      flat   view-flat
-   slow   setup  worst_slack        52.0      16.5       +35.5  (flat worst inside a tile)
-   slow   setup  top_to_tile       213.9     215.3        -1.4
-   slow   setup  tile_to_top       412.6     412.4        +0.2
+   slow   setup  worst_slack        56.4      16.5       +39.9  (flat worst inside a tile)
+   slow   setup  top_to_tile       214.1     215.5        -1.4
+   slow   setup  tile_to_top       400.8     401.6        -0.8
    slow   setup  tile_to_tile      489.7     489.7        +0.0
-   fast   hold   worst_slack         6.0       6.0        +0.0
+   fast   hold   worst_slack         5.1       5.1        +0.0
    fast   hold   top_to_tile        27.5      27.9        -0.4
-   fast   hold   tile_to_top        17.6      17.4        +0.2
+   fast   hold   tile_to_top        19.9      20.0        -0.1
    fast   hold   tile_to_tile      100.7     101.0        -0.3
    PASS: hand-off views of sge_tile sge_top agree
 
 The worst setup slack differs because flat timing's worst path lies inside a tile, which the view does not
 contain. Seeing the tile-to-top hold as it is, the top's hold repair now fixed the east strip's lanes, and
-flat hold from a tile to the top rose from +3.3 ps to +17.4 ps.
+flat hold from a tile to the top rose from +3.3 ps to +20.0 ps.
 
 One table still serves both checks of a corner. The slow view's clock-to-output arcs come from the late
 arrival, so hold read at SS through it is optimistic by the early-to-late gap (5 to 10 ps), and the fast
 view's early arcs make setup at FF optimistic by the same amount. Through the views, the top's last ECO
-session reads hold at SS of +16.0 ps and setup at FF of +228.2 ps, both above that gap, but flat timing in
+session reads hold at SS of +15.9 ps and setup at FF of +233.5 ps, both above that gap, but flat timing in
 ``make signoff`` checks only setup at SS and hold at FF, so neither corner's other check has been timed
 flat. Early and late views per corner would need the top's flow to read them with -min and -max, which it
 does not.

@@ -107,7 +107,7 @@ if {$pass eq "clock"} {
 
 if {$pass eq "skew"} {
   # late port registers
-  # In the release build the tree reached three fault-flag registers in the channels between tile
+  # In the fourth full build the tree reached three fault-flag registers in the channels between tile
   # columns through a chain of four wire repeaters, 59 to 91 ps after the registers' mean at SS, where
   # a port register must lie within 50 ps of it. Each port register more than 35 ps late gets a buffer
   # of its own beside it, fed from the nearest clock net under the same clock gate whose driver

@@ -1,4 +1,4 @@
-# The detailed router stopped in the release build's clock pass (DRT-1231) on a scan-enable pin of an
+# The detailed router stopped in the fourth full build's clock pass (DRT-1231) on a scan-enable pin of an
 # unmoved register beside a new hold buffer, whose old wire kept an access point that the new cell
 # had blocked. The signal nets of every cell that abuts a new or moved cell (a dict of name and
 # instance), in its row or the rows next to it, are therefore routed again too. Clock nets keep their
