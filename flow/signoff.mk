@@ -32,15 +32,17 @@ check-handoff: handoff flat-timing
 SIGNOFF_STEPS ?= 4
 SIGNOFF_JOBS_TILE ?= 3
 SIGNOFF_JOBS_TOP ?= 8
+# a release build passes SIGNOFF_ARGS="--release --record"
+SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) -k -j$(SIGNOFF_STEPS) signoff-steps
 
 signoff-tile: $(SGE_TILE_VIEWS) $(BUILD)/sge_tile/final.gds
-	signoff run signoff/sge_tile.toml -j $(SIGNOFF_JOBS_TILE)
+	signoff run signoff/sge_tile.toml -j $(SIGNOFF_JOBS_TILE) $(SIGNOFF_ARGS)
 
 signoff-top: signoff-tile $(BUILD)/sge_top/final.gds
-	signoff run signoff/sge_top.toml -j $(SIGNOFF_JOBS_TOP)
+	signoff run signoff/sge_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS)
 
 signoff-steps: signoff-tile signoff-top handoff four-state scan-shift flat-timing power-ratios \
     check-floorplan-final check-slvt check-handoff check-cases

@@ -32,56 +32,57 @@ summary=$out/summary.txt
 printf "%-6s %-5s %-6s %9s %11s %11s %11s %12s %11s %6s %8s\n" mode corner check "worst ps" "tns ps" \
   "top>tile ps" "tile>top ps" "tile>tile ps" "in tile ps" slews seconds > "$summary"
 
-for mode in func shift; do
-  for corner in slow fast; do
-    run=${mode}_$corner
-    log=$out/$run.log
-    rm -f "$out/$run.figures"
-    status=0
-    MODE=$mode CORNER=$corner timeout 3600 sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl \
-      > "$log" 2>&1 || status=$?
-    if [ "$status" -ne 0 ]; then
-      fail "$run: sta ended with status $status, see $log"
-      grep -m 5 -E '^(Error|Warning)' "$log"
-      continue
-    fi
-    # every warning counts, because a net or pin that the SPEF or SDC could not find is only a warning
-    if grep -q -E '^(Error|Warning)' "$log"; then
-      fail "$run: sta reported errors or warnings, see $log"
-      grep -m 5 -E '^(Error|Warning)' "$log"
-      continue
-    fi
+# The check that binds at each corner (setup at slow, hold at fast) runs under the name MODE_CORNER,
+# which the hand-off check reads; the other check of each corner runs as MODE_CORNER_CHECK.
+for run in func_slow func_fast shift_slow shift_fast \
+    func_slow_hold func_fast_setup shift_slow_hold shift_fast_setup; do
+  IFS=_ read -r mode corner check <<< "$run"
+  log=$out/$run.log
+  rm -f "$out/$run.figures"
+  status=0
+  MODE=$mode CORNER=$corner CHECK=$check RUN=$run timeout 3600 \
+    sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1 || status=$?
+  if [ "$status" -ne 0 ]; then
+    fail "$run: sta ended with status $status, see $log"
+    grep -m 5 -E '^(Error|Warning)' "$log"
+    continue
+  fi
+  # every warning counts, because a net or pin that the SPEF or SDC could not find is only a warning
+  if grep -q -E '^(Error|Warning)' "$log"; then
+    fail "$run: sta reported errors or warnings, see $log"
+    grep -m 5 -E '^(Error|Warning)' "$log"
+    continue
+  fi
 
-    unset value
-    declare -A value
-    for name in $figures; do
-      line=$(awk -v name="$name" '$1 == name {print $2}' "$out/$run.figures" 2>/dev/null)
-      if [ -z "$line" ]; then
-        fail "$run: no figure $name in $out/$run.figures"
-        continue 2
-      fi
-      value[$name]=$line
-    done
-    for name in worst_slack tns top_to_tile tile_to_top tile_to_tile inside_tile; do
-      [[ ${value[$name]} =~ ^-?[0-9]+(\.[0-9]+)?$ || ( $name == tile_to_tile && ${value[$name]} == none ) ]] ||
-        fail "$run: $name is '${value[$name]}', not a number"
-    done
-    for name in unannotated_drivers partially_annotated_drivers; do
-      [ "${value[$name]}" = 0 ] || fail "$run: ${value[$name]} $name, see $out/$run.annotation.rpt"
-    done
-    [[ ${value[slew_violations]} =~ ^[0-9]+$ ]] ||
-      fail "$run: slew_violations is '${value[slew_violations]}', not a count"
-    [ "${value[slew_violations]}" = 0 ] ||
-      fail "$run: ${value[slew_violations]} pins over their slew limit, worst at ${value[worst_slew_pin]}, see $out/$run.slew.rpt"
-    for name in worst_slack top_to_tile tile_to_top tile_to_tile inside_tile; do
-      if awk -v slack="${value[$name]}" 'BEGIN {exit !(slack != "none" && slack + 0 < 0)}'; then
-        fail "$run: ${value[check]} slack ${value[$name]} ps ($name), see $out/$run.rpt"
-      fi
-    done
-    printf "%-6s %-5s %-6s %9s %11s %11s %11s %12s %11s %6s %8s\n" "$mode" "$corner" "${value[check]}" \
-      "${value[worst_slack]}" "${value[tns]}" "${value[top_to_tile]}" "${value[tile_to_top]}" \
-      "${value[tile_to_tile]}" "${value[inside_tile]}" "${value[slew_violations]}" "${value[seconds]}" >> "$summary"
+  unset value
+  declare -A value
+  for name in $figures; do
+    line=$(awk -v name="$name" '$1 == name {print $2}' "$out/$run.figures" 2>/dev/null)
+    if [ -z "$line" ]; then
+      fail "$run: no figure $name in $out/$run.figures"
+      continue 2
+    fi
+    value[$name]=$line
   done
+  for name in worst_slack tns top_to_tile tile_to_top tile_to_tile inside_tile; do
+    [[ ${value[$name]} =~ ^-?[0-9]+(\.[0-9]+)?$ || ( $name == tile_to_tile && ${value[$name]} == none ) ]] ||
+      fail "$run: $name is '${value[$name]}', not a number"
+  done
+  for name in unannotated_drivers partially_annotated_drivers; do
+    [ "${value[$name]}" = 0 ] || fail "$run: ${value[$name]} $name, see $out/$run.annotation.rpt"
+  done
+  [[ ${value[slew_violations]} =~ ^[0-9]+$ ]] ||
+    fail "$run: slew_violations is '${value[slew_violations]}', not a count"
+  [ "${value[slew_violations]}" = 0 ] ||
+    fail "$run: ${value[slew_violations]} pins over their slew limit, worst at ${value[worst_slew_pin]}, see $out/$run.slew.rpt"
+  for name in worst_slack top_to_tile tile_to_top tile_to_tile inside_tile; do
+    if awk -v slack="${value[$name]}" 'BEGIN {exit !(slack != "none" && slack + 0 < 0)}'; then
+      fail "$run: ${value[check]} slack ${value[$name]} ps ($name), see $out/$run.rpt"
+    fi
+  done
+  printf "%-6s %-5s %-6s %9s %11s %11s %11s %12s %11s %6s %8s\n" "$mode" "$corner" "${value[check]}" \
+    "${value[worst_slack]}" "${value[tns]}" "${value[top_to_tile]}" "${value[tile_to_top]}" \
+    "${value[tile_to_tile]}" "${value[inside_tile]}" "${value[slew_violations]}" "${value[seconds]}" >> "$summary"
 done
 
 cat "$summary"

@@ -25,14 +25,23 @@ set tile_spef [setting TILE_SPEF [routed_spef sge_tile]]
 set out [setting OUT $build/flat_timing]
 file mkdir $out
 
+# Each corner is timed for the check that binds there (setup at slow, hold at fast) and, in runs of
+# their own, for the other check as well (CHECK), since the tile's timing views serve one check a corner
+# and flat timing is the only analysis that sees hold at slow and setup at fast through the tiles.
 switch $corner {
-  slow { set side max; set check setup }
-  fast { set side min; set check hold }
+  slow { set check [setting CHECK setup] }
+  fast { set check [setting CHECK hold] }
   default { error "corner $corner: slow or fast" }
 }
+switch $check {
+  setup { set side max }
+  hold { set side min }
+  default { error "check $check: setup or hold" }
+}
+set run [setting RUN ${mode}_$corner]
 
-set report $out/${mode}_$corner.rpt
-set figures $out/${mode}_$corner.figures
+set report $out/$run.rpt
+set figures $out/$run.figures
 file delete $report $figures
 
 proc note {args} {
@@ -151,7 +160,7 @@ read_parasitics
 
 # Every driver with a net must be annotated in full. The outputs of the clock tree's dummy loads
 # have no net, and inputs that nothing reads have no load, so both are left out of the count.
-set annotation_report $out/${mode}_$corner.annotation.rpt
+set annotation_report $out/$run.annotation.rpt
 report_parasitic_annotation -report_unannotated > $annotation_report
 set lines [split [read [set file [open $annotation_report]]] "\n"]
 close $file
@@ -231,7 +240,7 @@ report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded 
 # Slew limits on the flat design: the kit's limits hold at every cell pin, and here they reach the
 # first cells inside the tiles, whose timing views see no slew from the top.
 step slew
-set slew_report $out/${mode}_$corner.slew.rpt
+set slew_report $out/$run.slew.rpt
 report_check_types -max_slew -violators > $slew_report
 set slew_violations 0
 set worst_slew_pin none

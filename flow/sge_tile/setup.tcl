@@ -6,6 +6,7 @@ set vts {L SL}
 set synth_vts {L}
 set macro_lefs {}
 set macro_libs(slow) {}
+set macro_libs(typical) {}
 set macro_libs(fast) {}
 
 # synthesis

@@ -14,6 +14,7 @@ set macro_gds [file join [expr {[info exists build] ? $build : "build"}] sge_til
 set fakeram $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $views/sge_tile.lef]
 set macro_libs(slow) [list $fakeram $views/sge_tile_slow.lib]
+set macro_libs(typical) [list $fakeram $views/sge_tile_typical.lib]
 set macro_libs(fast) [list $fakeram $views/sge_tile_fast.lib]
 
 # synthesis

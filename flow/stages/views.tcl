@@ -7,7 +7,7 @@ file mkdir $views
 # inputs undriven here, because write_timing_model would add the clock's driver to every arc and the
 # tile's checks are tabulated against each pin's slew.
 define_corners $corner
-foreach lib [concat [liberty_files $corner $vts] $macro_libs([expr {$corner eq "fast" ? "fast" : "slow"}])] {
+foreach lib [concat [liberty_files $corner $vts] $macro_libs($corner)] {
   read_liberty -corner $corner $lib
 }
 read_db $build/$block/final.odb
@@ -42,8 +42,9 @@ if {$limited == 0} {
   utl::error FLW 14 "no input pin in $path to limit"
 }
 
-# The top's views are left as the model writes them, because its SDC drives and budgets every port in
-# this session and it has a second clock (pclk).
+# The top's checks and arcs are left as the model writes them, because its SDC drives and budgets every
+# port in this session and it has a second clock (pclk). Only its clock tree paths are written again,
+# at the end.
 if {$block eq "sge_tile"} {
   # Every check at the inputs is measured again with the derates, over the slews the top can give the
   # data pins and core_clk, and every clock-to-output arc is tabulated over the clock's slew.
@@ -226,6 +227,70 @@ if {$block eq "sge_tile"} {
   }
   set text [join $lines "\n"]
   utl::info FLW 25 "$loaded input loads, $checks checks and $arcs clock-to-output arcs tabulated in $path"
+} else {
+  # The model picks the earliest and latest sink by latency with a tile's own clock tree path added, but
+  # writes only the arrival at the chosen pin and leaves the derates out, so at TT the top's core_clk
+  # read 304.7 ps early and 205.1 ps late (a tile's pin). Both paths are measured again with the
+  # derates over every register, a tile counting its own registers by its clock tree paths.
+  proc tree_values {lines} {
+    set found [dict create]
+    set pin ""
+    set side ""
+    set index 0
+    foreach line $lines {
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+        set side ""
+      } elseif {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> side]} {
+      } elseif {[regexp {cell_(rise|fall)\(scalar\)} $line -> edge]} {
+      } elseif {$side ne "" && [regexp {^\s*values\("([-0-9.]+)"\);$} $line -> value]} {
+        dict set found $pin,$side,$edge [list $index $value]
+      }
+      incr index
+    }
+    return $found
+  }
+
+  set file [open [lsearch -inline $macro_libs($corner) *sge_tile_$corner.lib]]
+  set tile_tree [tree_values [split [read $file] "\n"]]
+  close $file
+  set lines [split $text "\n"]
+  set tree [tree_values $lines]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {[llength [all_registers -clock_pins -fall_clock $name]]} {
+      utl::error FLW 35 "registers on the falling edge of $name"
+    }
+    set offset(rise) 0
+    set offset(fall) [sta::time_sta_ui [lindex [$clock waveform] 1]]
+    array unset arrival
+    foreach pin [all_registers -clock_pins -clock $name] {
+      set tile [expr {[get_property [get_cells -of_objects $pin] ref_name] eq "sge_tile"}]
+      foreach side {min max} {
+        foreach edge {rise fall} {
+          set inside 0
+          if {$tile} {
+            if {![dict exists $tile_tree core_clk,$side,$edge]} {
+              utl::error FLW 34 "no $side clock tree path ($edge) at core_clk in the tile's $corner view"
+            }
+            set inside [lindex [dict get $tile_tree core_clk,$side,$edge] 1]
+          }
+          lappend arrival($side,$edge) [expr {[get_property $pin arrival_${side}_$edge] - $offset($edge) + $inside}]
+        }
+      }
+    }
+    foreach side {min max} {
+      foreach edge {rise fall} {
+        if {![dict exists $tree $name,$side,$edge]} {
+          utl::error FLW 36 "no $side clock tree path ($edge) on $name in $path"
+        }
+        set value [format %.5f [tcl::mathfunc::$side {*}$arrival($side,$edge)]]
+        set index [lindex [dict get $tree $name,$side,$edge] 0]
+        lset lines $index [regsub {"[-0-9.]+"} [lindex $lines $index] "\"$value\""]
+        utl::info FLW 37 "$name $side clock tree path ($edge) $value ps, was [lindex [dict get $tree $name,$side,$edge] 1]"
+      }
+    }
+  }
+  set text [join $lines "\n"]
 }
 
 set file [open $path w]
