@@ -26,13 +26,21 @@ check-handoff: handoff flat-timing
 
 .PHONY: check-handoff
 
+# The top's hand-off Liberty against its own netlist, port by port. It fails on the present views, which
+# write_timing_model leaves without the derates and with late clock-to-output arcs, so it stays out of
+# signoff-steps until the top's views are tabulated as the tile's are.
+check-top-view: handoff scripts/check_top_view.sh scripts/check_top_view.tcl | libs
+	scripts/check_top_view.sh
+
+.PHONY: check-top-view
+
 # Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own
 # checks. Every step runs even when an earlier one fails, and the target fails if any did. Four steps
 # run side by side: while the top is built, the tile's sign-off and scan shift run beside it.
 SIGNOFF_STEPS ?= 4
 SIGNOFF_JOBS_TILE ?= 3
 SIGNOFF_JOBS_TOP ?= 8
-# a release build passes SIGNOFF_ARGS="--release --record"
+# a release build passes SIGNOFF_ARGS=--release, which compares with the record and cannot renew it
 SIGNOFF_ARGS ?=
 
 signoff:
