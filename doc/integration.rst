@@ -7,8 +7,8 @@ engine: twelve sge_tile blocks in three rows of four, eight fakeram_256x64 SRAMs
 own logic in the strips and channels. It takes core_clk (1.0 GHz) and pclk (200 MHz, asynchronous to core_clk),
 receives its supply at bump pads on its own M9 mesh, and has signal pins on all four edges. The ports and
 registers are specified in the Manaslu-SGE interface specification, and the function and pipeline in the
-Manaslu-SGE specification. Every figure below comes from the build of commit b1fad4c, resumed at commits f081c9b
-and fe0f6c1 (see Sources of the figures).
+Manaslu-SGE specification. Every figure below comes from the release build of commit 06f5d56 (see Sources of the
+figures).
 
 
 Outline and pins
@@ -207,9 +207,11 @@ The mean is the insertion delay that the SoC's clock tree must allow for at each
 budgets count from it. The SoC's registers that exchange data with the block are balanced to the arrival at the
 block's pin plus this mean. The largest clock-pin slew is 40.5 ps at TT (limit 60 ps).
 
-The hand-off Liberty views give core_clk a clock tree path that is not the insertion delay of the registers (at SS
-392.6 ps early and 522.5 ps late, where the registers' arrivals lie between 400.9 ps and 514.6 ps). Clock
-balancing in the SoC should take the means in the table above.
+The hand-off Liberty views give each clock a clock tree path that bounds the derated arrivals at every register of
+the block, the tiles' registers included through the clock tree paths of the tile's view: core_clk 373.0 ps early
+and 548.6 ps late at SS, 289.5 ps and 438.3 ps at TT, and 236.3 ps and 376.6 ps at FF (rising edge), and pclk 59.9
+ps and 75.5 ps at SS. These paths bound the spread and are not the insertion delay that the budgets count from.
+Clock balancing in the SoC should take the means in the table above.
 
 .. list-table:: Clock arrival at the macros' clock pins (ps, min / mean / max, all estimates)
    :header-rows: 1
@@ -454,6 +456,14 @@ core_rst_n and presetn have no budget. Each must reach the first stage of its sy
 constraints bound without a hold check. The paths inside the block have 954.7 ps (core_rst_n) and 950.8 ps
 (presetn) of slack against that bound at SS.
 
+The hand-off Liberty views read the ports better than the block's netlist does. Against the netlist with the
+sign-off's extraction, under the same constraints at the block's pins (``make check-top-view``), the views
+read input setup at SS up to 41.3 ps better (35.3 ps on average) on core_clk inputs and 35.8 ps on pclk inputs,
+input hold at FF up to 24.5 ps better on core_clk inputs and 3.2 ps on pclk inputs, and output hold at FF up to
+21.3 ps on core_clk outputs and 10.9 ps on pclk outputs. Output setup at SS reads 2.3 to 9.4 ps worse than the
+netlist. An SoC that times the block through its Liberty views must add those amounts to its own margins at the
+ports, or time the block from its netlist and SPEF. The resets' 1 ns bound is not in the views.
+
 
 Resets
 ======
@@ -554,8 +564,8 @@ inputs and opens every clock gate through its test enable. The longest chain tak
 100 MHz. In func mode scan_en must be held low. Only the func and shift modes are constrained.
 
 The scan shift simulation of the final netlists of both levels passed a pattern through all nine chains at
-100 MHz on the clean build of commit 5a4a9ae, whose chains are those of this build. On this build it passed on
-the tile's netlist and was not run to its end on the top's. It needs the registers' outputs delayed by 100 ps in simulation (see Open items and known weaknesses).
+100 MHz on this build. It needs the registers' outputs delayed by 100 ps in simulation (see Open items and known
+weaknesses).
 
 
 Supply mesh and IR drop
@@ -675,37 +685,34 @@ model too.
 Open items and known weaknesses
 ===============================
 
-Both levels pass sign-off on the build that these notes describe, but that build was resumed twice after
-fixes of the top's ECO, and release 1.0, a clean build of one commit with the release checks, is not made.
-The items below are those of the Manaslu-SGE README.
+Both levels pass sign-off under the release bars on the build that these notes describe. The items below are
+those of the Manaslu-SGE README.
 
-- The top's scan shift was not run to its end on this build's final netlist. It passed on the earlier
-  clean build, and the chains are unchanged.
+- The hand-off Liberty views read the ports better than the netlist does, by up to 41.3 ps of input setup
+  at SS, 24.5 ps of input hold at FF and 21.3 ps of output hold at FF (see Port budgets). The views leave
+  out the derates, and the fast view takes the late clock-to-output arcs.
 - One table serves both checks of a corner in the tile's views, so hold at SS and setup at FF read through
-  them are optimistic by 5 to 10 ps. The top's own views are written by write_timing_model alone, and their
-  error at sge_top's ports has not been measured. An SoC that times through sge_top's Liberty alone should
-  hold margin at the block's ports.
+  them are optimistic by 5 to 10 ps. Flat timing of both levels checks both (hold at SS +15.9 ps, setup at
+  FF +225.4 ps).
 - The top's static drop on VSS is 1.95 % against 2.0 %, with 0.4 mV to spare. It holds only for the assumed
   bump pattern (see Supply mesh and IR drop).
 - Flat hold of the top is +5.1 ps at FF, and from the tiles to the top +20.0 ps.
+- The top's ECO added about 300 hold cells that the extracted route did not need, because its last pass
+  repairs hold on placement estimates. They cost area and leakage, not timing.
 - One mutant survives the top's mutation run (check_enable of u_tile_0.u_bank_1 stuck at load_en). A formal
   proof shows that it cannot be observed, under the assumptions listed in the Manaslu-SGE design review.
 - The scan shift of the top's final netlist passes only once the simulation gives the registers' outputs 100 ps.
   With the models' zero delay, a chain loses a bit in a delta-cycle race, so a gate-level shift simulation in the
   SoC needs the same delay.
-- The clock tree paths that the top's Liberty views give for core_clk do not bound the registers' arrivals (at
-  TT the early path is 304.7 ps and the late one 205.1 ps). Balance to the measured arrivals in Clocks instead.
 
 
 Sources of the figures
 ======================
 
-The figures come from ``make signoff`` on a clean checkout of commit b1fad4c, which rebuilt both levels from
-synthesis to GDS and ran the sign-off command on each. The top's ECO detailed route stopped, and the build was
-resumed in the same folder at commit f081c9b, which changes only the top's ECO stages. It was resumed there once
-more at commit fe0f6c1, after a fourth pass had been added to the top's ECO that moves late port registers onto
-earlier clock nets. The tile is that of the earlier builds apart from its Liberty timing views, and the top was
-rebuilt with those views. The build folder's paths are written build/ below.
+The figures come from ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit 06f5d56, which rebuilt
+both levels from synthesis to GDS and ran the sign-off command on each under the release bars. Its netlists, DEFs
+and GDS layouts are those of the fourth full pass, from which the figures were first taken, and the figures were
+read again on the release build with the same results. The build folder's paths are written build/ below.
 
 - The outline, macros and pins come from build/sge_top/final.odb and the abstract
   build/handoff/sge_top/sge_top.lef.
@@ -716,17 +723,19 @@ rebuilt with those views. The build folder's paths are written build/ below.
   macros, and the registers of a port group are the ends of the timing paths from or to its ports. The means and
   the port registers' offsets equal those of the clocks check of the top's sign-off, and the clock-pin slew is
   that check's. The tiles' clock tree paths come from the tile's views, and those of the hand-off Liberty from
-  build/handoff/sge_top/sge_top_slow.lib.
+  build/handoff/sge_top/sge_top_slow.lib, sge_top_typical.lib and sge_top_fast.lib.
+- The error of the hand-off Liberty at the ports comes from ``scripts/check_top_view.sh`` on the release build
+  (run record The top's hand-off Liberty views).
 - The port budgets come from constraints/sge_top.func.sdc, constraints/sge_top.shift.sdc,
   signoff/sge_top.limits.toml and signoff/sge_top.toml.
 - The reset rules come from the Manaslu-SGE specification, Resets, and the reset figures from
   scripts/four_state.sh on the RTL.
 - The scan chains come from build/sge_top/reports/scan.chains.rpt and build/sge_tile/reports/scan.chains.rpt, and
-  the shift result from ``scripts/scan_shift.sh sge_top`` on the clean build of commit 5a4a9ae.
+  the shift result from ``scripts/scan_shift.sh sge_top`` on the release build.
 - The supply mesh comes from flow/sge_top/pdn.tcl and the LEF abstract, and the bump pattern from
   signoff/sge_top.sources.toml, which scripts/bump_sources.tcl writes.
 - The IR drops come from the ir checks of the top's and the tile's sign-off runs, with the mesh's history in the run
   record Top supply mesh, static drop comparison.
 - The power comes from ``scripts/power_ratios.sh`` (build/power/ratios.rpt) and the power check of the top's
   sign-off. The supply current is that power divided by 0.70 V and by the 40 pads of a net.
-- The open items come from the Manaslu-SGE README, Status, and the run record Fourth full pass of sge_top.
+- The open items come from the Manaslu-SGE README, Status, and the run record Release build of commit 06f5d56.

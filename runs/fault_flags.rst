@@ -6,7 +6,8 @@ sign-off run of commit 5a4a9ae (closure.rst), whose netlists are those of the th
 the runs were first made with the same results. On the fourth full pass (sge_top_fourth_pass.rst), whose
 tile netlist is unchanged, every level ran again, the top_final and stuck levels once more on its final
 top netlist after the skew pass (top_final build 277 s, 17 s a seed), with the same counts, set-wins
-case and lane signatures as below. The RTL, the bench, the model and the case files
+case and lane signatures as below, and so did every level on the release build of commit 06f5d56
+(release_1.0.rst), whose netlists are the fourth pass's. The RTL, the bench, the model and the case files
 are unchanged since. ``scripts/fault_demo.sh LEVEL`` builds the unchanged bench with Verilator around
 one design, runs it and checks the output. ``tests/fault_demo/fault_monitor.sv`` is bound into sge_tb
 and prints, for every slice that the bench compares, the model's flags (the bench's a2_flags) next to

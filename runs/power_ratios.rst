@@ -40,7 +40,8 @@ Fourth full pass
 
 ``make signoff`` of the fourth full pass (sge_top_fourth_pass.rst) ran the same script on its final
 netlists, after the skew pass. The tile is unchanged, and the top was rebuilt on the new tile views.
-Its reports, in mW:
+The release build of commit 06f5d56 (release_1.0.rst), whose netlists and parasitics are the same, gave
+the same ratios in its ``make signoff``. The reports, in mW:
 
 ==========  =======  =========  ==========  ==============  =========  ==============  =========
 Load        Tiles    Top logic  Top clock   Standard cells  SRAMs      Leakage of the  Ratio

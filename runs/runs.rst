@@ -259,3 +259,21 @@ figures come from the stage's own log. Area is standard-cell area without the ti
      - router 0, deck 0
      - 2,168
      - sge_top_fourth_pass.rst
+   * - tile, release build of 06f5d56
+     - sign-off --release (PASS)
+     - +16.5
+     - 0
+     - +6.6
+     - --
+     - router 0, deck 0
+     - 4,155
+     - release_1.0.rst
+   * - top, release build of 06f5d56
+     - sign-off --release (PASS)
+     - +56.1
+     - 0
+     - +5.1
+     - --
+     - router 0, deck 0
+     - 2,168
+     - release_1.0.rst

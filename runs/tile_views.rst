@@ -159,7 +159,7 @@ flat hold from a tile to the top rose from +3.3 ps to +20.0 ps.
 One table still serves both checks of a corner. The slow view's clock-to-output arcs come from the late
 arrival, so hold read at SS through it is optimistic by the early-to-late gap (5 to 10 ps), and the fast
 view's early arcs make setup at FF optimistic by the same amount. Through the views, the top's last ECO
-session reads hold at SS of +15.9 ps and setup at FF of +233.5 ps, both above that gap, but flat timing in
-``make signoff`` checks only setup at SS and hold at FF, so neither corner's other check has been timed
-flat. Early and late views per corner would need the top's flow to read them with -min and -max, which it
-does not.
+session reads hold at SS of +15.9 ps and setup at FF of +233.5 ps, both above that gap. Since commit 06f5d56
+flat timing also runs each corner's other check, and on the release build it reads hold at SS of +15.9 ps
+and setup at FF of +225.4 ps (release_1.0.rst). Early and late views per corner would need the top's flow to
+read them with -min and -max, which it does not.

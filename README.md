@@ -15,28 +15,24 @@ integration notes are doc/integration.rst, and the design review is doc/design_r
 
 ## Status
 
-Both levels were signed off from one clean build of commit 5a4a9ae (runs/closure.rst). Since then the
-tile's timing views have been rewritten so that the top reads the tile's pins as flat timing does
-(runs/tile_views.rst), which changed the top's whole build, and the detour pass measures spans between
-pins (runs/sge_top_detours.rst). The top was rebuilt on the new views in a fourth full pass
-(runs/sge_top_fourth_pass.rst). That build is `make signoff` started on a fresh clone of commit b1fad4c
-with an empty build folder, and resumed in the same folder at commits f081c9b and fe0f6c1 after three
-faults of the top's ECO. It is not one clean run of one commit. The RTL is frozen at commit f509320.
+Release 1.0 is commit 06f5d56. The figures below come from one `make signoff SIGNOFF_ARGS=--release` of that
+commit, started on a fresh clone with an empty build folder, in which both levels gave SIGNOFF PASS under the
+release bars and every own check passed (runs/release_1.0.rst, which also notes why make was started twice).
+The commits after it up to the one that adds that record bring the port check of the top's Liberty views
+(`make check-top-view`, which fails on them), the records and the documents, and change no input of the
+build. The RTL is frozen at commit f509320.
 
-On the fourth pass's build the tile gives SIGNOFF PASS in `make signoff`. The top's run there passed
-every check but the record, whose figures came from the earlier build, and its `--record` run on the
-same build gave SIGNOFF PASS and renewed runs/signoff.csv. Every own check of `make signoff` passed
-except the top's scan shift, which was not run to its end on the final top netlist (see Open items).
-The table gives that build's figures (build folder of commit fe0f6c1; later commits change records,
-documents and comments only). The tile's figures equal those of the clean run of 5a4a9ae, since its
-netlist and layout came out byte for byte the same.
+The build reproduced the fourth full pass (runs/sge_top_fourth_pass.rst) exactly: both levels' netlists
+and DEFs are byte for byte the same, and strmcmp finds no difference between the GDS files. The records
+of that pass (layout picture, fault flags, power, tile views) therefore describe the release too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.0 ns | setup +16.5 ps (SS), hold +6.6 ps (FF), SIGNOFF PASS | tile sign-off |
-| Core clock, top | 1.0 ns | setup +56.1 ps (SS, fault_flag[9] output), hold +5.1 ps (FF), SIGNOFF PASS in the `--record` run | top sign-off |
-| Flat timing, both levels | 0 | setup +16.5 ps, hold +5.1 ps, 0 pins over their slew limit | flat-timing |
-| Hand-off views against flat timing | at most 2 ps better | at most +0.0 ps (every class within -1.4 to +0.0 ps) | check-handoff |
+| Core clock, tile | 1.0 ns | setup +16.5 ps (SS), hold +6.6 ps (FF), SIGNOFF PASS with `--release` | tile sign-off |
+| Core clock, top | 1.0 ns | setup +56.1 ps (SS, fault_flag[9] output), hold +5.1 ps (FF), SIGNOFF PASS with `--release` | top sign-off |
+| Flat timing, both levels | 0 | setup +16.5 ps (SS), hold +5.1 ps (FF), hold +15.9 ps (SS), setup +225.4 ps (FF), 0 pins over their slew limit | flat-timing |
+| Tile views against flat timing | at most 2 ps better | at most +0.0 ps (every class within -1.4 to +0.0 ps) | check-handoff |
+| Top views against the top's netlist | at most 2 ps better | up to 41.3 ps better (input setup, SS), FAIL | check-top-view |
 | Latency | at most 13 cycles | 8 cycles, asserted for every slice | tile and top sign-off, bench |
 | Throughput | 384 MAC per cycle | 384 | tile and top sign-off, bench (test=workload) |
 | Tile cells | about 27,000 | 27,289 synthesized, 30,703 placed | tile sign-off |
@@ -57,12 +53,13 @@ netlist and layout came out byte for byte the same.
 | DRC and router violations | 0 | tile and top decks pass (258 rules), router 0 | tile and top sign-off |
 | Coverage | 90 % of lines and branches | 100 % and 100 %, both levels | tile and top sign-off |
 | Mutants | 85 % (all), 70 % (control) | tile 30 of 30 and 20 of 20; top 30 of 30 and 19 of 20, the survivor proven unobservable | tile and top sign-off, `make proof` |
-| Scan shift | every chain | 4 tile chains at 100 MHz; the top's 9 chains passed on the clean run of 5a4a9ae and were not run on this build's final top netlist | scan-shift |
+| Scan shift | every chain | 4 tile chains and the top's 9 chains at 100 MHz on the final netlists | scan-shift |
 | Four-state reset | no control output unknown after reset | last unknown at 13.8 ns, resets released at 22.2 ns | four-state |
 
-The fault-flag demonstration (runs/fault_flags.rst) and the power reports at three loads
-(runs/power_ratios.rst) ran on this build, the broken-copy cases and the hand-off cross-check inside its
-`make signoff`.
+The broken-copy cases, the hand-off cross-check and the power reports at three loads (runs/power_ratios.rst)
+ran inside the release build's `make signoff`, with the fourth pass's figures. The fault-flag demonstration
+(`make fault-demo`, runs/fault_flags.rst) and `make check-top-view` (runs/top_views.rst) ran on the release
+build after it.
 
 ## Checks that do not apply
 
@@ -79,21 +76,23 @@ The sign-off command reports these checks as not applicable, with these reasons 
 
 ## Open items and known weaknesses
 
-signoff/pending is empty: neither the sign-off command nor the project's own checks list a miss.
+signoff/pending is empty: neither the sign-off command nor the project's own checks in `make signoff` list
+a miss.
 
-- Release 1.0 is not made. The fourth pass's build was resumed twice in its folder after fixes of the
-  top's ECO, so no single clean `make signoff` of the present commit has run, and `signoff run --release`
-  has not been run on either level.
-- The top's scan shift (`make scan-shift-top`, about 110 minutes) was not run to its end on the fourth
-  pass's final top netlist. It passed on the netlists of the clean run of 5a4a9ae and its chains are
-  unchanged (the scan stage did not rerun), but the ECO passes added hold buffers on scan paths.
-- One table serves both checks of a corner in the tile's views. The slow view's clock-to-output arcs come
-  from the late arrival and the fast view's from the early one, so hold read at SS and setup read at FF
-  through the views are optimistic by the early-to-late gap (5 to 10 ps). The top keeps +15.9 ps of hold
-  at SS and +233.5 ps of setup at FF in its last flow session, and flat timing checks neither.
+- The top's hand-off Liberty views read its ports better than its netlist does, and `make check-top-view`
+  fails on them (runs/top_views.rst): input setup at SS up to 41.3 ps, input hold at FF up to 24.5 ps and
+  output hold at FF up to 21.3 ps. write_timing_model leaves out the derates and gives the fast view the
+  late clock-to-output arcs. The release's views carry this error, and the integration notes give the
+  margins. A fix that tabulates the top's views as the tile's are, taken after the release, brings every
+  class within 0.4 ps but one input (wfill_valid, hold at FF, 4.0 ps, because of 13 fF of wire between the
+  port and its buffer); it is not yet in a full build.
 - The skew pass repairs hold on placement estimates, which read hold about 20 ps worse than the
   extracted route, so it added 21 hold chains (about 300 cells) where the extraction did not ask for
   them. They cost area and leakage, not timing.
+- One table serves both checks of a corner in the tile's views. The slow view's clock-to-output arcs come
+  from the late arrival and the fast view's from the early one, so hold read at SS and setup read at FF
+  through the views are optimistic by the early-to-late gap (5 to 10 ps). Flat timing checks both
+  (hold at SS +15.9 ps, setup at FF +225.4 ps).
 - Flat hold of the top is +5.1 ps at FF, and from the tiles to the top +20.0 ps.
 - The top's static drop on VSS is 1.95 % against 2.0 %, with 0.4 mV to spare, for the assumed bump pattern.
 - One mutant survives the top's mutation run: in u_tile_0.u_bank_1, the check group's enable stuck at
@@ -102,9 +101,6 @@ signoff/pending is empty: neither the sign-off command nor the project's own che
   CTRL refuses. The same mutant in rows 1 and 2 is observable, and the proof's second task finds it.
 - The top's scan shift passes on its final netlist only once the simulation gives the registers' outputs
   100 ps; with the models' zero delay, a chain loses a bit in a delta-cycle race.
-- The clock tree paths in the hand-off Liberty of the top do not bound the registers' arrivals (at TT
-  the early path is 304.7 ps and the late one 205.1 ps); the integration notes give the measured
-  arrivals instead. The cause was not found.
 
 ## Tools
 
@@ -137,6 +133,7 @@ levels. The top is built there on views of the placed tile.
 | `make check-slvt` | SLVT share of the final databases, each level and both together |
 | `make check-cases` | broken copies of the built databases, which the floorplan and SLVT checks must fail |
 | `make check-handoff` | the hand-off views against each other, and the top through the tile's views against flat timing |
+| `make check-top-view` | the top's hand-off Liberty against its own netlist, port by port (fails on the present views) |
 | `make fault-demo` | test=faults on the RTL and the netlists of both levels, and a planted stuck product bit |
 | `make proof` | the proof that the surviving mutant of tile 0 is unobservable, and its failing row 1 task |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels under build/handoff |
@@ -147,6 +144,13 @@ a link to a folder elsewhere. Each stage saves a database under build/LEVEL/.
 
 ## Release
 
-Release 1.0 has not been made. It needs a clean `make signoff` of one commit, with the views fix, the
-detour measure and the skew pass in it, and then `signoff run --release` at both levels with nothing
-open, from that build.
+Release 1.0 is commit 06f5d56. It was built by `make signoff SIGNOFF_ARGS=--release` on a
+fresh clone of commit 06f5d56 with an empty build folder (runs/release_1.0.rst), which passes
+`signoff run --release` at both levels and every own check of `make signoff`. To repeat it:
+
+```sh
+git checkout 06f5d56 && make signoff SIGNOFF_ARGS=--release
+```
+
+The hand-off of the release is build/handoff of that build (`make handoff`). Its top-level Liberty views
+carry the port error listed under Open items.
