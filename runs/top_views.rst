@@ -74,7 +74,7 @@ The check was seen to fail on a copy of the slow view with one clock-to-output a
 Fix
 ---
 
-The tile's tabulation is extended to the top: each input's checks are measured again with the derates over
+Commit 3ed19d6, made after the release, extends the tile's tabulation to the top: each input's checks are measured again with the derates over
 data and clock slews against the clock that the model relates it to (core_clk or pclk, each with its own
 period), the clock-to-output arcs are tabulated over the clock's slew with the early arrival in the fast
 view, and each input gets its early and late load. The top's SDC leaves its inputs undriven and its port
@@ -84,7 +84,7 @@ wfill_ready 5.9 ps better than the netlist when the load sat at the driver. A Li
 the resets' 1 ns bound that ignores the clock's latency, so the resets are timed against their clocks, as
 the model times them.
 
-The fix was run on the fourth pass's final database in a scratch build folder. The tile's three views came
+The fix was run on the fourth pass's final database, which is the release's, in a scratch build folder. The tile's three views came
 out byte for byte those of the release, and check-top-view read the new top views as follows::
 
    corner check class           ports       max      mean       min  over  max at

@@ -20,7 +20,9 @@ commit, started on a fresh clone with an empty build folder, in which both level
 release bars and every own check passed (runs/release_1.0.rst, which also notes why make was started twice).
 The commits after it up to the one that adds that record bring the port check of the top's Liberty views
 (`make check-top-view`, which fails on them), the records and the documents, and change no input of the
-build. The RTL is frozen at commit f509320.
+build. Commit 3ed19d6, after the release, changes how the top's views are written and the top's SDC, so
+`make signoff` at it or later rebuilds the top; no full build has run there yet. The RTL is frozen at commit
+f509320.
 
 The build reproduced the fourth full pass (runs/sge_top_fourth_pass.rst) exactly: both levels' netlists
 and DEFs are byte for byte the same, and strmcmp finds no difference between the GDS files. The records
@@ -83,9 +85,10 @@ a miss.
   fails on them (runs/top_views.rst): input setup at SS up to 41.3 ps, input hold at FF up to 24.5 ps and
   output hold at FF up to 21.3 ps. write_timing_model leaves out the derates and gives the fast view the
   late clock-to-output arcs. The release's views carry this error, and the integration notes give the
-  margins. A fix that tabulates the top's views as the tile's are, taken after the release, brings every
-  class within 0.4 ps but one input (wfill_valid, hold at FF, 4.0 ps, because of 13 fF of wire between the
-  port and its buffer); it is not yet in a full build.
+  margins. Commit 3ed19d6 tabulates the top's views as the tile's are. Run on the release database it
+  brings every class within 0.4 ps but one input (wfill_valid, hold at FF, 4.0 ps, because of 13 fF of wire
+  between the port and its buffer), so the check would still fail. It is not yet in a full build, and
+  check-top-view stays out of `make signoff` until it passes.
 - The skew pass repairs hold on placement estimates, which read hold about 20 ps worse than the
   extracted route, so it added 21 hold chains (about 300 cells) where the extraction did not ask for
   them. They cost area and leakage, not timing.
