@@ -465,6 +465,24 @@ over the top's core, within half a point. The floorplan check (scripts/check_flo
 bands. It also prints the tile's placed and routed figures and the top's sums at the floorplan and after routing,
 for information only: clock tree, repair and hold buffers add to them.
 
+Port cells
+----------
+
+The Liberty view of either level gives each input one lumped capacitance and each output one table of
+delays, so a wire between a port and its first or last cell lies outside what a view can represent: the
+parent's driver sees the wire's capacitance without its resistance. On the release 1.0 top, 13 fF of wire
+(about 70 um at the kit's 0.15 to 0.19 fF/um) ahead of wfill_valid's input buffer read the port 4.0 ps too
+well for hold at FF and 7.9 ps too badly for setup at SS. The error falls at least linearly with the
+wire's capacitance, since the resistive shielding falls with its square, so a bound of 5 um (under 1 fF)
+keeps it below 0.6 ps, under a third of the 2 ps that the hand-off checks allow.
+
+Every port of both levels therefore has its cells at its pin: the first cell of each input, the last cell
+of each output, and the clock tree's first buffers on each clock port. On the final database, no cell pin
+on a port's net lies more than 5 um from the port's pin (as the gap between their shapes), and no port's
+routed net is longer than 5 um. A port whose net has no cell (an input that no logic reads) has nothing
+to bound. The placement and scan stages put the cells at the pins and fix them there, and the floorplan
+check holds every port to the bound on the final databases.
+
 Top signals over the tiles
 --------------------------
 

@@ -102,6 +102,7 @@ proc stitch_scan_chains {buffer report} {
     if {[llength [$net getBTerms]] == 0} {
       foreach iterm [$net getITerms] {
         if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          [$iterm getInst] setDoNotTouch 0
           odb::dbInst_destroy [$iterm getInst]
         }
       }

@@ -27,3 +27,7 @@ configure_cts_characterization -max_slew 50
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
   -repair_clock_nets
+
+# The tree builder leaves its root buffer among the registers, so the clock port drove a wire across
+# half the tile. The root goes to the port's pin with the other port cells.
+move_port_cells 1

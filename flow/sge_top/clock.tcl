@@ -47,6 +47,10 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
   -distance_between_buffers 60 -branching_point_buffers_distance 60 -repair_clock_nets
 
+# The tree builder leaves each root buffer among its registers. The roots go to their clock ports' pins
+# with the other port cells, ahead of the trunks and the balancing below.
+move_port_cells 1
+
 # leaf buffers
 # Buffers stand only in the strips and channels, and the tree builder gives some leaf buffers
 # registers in two of them, up to 90 um apart. Such a leaf is split by strip or channel, with a copy

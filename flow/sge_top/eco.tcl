@@ -1,4 +1,5 @@
 source flow/lib/stage.tcl
+source flow/lib/pins.tcl
 source flow/sge_top/neighbours.tcl
 set ::clock_tree_built 1
 # The clock pass starts from the routed database and delays early registers, and the hold pass
@@ -17,7 +18,7 @@ report_stage eco_$pass.before
 set db_block [ord::get_db_block]
 set placed {}
 foreach inst [$db_block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] in {PLACED FIRM}} {
     $inst setPlacementStatus LOCKED
     lappend placed $inst
   }
@@ -318,10 +319,13 @@ foreach inst $placed {
   set name [$inst getName]
   if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} { $inst setPlacementStatus PLACED }
 }
+# cells that the ECO puts on a port's net go to the pin, and the port cells are fixed again after
+move_port_cells 1 1
 detailed_placement {*}$detail_place_args
 foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
+fix_port_cells 1
 check_placement
 
 # the router keeps old wires on a net whose pins changed, so those nets are routed again from scratch

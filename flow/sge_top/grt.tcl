@@ -1,4 +1,5 @@
 source flow/lib/stage.tcl
+source flow/lib/pins.tcl
 set ::clock_tree_built 1
 open_stage cts
 set_dont_use $dont_use_cells
@@ -46,6 +47,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # own (flow/sge_top/grt_route.tcl).
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
+move_port_cells 1
 detailed_placement {*}$detail_place_args
+fix_port_cells 1
 check_placement
 save_stage grt_repaired

@@ -1,5 +1,6 @@
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
+source flow/lib/pins.tcl
 open_stage place
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
@@ -81,7 +82,11 @@ foreach net [lsort -unique $tied] {
     if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} { incr loads }
   }
   if {$loads == 0} {
-    foreach iterm [$net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+    # the ties stood at their pins as port cells, kept from removal
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setDoNotTouch 0
+      odb::dbInst_destroy [$iterm getInst]
+    }
     odb::dbNet_destroy $net
   }
 }
@@ -191,10 +196,13 @@ insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net scan_en -buffer_name scan_en_
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+# the scan ports' buffers and the enable's first buffer join the other port cells at their pins
+move_port_cells
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement {*}$detail_place_args
 check_placement
+fix_port_cells
 
 estimate_parasitics -placement
 save_stage scan

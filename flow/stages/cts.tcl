@@ -1,4 +1,5 @@
 source flow/lib/stage.tcl
+source flow/lib/pins.tcl
 open_stage scan
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
@@ -6,6 +7,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 source flow/$block/clock.tcl
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+fix_port_cells 1
 report_cts
 
 # port budgets against the built tree
@@ -21,7 +23,10 @@ repair_timing -hold -hold_margin 8
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
+# hold repair puts its buffers between some ports and their cells, and those go to the pins too
+move_port_cells 1
 detailed_placement
+fix_port_cells 1
 check_placement
 
 estimate_parasitics -placement

@@ -1,4 +1,5 @@
 source flow/lib/stage.tcl
+source flow/lib/pins.tcl
 set ::clock_tree_built 1
 open_stage cts
 set_dont_use $dont_use_cells
@@ -26,7 +27,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
+move_port_cells 1
 detailed_placement
+fix_port_cells 1
 global_route -end_incremental -congestion_report_file $reports/grt.congestion.rpt
 check_placement
 

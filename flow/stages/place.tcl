@@ -1,4 +1,5 @@
 source flow/lib/stage.tcl
+source flow/lib/pins.tcl
 open_stage floorplan
 if {![info exists detail_place_args]} {
   set detail_place_args {}
@@ -13,12 +14,15 @@ buffer_ports -inputs -outputs
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+split_port_ties
+move_port_cells
 estimate_parasitics -placement
 
 # repair
 repair_design
 set_placement_padding -global -left 1 -right 1
 detailed_placement {*}$detail_place_args
+fix_port_cells
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
