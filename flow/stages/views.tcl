@@ -206,10 +206,12 @@ foreach port $inputs {
   }
 }
 
-# Arrivals at the outputs over the clock's slew, without derates as in the model. The fast view takes
-# the early arrival, because at FF the late one sees the upper end of every pin's capacitance range,
-# which read the lanes into the east strip 8 ps better than flat timing.
-set side [expr {$corner eq "fast" ? "min" : "max"}]
+# Arrivals at the outputs over the clock's slew, without derates as in the model. Every view carries
+# two arcs for each output, one from the early arrival and one from the late. A timer takes the later of
+# parallel arcs for setup and the earlier for hold, so each check reads the arrival it needs at every
+# corner. With the late arc alone, hold read the lanes into the east strip 8 ps better than flat timing
+# at FF (the late arrival sees the upper end of every pin's capacitance range), and with the early arc
+# alone setup read them better at FF.
 foreach clock_slew $clock_slews {
   set_input_transition $clock_slew $clock_ports
   foreach path_side {min max} {
@@ -244,17 +246,19 @@ if {$block eq "sge_top"} {
   foreach output_load [lsort -real -unique $output_loads] {
     set_load $output_load $outputs
     read_spef $views/$design.spef
-    foreach edge {rise fall} {
-      set ends [find_timing_paths -path_delay $side -${edge}_to $outputs \
-        -group_path_count [llength $outputs] -endpoint_path_count 1]
-      foreach end $ends {
-        set output [get_full_name [$end pin]]
-        set loaded_arrival($output_load,$edge,$output) [sta::time_sta_ui [[$end path] arrival]]
-      }
-    }
-    foreach port $outputs {
+    foreach side {min max} {
       foreach edge {rise fall} {
-        set loaded_slew($output_load,$edge,[get_full_name $port]) [get_property $port slew_${side}_$edge]
+        set ends [find_timing_paths -path_delay $side -${edge}_to $outputs \
+          -group_path_count [llength $outputs] -endpoint_path_count 1]
+        foreach end $ends {
+          set output [get_full_name [$end pin]]
+          set loaded_arrival($output_load,$side,$edge,$output) [sta::time_sta_ui [[$end path] arrival]]
+        }
+      }
+      foreach port $outputs {
+        foreach edge {rise fall} {
+          set loaded_slew($output_load,$side,$edge,[get_full_name $port]) [get_property $port slew_${side}_$edge]
+        }
       }
     }
   }
@@ -275,116 +279,162 @@ set templates [format {  lu_table_template(check_slews) {
 if {![regsub {\n(\s*cell \()} $text "\n$templates\\1" text]} {
   utl::error FLW 16 "no cell in $path"
 }
-set loaded 0
-set checks 0
-set arcs 0
-set pin ""
-set direction ""
-set type ""
-set table ""
-set lines {}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin] || [regexp {^\s*timing\(\) \{$} $line]} {
-    set type ""
-    set table ""
-  } elseif {[regexp {^\s*direction : (\w+);$} $line -> direction]} {
-  } elseif {$direction eq "input" && [regexp {^(\s*)capacitance : ([-0-9.]+);$} $line -> indent value]
-      && $value != 0} {
-    if {![info exists load(max,$pin)] || abs($value - $load(max,$pin)) > 0.001} {
-      utl::error FLW 17 "$pin: the model's load of $value fF was not measured again"
-    }
-    foreach edge {rise fall} {
-      append line [format "\n%s%s_capacitance : %.4f;\n%s%s_capacitance_range (%.4f, %.4f);" $indent $edge \
-        $load(max,$pin) $indent $edge $load(min,$pin) $load(max,$pin)]
-    }
-    incr loaded
-  } elseif {$direction eq "output" && [regexp {^\s*capacitance : ([-0-9.]+);$} $line -> pin_load]} {
-  } elseif {[regexp {^\s*timing_type : (\w+);$} $line -> type]} {
-  } elseif {[regexp {^(\s*)(rise|fall)_constraint\((\w+)\) \{$} $line -> indent edge template]} {
-    if {$type ni {setup_rising hold_rising} || $template ne "scalar"} {
-      utl::error FLW 18 "$pin: $type check with a $template table in $path"
-    }
-    set check [string map {_rising ""} $type]
-    set table check
-    set line "$indent${edge}_constraint(check_slews) \{"
-  } elseif {[regexp {^(\s*)cell_(rise|fall)\((\w+)\) \{$} $line -> indent edge template]
-      && $type ni {min_clock_tree_path max_clock_tree_path}} {
-    if {$type ne "rising_edge" || $template eq "scalar"} {
-      utl::error FLW 19 "$pin: $type arc with a $template table in $path"
-    }
-    set table arc
-    set line "${indent}cell_$edge\(clock_slew_load) \{"
-  } elseif {$block eq "sge_top" && [regexp {^\s*(rise|fall)_transition\(\w+\) \{$} $line -> edge]} {
-    set table slew
-  } elseif {$table eq "check" && [regexp {^(\s*)values\("([^",]+)"\);$} $line -> indent value]} {
-    set key $check,$edge,$pin
-    if {![info exists margin($key)] || abs($value - $model($key)) > 0.01} {
-      utl::error FLW 20 "$pin: the model's $check at $edge ($value ps) was not measured again"
-    }
-    set rows {}
-    for {set row 0} {$row < [llength $data_slews]} {incr row} {
-      set values {}
-      for {set column 0} {$column < [llength $clock_slews]} {incr column} {
-        lappend values [format %.5f [lindex $margin($key) [expr {$column * [llength $data_slews] + $row}]]]
+# The text is tabulated twice, with the late arrivals and with the early ones, and the early pass's
+# clock-to-output groups then join the late pass's.
+foreach side {max min} {
+  set loaded 0
+  set checks 0
+  set arcs 0
+  set pin ""
+  set direction ""
+  set type ""
+  set table ""
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin] || [regexp {^\s*timing\(\) \{$} $line]} {
+      set type ""
+      set table ""
+    } elseif {[regexp {^\s*direction : (\w+);$} $line -> direction]} {
+    } elseif {$direction eq "input" && [regexp {^(\s*)capacitance : ([-0-9.]+);$} $line -> indent value]
+        && $value != 0} {
+      if {![info exists load(max,$pin)] || abs($value - $load(max,$pin)) > 0.001} {
+        utl::error FLW 17 "$pin: the model's load of $value fF was not measured again"
       }
-      lappend rows "\"[join $values ,]\""
-    }
-    set line "${indent}values([join $rows {, }]);"
-    set table ""
-    incr checks
-  } elseif {$table in {arc slew} && [regexp {^(\s*)index_1\("([^"]+)"\);$} $line -> indent loads]} {
-    # the top's tables are indexed by the pin's capacitance with each load added
-    if {$block eq "sge_top"} {
-      set output_loads [lmap output_load [split $loads ,] {expr {double([string trim $output_load])}}]
-      set loads [join [lmap output_load $output_loads {format %.5f [expr {$pin_load + $output_load}]}] ,]
-    }
-    if {$table eq "arc"} {
-      set line "${indent}index_1(\"[join $clock_slews ,]\");\n${indent}index_2(\"$loads\");"
-    } else {
-      set line "${indent}index_1(\"$loads\");"
-    }
-  } elseif {$table eq "arc" && [regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent values]} {
-    set key $edge,$pin
-    set rows {}
-    foreach clock_slew $clock_slews {
-      if {![info exists arrival($clock_slew,min,$key)] || ![info exists arrival($clock_slew,max,$key)]} {
-        utl::error FLW 21 "no arrival at $pin ($edge) for $path"
+      foreach edge {rise fall} {
+        append line [format "\n%s%s_capacitance : %.4f;\n%s%s_capacitance_range (%.4f, %.4f);" $indent $edge \
+          $load(max,$pin) $indent $edge $load(min,$pin) $load(max,$pin)]
       }
-      if {$arrival($clock_slew,min,$key) > $arrival($clock_slew,max,$key)} {
-        utl::error FLW 22 "$pin: early $edge arrival is later than the late one"
+      incr loaded
+    } elseif {$direction eq "output" && [regexp {^\s*capacitance : ([-0-9.]+);$} $line -> pin_load]} {
+    } elseif {[regexp {^\s*timing_type : (\w+);$} $line -> type]} {
+    } elseif {[regexp {^(\s*)(rise|fall)_constraint\((\w+)\) \{$} $line -> indent edge template]} {
+      if {$type ni {setup_rising hold_rising} || $template ne "scalar"} {
+        utl::error FLW 18 "$pin: $type check with a $template table in $path"
       }
-      if {$block eq "sge_top"} {
-        set shift [expr {$arrival($clock_slew,$side,$key) - $arrival(0,$side,$key)}]
-        set row {}
-        foreach output_load $output_loads {
-          if {![info exists loaded_arrival($output_load,$key)]} {
-            utl::error FLW 41 "no arrival at $pin ($edge) under $output_load fF for $path"
-          }
-          lappend row [format %.5f [expr {$loaded_arrival($output_load,$key) + $shift}]]
+      set check [string map {_rising ""} $type]
+      set table check
+      set line "$indent${edge}_constraint(check_slews) \{"
+    } elseif {[regexp {^(\s*)cell_(rise|fall)\((\w+)\) \{$} $line -> indent edge template]
+        && $type ni {min_clock_tree_path max_clock_tree_path}} {
+      if {$type ne "rising_edge" || $template eq "scalar"} {
+        utl::error FLW 19 "$pin: $type arc with a $template table in $path"
+      }
+      set table arc
+      set line "${indent}cell_$edge\(clock_slew_load) \{"
+    } elseif {$block eq "sge_top" && [regexp {^\s*(rise|fall)_transition\(\w+\) \{$} $line -> edge]} {
+      set table slew
+    } elseif {$table eq "check" && [regexp {^(\s*)values\("([^",]+)"\);$} $line -> indent value]} {
+      set key $check,$edge,$pin
+      if {![info exists margin($key)] || abs($value - $model($key)) > 0.01} {
+        utl::error FLW 20 "$pin: the model's $check at $edge ($value ps) was not measured again"
+      }
+      set rows {}
+      for {set row 0} {$row < [llength $data_slews]} {incr row} {
+        set values {}
+        for {set column 0} {$column < [llength $clock_slews]} {incr column} {
+          lappend values [format %.5f [lindex $margin($key) [expr {$column * [llength $data_slews] + $row}]]]
         }
-      } else {
-        set shift [expr {$arrival($clock_slew,$side,$key) - $arrival(0,max,$key)}]
-        set row [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}]
+        lappend rows "\"[join $values ,]\""
       }
-      lappend rows "\"[join $row ,]\""
+      set line "${indent}values([join $rows {, }]);"
+      set table ""
+      incr checks
+    } elseif {$table in {arc slew} && [regexp {^(\s*)index_1\("([^"]+)"\);$} $line -> indent loads]} {
+      # the top's tables are indexed by the pin's capacitance with each load added
+      if {$block eq "sge_top"} {
+        set output_loads [lmap output_load [split $loads ,] {expr {double([string trim $output_load])}}]
+        set loads [join [lmap output_load $output_loads {format %.5f [expr {$pin_load + $output_load}]}] ,]
+      }
+      if {$table eq "arc"} {
+        set line "${indent}index_1(\"[join $clock_slews ,]\");\n${indent}index_2(\"$loads\");"
+      } else {
+        set line "${indent}index_1(\"$loads\");"
+      }
+    } elseif {$table eq "arc" && [regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent values]} {
+      set key $edge,$pin
+      set rows {}
+      foreach clock_slew $clock_slews {
+        if {![info exists arrival($clock_slew,min,$key)] || ![info exists arrival($clock_slew,max,$key)]} {
+          utl::error FLW 21 "no arrival at $pin ($edge) for $path"
+        }
+        if {$arrival($clock_slew,min,$key) > $arrival($clock_slew,max,$key)} {
+          utl::error FLW 22 "$pin: early $edge arrival is later than the late one"
+        }
+        if {$block eq "sge_top"} {
+          set shift [expr {$arrival($clock_slew,$side,$key) - $arrival(0,$side,$key)}]
+          set row {}
+          foreach output_load $output_loads {
+            if {![info exists loaded_arrival($output_load,$side,$key)]} {
+              utl::error FLW 41 "no arrival at $pin ($edge) under $output_load fF for $path"
+            }
+            lappend row [format %.5f [expr {$loaded_arrival($output_load,$side,$key) + $shift}]]
+          }
+        } else {
+          set shift [expr {$arrival($clock_slew,$side,$key) - $arrival(0,max,$key)}]
+          set row [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}]
+        }
+        lappend rows "\"[join $row ,]\""
+      }
+      set line "${indent}values([join $rows {, }]);"
+      set table ""
+      incr arcs
+    } elseif {$table eq "slew" && [regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent values]} {
+      set slews [lmap output_load $output_loads {format %.5f $loaded_slew($output_load,$side,$edge,$pin)}]
+      set line "${indent}values(\"[join $slews ,]\");"
+      set table ""
+    } elseif {$table ne ""} {
+      utl::error FLW 23 "$pin: unparsed line in a $table table of $path: [string trim $line]"
     }
-    set line "${indent}values([join $rows {, }]);"
-    set table ""
-    incr arcs
-  } elseif {$table eq "slew" && [regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent values]} {
-    set slews [lmap output_load $output_loads {format %.5f $loaded_slew($output_load,$edge,$pin)}]
-    set line "${indent}values(\"[join $slews ,]\");"
-    set table ""
-  } elseif {$table ne ""} {
-    utl::error FLW 23 "$pin: unparsed line in a $table table of $path: [string trim $line]"
+    lappend lines $line
   }
-  lappend lines $line
+  if {$loaded == 0 || $checks == 0 || $arcs == 0} {
+    utl::error FLW 24 "$path: $loaded input loads, $checks checks and $arcs clock-to-output arcs tabulated"
+  }
+  set tabulated($side) $lines
 }
-if {$loaded == 0 || $checks == 0 || $arcs == 0} {
-  utl::error FLW 24 "$path: $loaded input loads, $checks checks and $arcs clock-to-output arcs tabulated"
+
+# Each clock-to-output group of the late pass is followed by the same group of the early pass. The two
+# are told apart by their sdf_cond, without which the timer would keep only one of them.
+set late $tabulated(max)
+set early $tabulated(min)
+if {[llength $late] != [llength $early]} {
+  utl::error FLW 42 "the early and late tabulations of $path differ in length"
+}
+set lines {}
+set depth 0
+set start -1
+set doubled 0
+for {set index 0} {$index < [llength $late]} {incr index} {
+  set line [lindex $late $index]
+  if {[regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+    set start $index
+    set start_depth $depth
+    set rising 0
+  }
+  if {$start >= 0 && [regexp {^\s*timing_type : rising_edge;$} $line]} {
+    set rising 1
+  }
+  incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  if {$start >= 0 && $index > $start && $depth == $start_depth} {
+    if {$rising} {
+      lappend lines [lindex $late $start] "$indent  sdf_cond : \"late\";" {*}[lrange $late [expr {$start + 1}] $index]
+      lappend lines [lindex $early $start] "$indent  sdf_cond : \"early\";" {*}[lrange $early [expr {$start + 1}] $index]
+      incr doubled
+    } else {
+      lappend lines {*}[lrange $late $start $index]
+    }
+    set start -1
+    continue
+  }
+  if {$start < 0} {
+    lappend lines $line
+  }
+}
+if {$depth != 0 || $start >= 0 || $doubled != $arcs / 2} {
+  utl::error FLW 43 "$path: $doubled clock-to-output groups doubled of $arcs arcs, braces left open at depth $depth"
 }
 set text [join $lines "\n"]
-utl::info FLW 25 "$loaded input loads, $checks checks and $arcs clock-to-output arcs tabulated in $path"
+utl::info FLW 25 "$loaded input loads, $checks checks and $arcs clock-to-output arcs tabulated in $path, each arc early and late"
 
 set file [open $path w]
 puts -nonewline $file $text
