@@ -26,13 +26,15 @@ check-handoff: handoff flat-timing
 
 .PHONY: check-handoff
 
-# The top's hand-off Liberty against its own netlist, port by port. It fails on the present views, which
-# write_timing_model leaves without the derates and with late clock-to-output arcs, so it stays out of
-# signoff-steps until the top's views are tabulated as the tile's are.
+# the top's hand-off Liberty against its own netlist, port by port, at both checks of both corners
 check-top-view: handoff scripts/check_top_view.sh scripts/check_top_view.tcl | libs
 	scripts/check_top_view.sh
 
-.PHONY: check-top-view
+# broken copies of the hand-off views, which the two view checks must fail at the checks that each breaks
+check-view-cases: check-handoff check-top-view scripts/view_cases.sh
+	scripts/view_cases.sh
+
+.PHONY: check-top-view check-view-cases
 
 # Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own
 # checks. Every step runs even when an earlier one fails, and the target fails if any did. Four steps
@@ -53,7 +55,7 @@ signoff-top: signoff-tile $(BUILD)/sge_top/final.gds
 	signoff run signoff/sge_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS)
 
 signoff-steps: signoff-tile signoff-top handoff four-state scan-shift flat-timing power-ratios \
-    check-floorplan-final check-slvt check-handoff check-cases
+    check-floorplan-final check-slvt check-handoff check-top-view check-view-cases check-cases
 
 four-state:
 	scripts/four_state.sh

@@ -35,18 +35,18 @@ run_case() {
   local tree=$out/$name
   copy_tree "$tree"
   rm "$tree/$level/$database"
-  local variable
+  local variable routed=0
   case $database in
     floorplan.odb) variable=FLOORPLAN ;;
     place.odb) variable=PLACED ;;
-    final.odb) variable=FINAL ;;
+    final.odb) variable=FINAL; routed=1 ;;
   esac
   env "$variable=$build/$level/$database" BROKEN="$tree/$level/$database" \
     "${openroad[@]}" "tests/cases/$check/$name.tcl" > "$tree/break.log" 2>&1 || fail "$name: the case script failed, see $tree/break.log"
   [ -f "$tree/$level/$database" ] || fail "$name: no broken database written"
   local status=0
   case $check in
-    check_floorplan) BUILD=$tree LEVELS="sge_tile sge_top" "${openroad[@]}" scripts/check_floorplan.tcl > "$tree/check.log" 2>&1 || status=$? ;;
+    check_floorplan) BUILD=$tree LEVELS="sge_tile sge_top" ROUTED=$routed "${openroad[@]}" scripts/check_floorplan.tcl > "$tree/check.log" 2>&1 || status=$? ;;
     check_slvt) BUILD=$tree "${openroad[@]}" scripts/check_slvt.tcl > "$tree/check.log" 2>&1 || status=$? ;;
   esac
   if [ "$status" -eq 0 ]; then
@@ -60,4 +60,5 @@ run_case pin_side sge_top place.odb check_floorplan "sge_top pin sides"
 run_case sram_orientation sge_top place.odb check_floorplan "sge_top macros"
 run_case tile_rows sge_tile floorplan.odb check_floorplan "sge_tile utilization"
 run_case swap_to_slvt sge_tile final.odb check_slvt "sge_tile"
+run_case port_cell_far sge_tile final.odb check_floorplan "sge_tile port wires"
 echo "PASS: every broken copy fails its check"

@@ -164,6 +164,102 @@ proc check_scan {level block} {
   }
 }
 
+# Port wiring (specification, Floorplan, Port cells): at most 5 um between a port's pin and each cell pin on
+# its net, as the gap between their shapes, and on a routed database at most 5 um of wire on the net. A port
+# with no cell on its net has nothing to bound and is counted apart.
+set port_wire_bound 5.0
+
+proc box_gap {a b} {
+  set dx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
+  set dy [expr {max(0, max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]))}]
+  return [expr {$dx + $dy}]
+}
+
+# routed length of a net's segments, in database units
+proc routed_length {wire} {
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set shape [odb::new_dbWirePathShape]
+  set total 0
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set segment [$shape cget -shape]
+      if {[$segment isSegment]} {
+        set total [expr {$total + [$segment getLength]}]
+      }
+    }
+  }
+  return $total
+}
+
+proc check_port_wires {level block stage_name routed} {
+  global port_wire_bound
+  set bound [expr {round($port_wire_bound * [$block getDbUnitsPerMicron])}]
+  set count 0
+  set unconnected 0
+  set over {}
+  set worst_gap 0
+  set worst_gap_port ""
+  set worst_wire 0
+  set worst_wire_port ""
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    if {[llength $iterms] == 0} {
+      incr unconnected
+      continue
+    }
+    incr count
+    set pin [$bterm getBBox]
+    set gap 0
+    set far ""
+    foreach iterm $iterms {
+      set distance [box_gap $pin [$iterm getBBox]]
+      if {$distance >= $gap} {
+        set gap $distance
+        set far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {$gap >= $worst_gap} {
+      set worst_gap $gap
+      set worst_gap_port $name
+    }
+    if {$gap > $bound} {
+      lappend over "$name to $far [microns $gap] um"
+    }
+    if {$routed} {
+      set wire [$net getWire]
+      if {$wire eq "NULL"} {
+        lappend over "$name has no routed wire"
+        continue
+      }
+      set length [routed_length $wire]
+      if {$length >= $worst_wire} {
+        set worst_wire $length
+        set worst_wire_port $name
+      }
+      if {$length > $bound} {
+        lappend over "$name [microns $length] um of wire"
+      }
+    }
+  }
+  set detail "$count ports with cells on their nets ($unconnected without), the farthest cell pin [microns $worst_gap] um from its port pin ($worst_gap_port)"
+  if {$routed} {
+    append detail ", the longest routed port net [microns $worst_wire] um ($worst_wire_port)"
+  }
+  append detail ", bound $port_wire_bound um at $stage_name"
+  if {$count == 0} {
+    fail "$level port wires" "no port with a cell: $detail"
+  } elseif {[llength $over]} {
+    fail "$level port wires" "[llength $over] over the bound: [join [lrange $over 0 4] {; }]; $detail"
+  } else {
+    pass "$level port wires" $detail
+  }
+}
+
 # The first level read goes into the session's own database, where check_placement can see it.
 proc read_level {path} {
   if {[ord::get_db_block] eq "NULL"} {
@@ -514,6 +610,22 @@ if {[dict exists $blocks sge_top]} {
     south {scan_en scan_in* scan_out*}
   }
   check_scan sge_top $top
+}
+
+# Port wiring on the final databases, with ROUTED=1. Before the scan stage and the clock tree, the scan
+# enable and the clocks still reach their loads directly, so placed databases are not judged.
+if {$routed_required} {
+  foreach level $levels {
+    set path $build/$level/final.odb
+    if {![file exists $path]} {
+      fail "$level port wires" "$path does not exist"
+      continue
+    }
+    set database [odb::dbDatabase_create]
+    odb::read_db $database $path
+    check_port_wires $level [[$database getChip] getBlock] final 1
+    odb::dbDatabase_destroy $database
+  }
 }
 
 puts "$passed passed, $failed failed"

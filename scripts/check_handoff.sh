@@ -7,7 +7,7 @@ handoff=${HANDOFF:-$build/handoff}
 flat=${FLAT:-$build/flat_timing}
 out=${OUT:-$build/handoff_check}
 mkdir -p "$out/liberty_pins" || exit 1
-rm -f "$out"/liberty_pins/* "$out"/view_*.figures
+rm -f "$out"/liberty_pins/* "$out"/view_*.figures "$out"/view_*.rpt "$out"/view_*.log
 report=$out/report.txt
 started=$(date +%s)
 
@@ -31,6 +31,7 @@ for tool in sta yosys; do
   command -v $tool > /dev/null || fail "$tool is not on the path"
 done
 levels="sge_tile sge_top"
+runs="slow slow_hold fast fast_setup"
 suffixes=".gds .lef .v .spef _slow.lib _typical.lib _fast.lib .func.sdc .shift.sdc"
 for level in $levels; do
   for suffix in $suffixes; do
@@ -90,19 +91,21 @@ for level in $levels; do
   elif ! cmp -s "$netlist" "$handoff/$level/$level.v"; then
     fail "$handoff/$level/$level.v is not the build's $netlist"
   fi
-  for corner in slow fast; do
-    [ "$flat/func_$corner.figures" -nt "$netlist" ] ||
-      fail "$flat/func_$corner.figures is missing or older than $netlist"
+  for run in $runs; do
+    [ "$flat/func_$run.figures" -nt "$netlist" ] ||
+      fail "$flat/func_$run.figures is missing or older than $netlist"
   done
 done
 
-# the top through the tile's views
-for corner in slow fast; do
-  log=$out/view_$corner.log
-  TASK=timing CORNER=$corner HANDOFF=$handoff OUT=$out sta -no_init -no_splash -threads 2 -exit \
-    scripts/check_handoff.tcl > "$log" 2>&1 || fail "view timing at $corner ended with an error, see $log"
+# The top through the tile's views, at both checks of both corners: the binding check of each corner
+# under the corner's name, the other one as CORNER_CHECK, as flat timing names its runs.
+for run in $runs; do
+  IFS=_ read -r corner check <<< "$run"
+  log=$out/view_$run.log
+  TASK=timing CORNER=$corner CHECK=$check RUN=$run HANDOFF=$handoff OUT=$out sta -no_init -no_splash -threads 2 \
+    -exit scripts/check_handoff.tcl > "$log" 2>&1 || fail "view timing $run ended with an error, see $log"
   if grep -q -E '^(Error|Warning)' "$log"; then
-    fail "view timing at $corner reported errors or warnings, see $log"
+    fail "view timing $run reported errors or warnings, see $log"
     grep -m 5 -E '^(Error|Warning)' "$log"
   fi
 done
@@ -117,17 +120,19 @@ figure() {
   echo
   printf "%-6s %-6s %-13s %9s %9s %11s\n" corner check paths view flat view-flat
 } >> "$report"
-for corner in slow fast; do
-  view=$out/view_$corner.figures
-  flat_figures=$flat/func_$corner.figures
+for run in $runs; do
+  IFS=_ read -r corner expected <<< "$run"
+  view=$out/view_$run.figures
+  flat_figures=$flat/func_$run.figures
   check=$(figure "$view" check)
-  [ -n "$check" ] && [ "$check" = "$(figure "$flat_figures" check)" ] ||
-    { fail "no $corner figures to compare in $view and $flat_figures"; continue; }
+  [ -n "$check" ] && [ "$check" = "$(figure "$flat_figures" check)" ] &&
+    { [ -z "$expected" ] || [ "$check" = "$expected" ]; } ||
+    { fail "no $run figures to compare in $view and $flat_figures"; continue; }
 
   # both analyses must measure the port budgets from the same register
   for clock in core_clk pclk; do
     pin=$(figure "$view" budget_$clock)
-    [ -n "$pin" ] && grep -q -F "port budgets of $clock count from $pin" "$flat/func_$corner.rpt" 2>/dev/null ||
+    [ -n "$pin" ] && grep -q -F "port budgets of $clock count from $pin" "$flat/func_$run.rpt" 2>/dev/null ||
       fail "$corner: the view's $clock budgets count from '$pin', flat timing's do not"
   done
 
@@ -155,9 +160,9 @@ for corner in slow fast; do
 done
 {
   echo
-  for corner in slow fast; do
+  for run in $runs; do
     for kind in top_to_tile tile_to_top tile_to_tile; do
-      echo "view $corner $kind: $(figure "$out/view_$corner.figures" ${kind}_path | sed 's/ / -> /')"
+      echo "view $run $kind: $(figure "$out/view_$run.figures" ${kind}_path | sed 's/ / -> /')"
     done
   done
   echo

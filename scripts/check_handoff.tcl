@@ -42,14 +42,24 @@ if {$task eq "liberty"} {
 }
 
 # the top from its own netlist, with the tile read as its liberty view
+# each corner at the check that binds there unless CHECK names the other, as in flat timing
 set corner $::env(CORNER)
 switch $corner {
-  slow { set side max; set check setup }
-  fast { set side min; set check hold }
+  slow { set check setup }
+  fast { set check hold }
   default { error "corner $corner: slow or fast" }
 }
-set figures $out/view_$corner.figures
-set report $out/view_$corner.rpt
+if {[info exists ::env(CHECK)] && $::env(CHECK) ne ""} {
+  set check $::env(CHECK)
+}
+switch $check {
+  setup { set side max }
+  hold { set side min }
+  default { error "check $check: setup or hold" }
+}
+set run [expr {[info exists ::env(RUN)] ? $::env(RUN) : $corner}]
+set figures $out/view_$run.figures
+set report $out/view_$run.rpt
 file delete $figures $report
 set started [clock seconds]
 

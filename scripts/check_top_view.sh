@@ -39,18 +39,27 @@ done
   echo "view: $handoff/sge_top/sge_top_<corner>.lib in a one-instance wrapper"
   echo "constraints in both: core_clk and pclk at their ports with the periods of constraints/sge_top.func.sdc,"
   echo "  propagated, on-chip variation, derates 0.95 and 1.05 on cell and net delays (0.90 and 1.10 on the"
-  echo "  memories of the reference), scan_en at 0, input delay 300 ps and output delay 0 ps against each"
-  echo "  port's clock, BUFx4_ASAP7_75t_L at every input, 5 fF at every output, no hold on the resets"
+  echo "  memories of the reference), scan_en at 0, input delay 300 ps (500 ps for hold at SS) and output"
+  echo "  delay 0 ps against each port's clock, BUFx4_ASAP7_75t_L at every input, 5 fF at every output, no"
+  echo "  hold on the resets; setup and hold at both corners"
   echo
 } > "$report"
 
-# both analyses at each corner, one session at a time
-for corner in slow fast; do
+# both analyses at both checks of each corner, one session at a time
+pairs="slow_setup slow_hold fast_hold fast_setup"
+for pair in $pairs; do
+  IFS=_ read -r corner check <<< "$pair"
   for analysis in reference view; do
-    run=${analysis}_$corner
+    run=${analysis}_$pair
     log=$out/$run.log
+    # A folder of an earlier run's reference slacks (REFERENCE) spares the reference analyses, which
+    # read the netlist and not the view: the broken-view cases use it.
+    if [ $analysis = reference ] && [ -n "${REFERENCE:-}" ]; then
+      cp "$REFERENCE/$run.slacks" "$out/$run.slacks" || fail "$run: no reference slacks in $REFERENCE"
+      continue
+    fi
     status=0
-    ANALYSIS=$analysis CORNER=$corner BUILD=$build HANDOFF=$handoff OUT=$out timeout 3600 \
+    ANALYSIS=$analysis CORNER=$corner CHECK=$check BUILD=$build HANDOFF=$handoff OUT=$out timeout 3600 \
       sta -no_init -no_splash -threads 4 -exit scripts/check_top_view.tcl > "$log" 2>&1 || status=$?
     if [ "$status" -ne 0 ]; then
       fail "$run: sta ended with status $status, see $log"
@@ -73,9 +82,9 @@ classes="input_core_clk input_pclk output_core_clk output_pclk"
 printf "%-6s %-5s %-15s %5s %9s %9s %9s %5s  %s\n" corner check class ports max mean min over "max at" >> "$report"
 echo "tolerance $tolerance" > "$figures"
 unmatched=""
-for corner in slow fast; do
-  check=$([ $corner = slow ] && echo setup || echo hold)
-  ports=$out/ports_$corner.txt
+for pair in $pairs; do
+  IFS=_ read -r corner check <<< "$pair"
+  ports=$out/ports_$pair.txt
   results=$(awk -v tolerance="$tolerance" -v ports="$ports" '
     function number(text) { return text ~ /^-?[0-9]+(\.[0-9]+)?$/ }
     FNR == 1 { file++ }
@@ -119,7 +128,7 @@ for corner in slow fast; do
       for (name in view) print "fail", "port", name, "of the view has no match in the reference"
       for (class in total) printf "class %s %d %+.1f %+.1f %+.1f %d %s\n", class, total[class], max[class], \
         sum[class] / total[class], min[class], over[class], worst[class]
-    }' "$out/reference_$corner.slacks" "$out/view_$corner.slacks")
+    }' "$out/reference_$pair.slacks" "$out/view_$pair.slacks")
   if [ $? -ne 0 ] || [ -z "$results" ]; then
     fail "$corner: the slacks in $out could not be compared"
     continue
@@ -130,11 +139,11 @@ for corner in slow fast; do
   if [ -n "$problems" ]; then
     fail "$corner $check: $(wc -l <<< "$problems") ports unmatched, unparsed or with a negative reference slack"
     head -10 <<< "$problems"
-    unmatched+=$(sed "s/^/$corner: /" <<< "$problems")$'\n'
+    unmatched+=$(sed "s/^/$corner $check: /" <<< "$problems")$'\n'
   fi
 
   untimed=$(grep '^untimed ' <<< "$results")
-  echo "${corner}_untimed $(grep -c . <<< "$untimed")" >> "$figures"
+  echo "${pair}_untimed $(grep -c . <<< "$untimed")" >> "$figures"
 
   for class in $classes; do
     read -r ports_in_class max mean min over worst < <(awk -v class="$class" '$1 == "class" && $2 == class {
@@ -165,11 +174,11 @@ done
   [ -z "$unmatched" ] || printf "\n%s" "$unmatched"
   echo
   echo "view-reference in ps, by port bit; over $tolerance ps fails: the view would then read a port better than it is"
-  for corner in slow fast; do
-    echo "$corner: no path in either analysis (no register behind the port, or the resets' false hold):"
-    awk '$4 == "none" || $4 == "false" {printf " %s", $1} END {print ""}' "$out/reference_$corner.slacks" | fold -s -w 100
+  for pair in $pairs; do
+    echo "${pair/_/ }: no path in either analysis (no register behind the port, or the resets' false hold):"
+    awk '$4 == "none" || $4 == "false" {printf " %s", $1} END {print ""}' "$out/reference_$pair.slacks" | fold -s -w 100
   done
-  echo "ports: $out/ports_slow.txt $out/ports_fast.txt"
+  echo "ports: $(for pair in $pairs; do printf '%s ' "$out/ports_$pair.txt"; done)"
 } >> "$report"
 
 echo

@@ -26,8 +26,8 @@ set out [setting OUT $build/flat_timing]
 file mkdir $out
 
 # Each corner is timed for the check that binds there (setup at slow, hold at fast) and, in runs of
-# their own, for the other check as well (CHECK), since the tile's timing views serve one check a corner
-# and flat timing is the only analysis that sees hold at slow and setup at fast through the tiles.
+# their own, for the other check as well (CHECK), since the specification signs off hold at slow too and
+# the hand-off check compares the tile's views with flat timing at both checks of both corners.
 switch $corner {
   slow { set check [setting CHECK setup] }
   fast { set check [setting CHECK hold] }
