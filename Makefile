@@ -6,6 +6,10 @@ TILE_THREADS ?= $(or $(THREADS),8)
 TOP_THREADS ?= $(or $(THREADS),12)
 export BUILD TILE_THREADS TOP_THREADS
 
+# every recipe line's wall time goes to $(BUILD)/step_times.log with its target (scripts/step_shell.sh)
+SHELL := $(CURDIR)/scripts/step_shell.sh
+export STEP_TARGET = $@
+
 YOSYS = TERM=dumb TMPDIR=/tmp yosys -q
 OPENROAD = openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
@@ -34,7 +38,7 @@ $(BUILD)/%/synth.v: flow/synth.tcl flow/lib/platform.tcl flow/%/setup.tcl $$(cal
 %-synth: $(BUILD)/%/synth.v ;
 
 # floorplan and placement
-LIBRARY = flow/lib/platform.tcl flow/lib/stage.tcl
+LIBRARY = flow/lib/platform.tcl flow/lib/stage.tcl flow/lib/pins.tcl
 CONSTRAINTS = constraints/$$*.func.sdc constraints/$$*.shift.sdc
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v flow/stages/floorplan.tcl flow/%/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl $(LIBRARY) $(CONSTRAINTS)

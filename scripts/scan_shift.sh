@@ -143,8 +143,50 @@ if grep -q -i 'warning.*port' "$out/compile.log"; then
 fi
 
 # simulate
-status=0
-timeout "$limit" vvp -n "$out/$bench.vvp" "${lengths[@]}" > "$out/sim.log" 2>&1 || status=$?
-grep -v '^warning: ce_in=1' "$out/sim.log" || true
-[ "$status" -eq 0 ] || fail "simulation ended with status $status"
-grep -q '^PASS:' "$out/sim.log" || fail "scan shift failed on ${netlists[*]}"
+# The tile's chains shift in one run. The top's chains shift in runs of one chain each, side by side
+# (SCAN_JOBS at a time), each chain filled and emptied end to end as in one run; every run must pass,
+# and together they must cover all nine chains.
+simulate() {
+  local log=$1
+  shift
+  local status=0
+  local started=$(date +%s)
+  timeout "$limit" vvp -n "$out/$bench.vvp" "${lengths[@]}" "$@" > "$log" 2>&1 || status=$?
+  echo "seconds $(($(date +%s) - started))" >> "$log"
+  return $status
+}
+if [ "$level" = sge_tile ]; then
+  status=0
+  simulate "$out/sim.log" || status=$?
+  grep -v '^warning: ce_in=1' "$out/sim.log" || true
+  [ "$status" -eq 0 ] || fail "simulation ended with status $status"
+  grep -q '^PASS:' "$out/sim.log" || fail "scan shift failed on ${netlists[*]}"
+else
+  jobs=${SCAN_JOBS:-9}
+  rm -f "$out"/sim_chain*.log "$out/sim.log"
+  pids=()
+  failed=0
+  for chain in "${!lengths[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+      wait -n || true
+    done
+    simulate "$out/sim_chain$chain.log" "+chain=$chain" &
+    pids[$chain]=$!
+  done
+  for chain in "${!lengths[@]}"; do
+    status=0
+    wait "${pids[$chain]}" || status=$?
+    log=$out/sim_chain$chain.log
+    grep -v '^warning: ce_in=1' "$log" | sed "s/^/chain $chain run: /" >> "$out/sim.log"
+    if [ "$status" -ne 0 ]; then
+      echo "FAIL: the run of chain $chain ended with status $status, see $log"
+      failed=$((failed + 1))
+    elif ! grep -q "^PASS: 1 of 9 chains" "$log" || ! grep -q "^chain $chain: " "$log"; then
+      echo "FAIL: chain $chain did not pass in its run, see $log"
+      failed=$((failed + 1))
+    fi
+  done
+  cat "$out/sim.log"
+  [ "$failed" -eq 0 ] || fail "scan shift failed on ${netlists[*]}: $failed of ${#lengths[@]} chain runs"
+  echo "PASS: all ${#lengths[@]} chains of sge_top shift, one run each"
+fi

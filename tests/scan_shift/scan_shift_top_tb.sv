@@ -29,6 +29,8 @@ module scan_shift_top_tb;
   int                  errors [CHAINS];
   int                  failed;
   int                  value;
+  int                  only;
+  logic [CHAINS-1:0]   active;
 
   sge_top dut (
     .core_clk   (core_clk),
@@ -62,8 +64,19 @@ module scan_shift_top_tb;
   always #(HALF_PERIOD) core_clk = ~core_clk;
   always #(HALF_PERIOD) pclk = ~pclk;
 
+  // +chain=N shifts and checks chain N alone, so that the chains can run in simulations side by side;
+  // the other scan inputs then stay at 0. Without it, every chain shifts in one run.
   initial begin
     cycles = 0;
+    active = '1;
+    if ($value$plusargs("chain=%d", only)) begin
+      if (only < 0 || only >= CHAINS) begin
+        $display("FAIL: +chain=%0d names no chain", only);
+        $finish;
+      end
+      active = '0;
+      active[only] = 1'b1;
+    end
     for (int c = 0; c < CHAINS; c++) begin
       errors[c] = 0;
       if (!$value$plusargs($sformatf("length%0d=%%d", c), value)) begin
@@ -71,7 +84,9 @@ module scan_shift_top_tb;
         $finish;
       end
       length[c] = value;
-      cycles = length[c] + COMPARED > cycles ? length[c] + COMPARED : cycles;
+      if (active[c]) begin
+        cycles = length[c] + COMPARED > cycles ? length[c] + COMPARED : cycles;
+      end
     end
     if (cycles > MAX_CYCLES) begin
       $display("FAIL: %0d cycles needed, the bench holds %0d", cycles, MAX_CYCLES);
@@ -85,7 +100,7 @@ module scan_shift_top_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge core_clk);
       for (int c = 0; c < CHAINS; c++) begin
-        if (cycle >= length[c]) begin
+        if (active[c] && cycle >= length[c]) begin
           expected = sent[cycle - length[c]][c] ^ length[c][0];
           if (scan_out[c] !== expected) begin
             if (errors[c] < 5) begin
@@ -95,12 +110,15 @@ module scan_shift_top_tb;
           end
         end
       end
-      scan_in = CHAINS'($urandom);
+      scan_in = CHAINS'($urandom) & active;
       sent[cycle] = scan_in;
     end
 
     failed = 0;
     for (int c = 0; c < CHAINS; c++) begin
+      if (!active[c]) begin
+        continue;
+      end
       if (errors[c] > 0) begin
         $display("FAIL: chain %0d (%0d flops, %s) is broken, %0d of %0d bits wrong at scan_out[%0d]",
                  c, length[c], c == PCLK_CHAIN ? "pclk" : "core_clk", errors[c], cycles - length[c], c);
@@ -111,7 +129,8 @@ module scan_shift_top_tb;
       end
     end
     if (failed == 0) begin
-      $display("PASS: %0d chains shift at %0.0f MHz", CHAINS, 1000.0 / (2 * HALF_PERIOD));
+      $display("PASS: %0d of %0d chains shift at %0.0f MHz (%0b)", $countones(active), CHAINS,
+               1000.0 / (2 * HALF_PERIOD), active);
     end
     $finish;
   end
