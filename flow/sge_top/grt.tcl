@@ -22,7 +22,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15
 set_case_analysis 0 [get_ports scan_en]
+move_port_cells 1
 detailed_placement {*}$detail_place_args
+fix_port_cells 1
 check_placement
 
 # global route

@@ -6,6 +6,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 source flow/$block/clock.tcl
 set_placement_padding -global -left 1 -right 1
+move_port_cells 1
 detailed_placement
 fix_port_cells 1
 report_cts
@@ -20,7 +21,9 @@ report_stage cts.unrepaired
 # repair
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 8
+move_port_cells 1
 detailed_placement
+fix_port_cells 1
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 # hold repair puts its buffers between some ports and their cells, and those go to the pins too

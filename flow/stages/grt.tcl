@@ -20,7 +20,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
+move_port_cells 1
 detailed_placement
+fix_port_cells 1
 global_route -end_incremental -congestion_report_file $reports/grt.congestion.rpt
 estimate_parasitics -global_routing
 

@@ -26,7 +26,10 @@ fix_port_cells
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+# a resized port cell must be legalized with its padding, so the port cells are unfixed around it
+move_port_cells
 detailed_placement {*}$detail_place_args
+fix_port_cells
 optimize_mirroring
 check_placement
 
