@@ -45,31 +45,41 @@ done
   echo
 } > "$report"
 
-# both analyses at both checks of each corner, one session at a time
+# both analyses at both checks of each corner, each in a session of its own, side by side
 pairs="slow_setup slow_hold fast_hold fast_setup"
+runs=()
 for pair in $pairs; do
   IFS=_ read -r corner check <<< "$pair"
   for analysis in reference view; do
     run=${analysis}_$pair
-    log=$out/$run.log
     # A folder of an earlier run's reference slacks (REFERENCE) spares the reference analyses, which
     # read the netlist and not the view: the broken-view cases use it.
     if [ $analysis = reference ] && [ -n "${REFERENCE:-}" ]; then
       cp "$REFERENCE/$run.slacks" "$out/$run.slacks" || fail "$run: no reference slacks in $REFERENCE"
       continue
     fi
-    status=0
     ANALYSIS=$analysis CORNER=$corner CHECK=$check BUILD=$build HANDOFF=$handoff OUT=$out timeout 3600 \
-      sta -no_init -no_splash -threads 4 -exit scripts/check_top_view.tcl > "$log" 2>&1 || status=$?
-    if [ "$status" -ne 0 ]; then
-      fail "$run: sta ended with status $status, see $log"
-      grep -m 5 -E '^(Error|Warning)' "$log"
-    elif grep -q -E '^(Error|Warning)' "$log"; then
-      # every warning counts, because a port, net or pin that the constraints or SPEF miss is only a warning
-      fail "$run: sta reported errors or warnings, see $log"
-      grep -m 5 -E '^(Error|Warning)' "$log"
-    fi
-    [ -s "$out/$run.slacks" ] || fail "$run: no slacks in $out/$run.slacks"
+      sta -no_init -no_splash -threads 2 -exit scripts/check_top_view.tcl > "$out/$run.log" 2>&1 &
+    runs+=("$run:$!")
+  done
+done
+for entry in "${runs[@]}"; do
+  run=${entry%%:*}
+  log=$out/$run.log
+  status=0
+  wait "${entry##*:}" || status=$?
+  if [ "$status" -ne 0 ]; then
+    fail "$run: sta ended with status $status, see $log"
+    grep -m 5 -E '^(Error|Warning)' "$log"
+  elif grep -q -E '^(Error|Warning)' "$log"; then
+    # every warning counts, because a port, net or pin that the constraints or SPEF miss is only a warning
+    fail "$run: sta reported errors or warnings, see $log"
+    grep -m 5 -E '^(Error|Warning)' "$log"
+  fi
+done
+for pair in $pairs; do
+  for analysis in reference view; do
+    [ -s "$out/${analysis}_$pair.slacks" ] || fail "${analysis}_$pair: no slacks in $out/${analysis}_$pair.slacks"
   done
 done
 if [ "$failures" -ne 0 ]; then
