@@ -188,6 +188,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $file
 
+# The spare read data bits share one tie cell once the tile chains have left its net, since the
+# placement stage's buffer removal merged every constant net. Each of them gets its own tie, which then
+# stands at its pin with the other port cells.
+split_port_ties
+
 # scan enable tree
 # The modes hold scan_en constant, and repair_design leaves a constant net alone, so the case is
 # lifted while the enable's fanout is split.
