@@ -190,22 +190,28 @@ if {$pass eq "skew"} {
     $clock_term disconnect
     $clock_term connect $buffer_net
     [$buffer findITerm Y] connect $buffer_net
-    # of the ten nearest, the net that moves the register least
+    # Of the ten nearest, the net that moves the register least. Where none of them serves, the next
+    # twenty are tried: in the fifth full pass, u_loader.addr[11]_reg had no net among its ten nearest
+    # that brought it 5 to 30 ps after the mean.
     set placed_offset ""
-    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 9] {
-      set net [lindex $candidate 1]
-      [$buffer findITerm A] connect $net
-      estimate_parasitics -placement
-      sta::worst_slack_cmd max
-      set offset [expr {[clock_arrival $pin] - [mean_clock_arrival core_clk slow]}]
-      if {$offset >= 5 && $offset <= 30 && ($placed_offset eq "" || $offset > $placed_offset)} {
-        set placed_offset $offset
-        set placed_net $net
+    set sorted [lsort -integer -index 0 $candidates]
+    foreach {first last} {0 9 10 29} {
+      foreach candidate [lrange $sorted $first $last] {
+        set net [lindex $candidate 1]
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set offset [expr {[clock_arrival $pin] - [mean_clock_arrival core_clk slow]}]
+        if {$offset >= 5 && $offset <= 30 && ($placed_offset eq "" || $offset > $placed_offset)} {
+          set placed_offset $offset
+          set placed_net $net
+        }
+        [$buffer findITerm A] disconnect
       }
-      [$buffer findITerm A] disconnect
+      if {$placed_offset ne ""} break
     }
     if {$placed_offset eq ""} {
-      utl::error FLW 30 "$name: no clock net within reach brings it 5 to 30 ps after the mean"
+      utl::error FLW 30 "$name: no clock net among the 30 nearest brings it 5 to 30 ps after the mean"
     }
     [$buffer findITerm A] connect $placed_net
     utl::info FLW 31 "$name: [format %+.1f $placed_offset] ps from the mean through eco_skew_$skew_buffers on [[[$buffer findITerm A] getNet] getName]"
