@@ -138,11 +138,13 @@ if {$pass eq "skew"} {
     }
   }
   set late {}
+  set extracted_offset [dict create]
   foreach pin [all_registers -clock core_clk -clock_pins] {
     set register [get_cells -of_objects $pin]
     if {[string match SDFH* [get_property $register ref_name]] && [dict exists $port_registers [get_full_name $register]]
         && [clock_arrival $pin] - $mean > 35} {
       lappend late $pin
+      dict set extracted_offset [get_full_name $pin] [expr {[clock_arrival $pin] - $mean}]
     }
   }
   estimate_parasitics -placement
@@ -174,6 +176,7 @@ if {$pass eq "skew"} {
     set old_net [$clock_term getNet]
     lappend old_nets [$old_net getName]
     set gate [gate_name $pin]
+    set before [dict get $extracted_offset $name]
     lassign [$register getLocation] x y
     set candidates {}
     foreach entry $drivers {
@@ -210,8 +213,20 @@ if {$pass eq "skew"} {
       }
       if {$placed_offset ne ""} break
     }
+    # A register that no net can bring into that band stays where it is, if its extracted clock lies
+    # within 45 ps of the mean (sign-off allows 50). In the fifth full pass, u_loader.addr[11]_reg read
+    # +40.8 ps extracted and +67.5 ps on placement estimates.
     if {$placed_offset eq ""} {
-      utl::error FLW 30 "$name: no clock net among the 30 nearest brings it 5 to 30 ps after the mean"
+      if {$before > 45} {
+        utl::error FLW 30 "$name: [format %+.1f $before] ps from the mean extracted, and no clock net among the 30 nearest brings it 5 to 30 ps after it"
+      }
+      $clock_term disconnect
+      $clock_term connect $old_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      set old_nets [lrange $old_nets 0 end-1]
+      utl::info FLW 55 "$name: left on [$old_net getName] at [format %+.1f $before] ps from the mean extracted, since no clock net among the 30 nearest brings it 5 to 30 ps after it"
+      continue
     }
     [$buffer findITerm A] connect $placed_net
     utl::info FLW 31 "$name: [format %+.1f $placed_offset] ps from the mean through eco_skew_$skew_buffers on [[[$buffer findITerm A] getNet] getName]"
