@@ -480,8 +480,8 @@ Every port of both levels therefore has its cells at its pin: the first cell of 
 of each output, and the clock tree's first buffers on each clock port. On the final database, no cell pin
 on a port's net lies more than 5 um from the port's pin (as the gap between their shapes), and no port's
 routed net is longer than 5 um. A port whose net has no cell (an input that no logic reads) has nothing
-to bound. The placement and scan stages put the cells at the pins and fix them there, and the floorplan
-check holds every port to the bound on the final databases.
+to bound. The placement, scan, clock tree and repair stages and the ECO put the cells at the pins and fix
+them there, and the floorplan check holds every port to the bound on the final databases.
 
 Top signals over the tiles
 --------------------------

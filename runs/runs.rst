@@ -277,3 +277,21 @@ figures come from the stage's own log. Area is standard-cell area without the ti
      - router 0, deck 0
      - 2,168
      - release_1.0.rst
+   * - tile, fifth pass, port cells at their pins (557c474)
+     - sign-off --record (PASS)
+     - +11.8
+     - 0
+     - +6.5
+     - --
+     - router 0, deck 0
+     - 4,150
+     - sge_top_fifth_pass.rst
+   * - top, fifth pass, port cells at their pins (4137b7a)
+     - sign-off --record (FAIL: electrical)
+     - +51.0
+     - 0
+     - +1.8
+     - --
+     - router 0, deck 0
+     - 2,167
+     - sge_top_fifth_pass.rst

@@ -15,14 +15,17 @@ integration notes are doc/integration.rst, and the design review is doc/design_r
 
 ## Status
 
-Release 1.0 is commit 06f5d56. The figures below come from one `make signoff SIGNOFF_ARGS=--release` of that
-commit, started on a fresh clone with an empty build folder, in which both levels gave SIGNOFF PASS under the
-release bars and every own check passed (runs/release_1.0.rst, which also notes why make was started twice).
-The commits after it up to the one that adds that record bring the port check of the top's Liberty views
-(`make check-top-view`, which fails on them), the records and the documents, and change no input of the
-build. Commit 3ed19d6, after the release, changes how the top's views are written and the top's SDC, so
-`make signoff` at it or later rebuilds the top; no full build has run there yet. The RTL is frozen at commit
-f509320.
+Release 1.0 is commit 06f5d56. The table below gives its figures, from one `make signoff
+SIGNOFF_ARGS=--release` of that commit, started on a fresh clone with an empty build folder, in which both
+levels gave SIGNOFF PASS under the release bars and every own check passed (runs/release_1.0.rst, which also
+notes why make was started twice). The RTL is frozen at commit f509320.
+
+The hand-off Liberty views of release 1.0 read the top's ports up to 41.3 ps better than the top's own
+netlist, and read hold at SS and setup at FF through the tile's views 5 to 10 ps too well (Open items).
+Release 1.0.1 is to correct the hand-off and is not made yet. Its first full build, the fifth pass
+(runs/sge_top_fifth_pass.rst, layout from commit 4137b7a), puts every port's cells at its pin, writes an early and a late
+clock-to-output arc in every view and checks the views at both checks of both corners. Its figures are in
+the second table, and its record runs renewed runs/signoff.csv.
 
 The build reproduced the fourth full pass (runs/sge_top_fourth_pass.rst) exactly: both levels' netlists
 and DEFs are byte for byte the same, and strmcmp finds no difference between the GDS files. The records
@@ -63,6 +66,24 @@ ran inside the release build's `make signoff`, with the fourth pass's figures. T
 (`make fault-demo`, runs/fault_flags.rst) and `make check-top-view` (runs/top_views.rst) ran on the release
 build after it.
 
+Fifth full pass (runs/sge_top_fifth_pass.rst), from `make signoff SIGNOFF_ARGS=--record` in an empty build
+folder; not a release:
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, tile | 1.0 ns | setup +11.8 ps (SS), hold +6.5 ps (FF), SIGNOFF PASS (27 passed, record renewed) | tile sign-off |
+| Core clock, top | 1.0 ns | setup +51.0 ps (SS, act_valid to u_loader.addr[10]_reg), hold +1.8 ps (SS) and +7.0 ps (FF); SIGNOFF FAIL on electrical alone (28 passed, record renewed) | top sign-off |
+| Slew, top | 320 ps | 2 pins over at every corner, 421.4 ps at SS (place12509/A), FAIL, in signoff/pending | top sign-off, flat-timing |
+| Top views against the top's netlist | at most 2 ps better | every class at both checks of both corners within -0.2 to +0.1 ps (wfill_valid hold at FF -0.1 ps) | check-top-view |
+| Tile views against flat timing | at most 2 ps better | every class at both checks of both corners at most +0.9 ps (setup at FF, tile to tile), run by hand after make skipped it | check-handoff |
+| Port wiring | 5 um between a port and each cell pin on its net | tile 4.46 um (act_data[1], 4.55 um routed), top 3.13 um (wfill_data[18]; psum_data[291] 3.27 um routed) | check-floorplan-final |
+| Flat timing, both levels | 0 | setup +11.8 ps (SS), hold +6.5 ps (FF), hold +1.8 ps (SS), setup +206.7 ps (FF), 2 pins over their slew limit, FAIL | flat-timing |
+| Scan shift | every chain | 4 tile chains, and the top's 9 chains in one run each, side by side (30 min for the longest) | scan-shift |
+| Static IR drop | 1.0 % tile, 2.0 % top | tile 0.33 %, top 1.95 % | tile and top sign-off |
+| Power, workload (TT) | | tile 14.94 mW, top 247.30 mW with SRAMs | tile and top sign-off |
+| Port skew | 50 ps | tile 13.9 ps, top 44.0 ps | tile and top sign-off |
+| DRC and router violations | 0 | tile and top decks pass, router 0 | tile and top sign-off |
+
 ## Checks that do not apply
 
 The sign-off command reports these checks as not applicable, with these reasons from its report:
@@ -78,24 +99,27 @@ The sign-off command reports these checks as not applicable, with these reasons 
 
 ## Open items and known weaknesses
 
-signoff/pending is empty: neither the sign-off command nor the project's own checks in `make signoff` list
-a miss.
+signoff/pending lists the fifth pass's misses: two slews of the top over the 320 ps limit, which the top's
+sign-off and flat timing both report. Release 1.0 had none.
 
-- The top's hand-off Liberty views read its ports better than its netlist does, and `make check-top-view`
-  fails on them (runs/top_views.rst): input setup at SS up to 41.3 ps, input hold at FF up to 24.5 ps and
-  output hold at FF up to 21.3 ps. write_timing_model leaves out the derates and gives the fast view the
-  late clock-to-output arcs. The release's views carry this error, and the integration notes give the
-  margins. Commit 3ed19d6 tabulates the top's views as the tile's are. Run on the release database it
-  brings every class within 0.4 ps but one input (wfill_valid, hold at FF, 4.0 ps, because of 13 fF of wire
-  between the port and its buffer), so the check would still fail. It is not yet in a full build, and
-  check-top-view stays out of `make signoff` until it passes.
+- In the fifth pass, INVx2 _07214_ and _07210_ at the west strip's edge drive act_row_data[210] and [214]
+  over 85 um to repeaters in the first channel (421.4 ps and 397.4 ps at SS, limit 320 ps). An ECO on the
+  routed top is to mend them; until then the top is not signed off at that pass.
+- In the fifth pass make skipped check-handoff and the broken-view cases (`make check-view-cases`), which
+  need flat timing, since flat timing failed on the two slews. Both were run by hand on the build and
+  passed (runs/sge_top_fifth_pass.rst).
+
+- Release 1.0's hand-off Liberty views of the top read its ports better than its netlist does
+  (runs/top_views.rst): input setup at SS up to 41.3 ps, input hold at FF up to 24.5 ps and output hold at
+  FF up to 21.3 ps. The integration notes give the margins. The fifth pass corrects this (every class
+  within 0.2 ps), and check-top-view is now a step of `make signoff`; release 1.0.1 is to carry it.
 - The skew pass repairs hold on placement estimates, which read hold about 20 ps worse than the
   extracted route, so it added 21 hold chains (about 300 cells) where the extraction did not ask for
   them. They cost area and leakage, not timing.
-- One table serves both checks of a corner in the tile's views. The slow view's clock-to-output arcs come
-  from the late arrival and the fast view's from the early one, so hold read at SS and setup read at FF
-  through the views are optimistic by the early-to-late gap (5 to 10 ps). Flat timing checks both
-  (hold at SS +15.9 ps, setup at FF +225.4 ps).
+- In release 1.0 one table serves both checks of a corner in the tile's views, so hold read at SS and
+  setup read at FF through them are optimistic by the early-to-late gap (5 to 10 ps); flat timing checked
+  both (hold at SS +15.9 ps, setup at FF +225.4 ps). From the fifth pass every view carries an early and a
+  late clock-to-output arc.
 - Flat hold of the top is +5.1 ps at FF, and from the tiles to the top +20.0 ps.
 - The top's static drop on VSS is 1.95 % against 2.0 %, with 0.4 mV to spare, for the assumed bump pattern.
 - One mutant survives the top's mutation run: in u_tile_0.u_bank_1, the check group's enable stuck at
@@ -134,13 +158,17 @@ levels. The top is built there on views of the placed tile.
 | `make power-reports` | power of both levels at the three loads, and the idle and four-tile ratios |
 | `make check-floorplan` | floorplan and scan targets on both placed levels (`check-floorplan-final` adds the routed figures) |
 | `make check-slvt` | SLVT share of the final databases, each level and both together |
-| `make check-cases` | broken copies of the built databases, which the floorplan and SLVT checks must fail |
-| `make check-handoff` | the hand-off views against each other, and the top through the tile's views against flat timing |
-| `make check-top-view` | the top's hand-off Liberty against its own netlist, port by port (fails on the present views) |
+| `make check-cases` | broken copies of the built databases, which the floorplan (port wiring included) and SLVT checks must fail |
+| `make check-handoff` | the hand-off views against each other, and the top through the tile's views against flat timing, setup and hold at SS and FF |
+| `make check-top-view` | the top's hand-off Liberty against its own netlist, port by port, setup and hold at SS and FF |
+| `make check-view-cases` | broken copies of both levels' views, which check-handoff and check-top-view must fail |
 | `make fault-demo` | test=faults on the RTL and the netlists of both levels, and a planted stuck product bit |
 | `make proof` | the proof that the surviving mutant of tile 0 is unobservable, and its failing row 1 task |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels under build/handoff |
 | `make sge_top-tracks` | M6 nets over each tile row, from the top's global route |
+
+`scripts/integration_figures.sh` prints the figures of the integration notes' outline, clock and port
+budget tables from a built folder (build/integration/figures.txt).
 
 Thread counts are pinned (8 for the tile, 12 for the top), so that a build repeats exactly. build/ may be
 a link to a folder elsewhere. Each stage saves a database under build/LEVEL/.
@@ -157,3 +185,10 @@ git checkout 06f5d56 && make signoff SIGNOFF_ARGS=--release
 
 The hand-off of the release is build/handoff of that build (`make handoff`). Its top-level Liberty views
 carry the port error listed under Open items.
+
+The same command, run again on a fresh machine from a clean clone of 06f5d56 with an empty HOME, ended with
+exit 0 after 5 h 55 min and gave the figures above, with two differences. Outside the project's own
+checkout the sign-off's lock comparison has nothing to compare, so the verdicts read 27 and 29 passed
+with lock not applicable, where runs/release_1.0.rst gives 28 and 30. The top's scan shift ran 2 h 20 min
+on one core there and was the last step by 1 h 40 min; the top's chains now shift in runs of one chain
+each, side by side (`make scan-shift`), and every recipe's wall time goes to build/step_times.log.
