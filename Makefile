@@ -1,9 +1,15 @@
 BUILD ?= build
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-# Thread counts are pinned, since detailed routing depends on them: the tile builds on 8 threads and
-# the top on 12. THREADS on make's command line sets both.
+# Thread counts are pinned, so that a build repeats exactly: the tile builds on 8 threads and the top
+# on 12. The detailed router commits its work units in a fixed order whatever the thread count, and
+# the tile's route on 15 threads matched its route on 8 at every iteration (violations, and wire
+# length by layer), so the routes that run with nothing beside them take ROUTE_THREADS, one for each
+# core of the 15-core build machine: the tile's route and ECO, and the top's ECO passes. The top's
+# route runs beside the tile's sign-off and keeps the top's count. THREADS on make's command line
+# sets all three.
 TILE_THREADS ?= $(or $(THREADS),8)
 TOP_THREADS ?= $(or $(THREADS),12)
+ROUTE_THREADS ?= $(or $(THREADS),15)
 export BUILD TILE_THREADS TOP_THREADS
 
 # every recipe line's wall time goes to $(BUILD)/step_times.log with its target (scripts/step_shell.sh)
@@ -61,13 +67,13 @@ $(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb flow/stages/grt.tcl $(LIBRARY) $(CONSTRAI
 	BLOCK=$* $(OPENROAD) -log $(BUILD)/$*/grt.log flow/stages/grt.tcl
 
 $(BUILD)/%/route.odb: $(BUILD)/%/grt.odb flow/stages/route.tcl $(LIBRARY) $(CONSTRAINTS)
-	BLOCK=$* $(OPENROAD) -log $(BUILD)/$*/route.log flow/stages/route.tcl
+	BLOCK=$* $(if $(filter sge_tile,$*),ROUTE_THREADS=$(ROUTE_THREADS)) $(OPENROAD) -log $(BUILD)/$*/route.log flow/stages/route.tcl
 
 # the routed database, or its ECO where the block has one
 routed = $(if $(wildcard flow/$(1)/eco.tcl),eco,route)
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/stages/eco.tcl flow/%/eco.tcl $(LIBRARY) $(CONSTRAINTS)
-	BLOCK=$* $(OPENROAD) -log $(BUILD)/$*/eco.log flow/stages/eco.tcl
+	BLOCK=$* ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(BUILD)/$*/eco.log flow/stages/eco.tcl
 
 # fill, netlist and gds
 $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds: $(BUILD)/%/$$(call routed,$$*).odb flow/stages/finish.tcl $(LIBRARY) $(CONSTRAINTS)

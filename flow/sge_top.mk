@@ -48,7 +48,8 @@ $(BUILD)/sge_top/eco.odb: $(BUILD)/sge_top/route.odb flow/sge_top/eco.tcl flow/s
 	    BLOCK=sge_top PASS=$$pass $(OPENROAD) -log $(BUILD)/sge_top/eco_$$pass.log flow/sge_top/eco.tcl || exit 1; \
 	  fi; \
 	  for attempt in 1 2 3 4; do \
-	    BLOCK=sge_top PASS=$$pass $(OPENROAD) -log $(BUILD)/sge_top/eco_$${pass}_route.log flow/sge_top/eco_route.tcl; \
+	    BLOCK=sge_top PASS=$$pass ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(BUILD)/sge_top/eco_$${pass}_route.log \
+	      flow/sge_top/eco_route.tcl; \
 	    status=$$?; \
 	    [ $$status -eq 3 ] || break; \
 	    cp $(BUILD)/sge_top/eco_$${pass}_route.log $(BUILD)/sge_top/eco_$${pass}_route.$$attempt.log; \

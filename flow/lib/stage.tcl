@@ -7,6 +7,13 @@ set_thread_count [expr {$block eq "sge_tile" ? $::env(TILE_THREADS) : $::env(TOP
 source $platform_dir/liberty_suppressions.tcl
 suppress_message PPL 70
 
+# the detailed router's thread count, where the Makefile gives one (ROUTE_THREADS)
+proc set_route_threads {} {
+  if {[info exists ::env(ROUTE_THREADS)]} {
+    set_thread_count $::env(ROUTE_THREADS)
+  }
+}
+
 proc read_libraries {} {
   global vts macro_libs
   define_corners slow fast

@@ -90,6 +90,7 @@ if {[file exists $unreachable]} {
   utl::info FLW 29 "[llength $nets] nets with a pin that had no access point routed again"
 }
 
+set_route_threads
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $reports/$stage.drc.rpt -droute_end_iter 64 -verbose 1} message]
 set log [utl::teeStringEnd]

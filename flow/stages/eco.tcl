@@ -56,6 +56,7 @@ global_route -end_incremental -congestion_report_file $reports/eco.congestion.rp
 
 # A pin can lose its access point to a new cell beside it (DRT-1231), on a net that the ECO left alone.
 # That net's wires are then taken out and the route runs again, up to three more times.
+set_route_threads
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $reports/eco.drc.rpt -droute_end_iter 64 -verbose 1} message]

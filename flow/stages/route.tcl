@@ -4,6 +4,7 @@ open_stage grt
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set reports $build/$block/reports
 
+set_route_threads
 detailed_route -output_drc $reports/route.drc.rpt -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1
 
 # the kit has no antenna rules, so this is expected to find nothing
