@@ -7,7 +7,7 @@ engine: twelve sge_tile blocks in three rows of four, eight fakeram_256x64 SRAMs
 own logic in the strips and channels. It takes core_clk (1.0 GHz) and pclk (200 MHz, asynchronous to core_clk),
 receives its supply at bump pads on its own M9 mesh, and has signal pins on all four edges. The ports and
 registers are specified in the Manaslu-SGE interface specification, and the function and pipeline in the
-Manaslu-SGE specification. Every figure below comes from the release build of release 1.0.1, commit 61c97aa (see Sources
+Manaslu-SGE specification. Every figure below comes from the release build of release 1.0.1, commit ec484cc (see Sources
 of the figures).
 
 
@@ -783,9 +783,10 @@ those of the Manaslu-SGE README.
 Sources of the figures
 ======================
 
-The figures come from the release build of release 1.0.1: a fresh clone of commit 61c97aa with an empty build
+The figures come from the release build of release 1.0.1: a fresh clone of commit ec484cc with an empty build
 folder, on which both levels passed sign-off under the release bars (the Manaslu-SGE run record Release
-1.0.1). The build folder's paths are written build/ below.
+1.0.1). scripts/integration_figures.sh gave the same figures there as on the first build of 1.0.1 (commit
+61c97aa), whose layout is the same. The build folder's paths are written build/ below.
 
 - The outline, macros, pins, clock arrivals and port slacks are written by scripts/integration_figures.sh to
   build/integration/figures.txt. The outline, macros and pins come from build/sge_top/final.odb and the abstract

@@ -43,27 +43,50 @@ Changes from release 1.0
 Build
 -----
 
-The release build ran on a fresh clone of commit 61c97aa, whose design and flow files are those of a85385f,
-in a checkout of its own, with build/ a new link to an empty folder and an empty HOME, on a machine that had
-built nothing of the project before. Two makes ran on it, one after the other:
+The release build ran on a fresh clone of commit ec484cc, in a checkout of its own, with build/ a new link
+to an empty folder and an empty HOME. One make ran on it, ``make signoff SIGNOFF_ARGS=--release``, from
+01:40:48 UTC to 06:37:48, exit 0, 4 h 57.0 min in all (Release run, below). A CI run (``bash .ci/run``) went beside
+it for its first 8 minutes at the lowest priority.
 
-- ``make signoff SIGNOFF_ARGS=--record`` from 19:33:33 UTC. The tile's sign-off ran in it and passed with
-  ``--record`` (27 passed; record not applicable, since the run writes it), and runs/signoff.csv came out
-  unchanged. The top's GDS was written at 23:57:20. The make was stopped at 23:58:23, a minute into the top's
-  views, sign-off, flat timing and scan shift, since the second make runs every step after the GDS again.
-  No built file of the stopped steps was kept: their recipes write their outputs afresh.
-- ``make signoff SIGNOFF_ARGS=--release`` on the same build from 23:58:37 (Release run, below).
+Commit ec484cc differs from 61c97aa, the first build of release 1.0.1 (below), only in the detailed router's
+thread count: the tile's route and ECO and the top's five ECO routes run on 15 threads (ROUTE_THREADS in the
+Makefile), where 61c97aa ran them on the level's 8 and 12. The router commits its work units in a fixed
+order whatever the thread count, and the two builds' layouts are the same. A comparison of the two build
+folders, file by file, found equal the SPEF of every routed stage of both levels (the tile's route and ECO,
+the top's route and each of its five ECO passes, the date line aside) and both levels' final.def and
+final.v. The GDS files were not compared shape by shape: they differ in their bytes, and both were streamed
+from databases whose DEF is equal.
 
-The top's record was not renewed in the release build. Its row in runs/signoff.csv comes from the record run
-on the development build: the fifth pass's build (sge_top_fifth_pass.rst), carried on by running the slew
-pass on its skew pass's database with the recipe's commands, on which the top's sign-off passed with
-``--record`` (29 passed, record not applicable). The release run's record check compared this build's figures
-with that row. All 17 figures of the row equal those of the release run's report
-(build/signoff/sge_top/report.json). Every stage's figures in the release build's logs equal those of the
-development build below, to the 0.1 ps that they print.
+Wall times of the make, from build/step_times.log (minutes)::
 
-Wall times of the first make, from build/step_times.log (minutes), with nothing else running beside it
-except a CI run for 16 minutes during the top's detailed route, at the lowest priority::
+   sge_tile   synthesis and floorplan 0.3, placement 2.2, scan 0.5, clock tree 3.2, global route 2.6
+   sge_tile   detailed route 9.8, ECO 10.4, GDS 0.5, views at three corners 2.7, scan shift 3.5
+   sge_tile   sign-off 23.8 (beside the top's build)
+   sge_top    synthesis and floorplan 0.4, placement 2.9, scan 0.5, clock tree 1.4, global route 1.4
+   sge_top    detailed route 45.3 (beside the tile's sign-off for its first 17 minutes)
+   sge_top    ECO 163.6: clock pass 30.7, hold pass 32.5, detour pass 34.4, skew pass 36.0, slew pass 30.0
+   sge_top    GDS 0.8
+   to the top's GDS: 4 h 9.0 min
+   after the GDS, the top's sign-off, scan shift and own checks side by side: 48.0
+   the whole make: 4 h 57.0 min
+
+On 15 threads the tile's detailed route took 9.8 minutes where 61c97aa's took 15.4, and its ECO 10.4 where it
+took 15.1. The top's ECO gained little: the detailed router's first two iterations of its five passes took
+129.1 minutes in all on 15 threads, against 141.1 on 12, each on 2 h 50 min to 3 h 8 min of processor time
+where 12 threads had used 2 h 21 min to 3 h 6 min (eco_PASS_route.log). On this machine's 15 cores the
+router scales little beyond 12 threads.
+
+First build, of 61c97aa
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first build of release 1.0.1 ran on a fresh clone of commit 61c97aa, whose design and flow files are
+those of a85385f, the same way, on a machine that had built nothing of the project before. Two makes ran on
+it. ``make signoff SIGNOFF_ARGS=--record`` from 19:33:33 UTC passed the tile's sign-off with ``--record`` (27
+passed), left runs/signoff.csv unchanged, wrote the top's GDS at 23:57:20 and was stopped at 23:58:23, since
+the second make runs every step after the GDS again. ``make signoff SIGNOFF_ARGS=--release`` on the same build
+then ran from 23:58:37 to 01:03:36 (65.0 minutes), exit 0, with SIGNOFF PASS at both levels (28 and 30
+passed) and every own check passing, with the same figures as the release run below. Its wall times
+(minutes)::
 
    sge_tile   synthesis and floorplan 0.5, placement 1.8, scan 0.5, clock tree 2.8, global route 2.6
    sge_tile   detailed route 15.4, ECO 15.1, GDS 0.4, views at three corners 2.3, scan shift 2.6
@@ -73,6 +96,16 @@ except a CI run for 16 minutes during the top's detailed route, at the lowest pr
    sge_top    ECO 172.0: clock pass 32.2, hold pass 31.7, detour pass 32.1, skew pass 38.4, slew pass 37.7
    sge_top    GDS 0.7
    to the top's GDS: 4 h 23.8 min
+
+From these step times a clean ``make signoff`` of 61c97aa was estimated at about 5 h 2 min, over five hours.
+
+The top's record was not renewed in either build. Its row in runs/signoff.csv comes from the record run on
+the development build: the fifth pass's build (sge_top_fifth_pass.rst), carried on by running the slew pass
+on its skew pass's database with the recipe's commands, on which the top's sign-off passed with ``--record``
+(29 passed, record not applicable). Both release runs' record checks compared their build's figures with that
+row and passed, and all 17 figures of the row equal those of the release run's report
+(build/signoff/sge_top/report.json). Every stage's figures in the release builds' logs equal those of the
+development build below, to the 0.1 ps that they print.
 
 Each ECO pass routes the whole top again in detail. In the clock pass, the detailed router's first two
 iterations took 14.1 and 13.6 minutes over the whole die (eco_clock_route.log), and the rest of the pass 4.5 min.
@@ -257,8 +290,8 @@ hides nothing.
 Release run
 -----------
 
-``make signoff SIGNOFF_ARGS=--release`` on the release build, from 23:58:37 to 01:03:36 UTC, exit 0
-(``real 64m58.964s``)::
+``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of ec484cc, from 01:40:48 to 06:37:48 UTC, exit 0
+after 17,820 s (4 h 57.0 min)::
 
    SIGNOFF PASS sge_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS sge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -267,14 +300,14 @@ The own checks in the same make, with their outputs::
 
    scripts/flat_timing.sh (two runs side by side)
    mode   corner check   worst ps      tns ps top>tile ps tile>top ps tile>tile ps  in tile ps  slews  seconds
-   func   slow  setup       11.8         0.0       208.9       383.8        471.2        11.8      0      497
-   func   fast  hold         5.9         0.0        17.9        14.8         83.5         6.5      0      492
-   shift  slow  setup      474.8         0.0      9208.9      9383.8       9471.2      9011.8      0      466
-   shift  fast  hold         5.9         0.0        17.9        14.8         83.5         6.5      0      460
-   func   slow  hold         9.3         0.0        15.4        67.3        176.3        27.8      0      452
-   func   fast  setup      208.7         0.0       553.1       657.6        705.7       426.0      0      459
-   shift  slow  hold         9.3         0.0        15.4        67.3        176.3        27.8      0      390
-   shift  fast  setup      715.5         0.0      9553.1      9657.6       9705.7      9426.0      0      384
+   func   slow  setup       11.8         0.0       208.9       383.8        471.2        11.8      0      510
+   func   fast  hold         5.9         0.0        17.9        14.8         83.5         6.5      0      519
+   shift  slow  setup      474.8         0.0      9208.9      9383.8       9471.2      9011.8      0      556
+   shift  fast  hold         5.9         0.0        17.9        14.8         83.5         6.5      0      543
+   func   slow  hold         9.3         0.0        15.4        67.3        176.3        27.8      0      609
+   func   fast  setup      208.7         0.0       553.1       657.6        705.7       426.0      0      586
+   shift  slow  hold         9.3         0.0        15.4        67.3        176.3        27.8      0      517
+   shift  fast  setup      715.5         0.0      9553.1      9657.6       9705.7      9426.0      0      494
 
    scripts/check_handoff.sh          PASS: hand-off views of sge_tile sge_top agree (table under View checks)
    scripts/check_top_view.sh         PASS: the view of sge_top reads no port more than 2.0 ps better than its netlist
@@ -290,26 +323,30 @@ The own checks in the same make, with their outputs::
 The two view checks give the tables under View checks, class by class. scripts/integration_figures.sh on the
 release build gave the figures that the integration notes quote.
 
-Wall times of the release make, from build/step_times.log (minutes), four steps side by side::
+The verdicts, the own checks' outputs and every figure of both sign-off reports equal those of the first
+build's release run, apart from the seconds that each step took and the date in the SPEF headers.
 
-   signoff-tile 27.2, then signoff-top 37.8 (from 00:25:50)
-   the top's views at three corners 6.8, check-top-view 0.6
-   flat-timing 30.1, then check-handoff 1.7, then check-view-cases 3.4
-   scan-shift-top 37.4 (9 simulations side by side, 2.2 to 36.6 min each), scan-shift-tile 3.8
-   power-ratios 12.4, check-cases 1.8, check-floorplan-final 0.5, check-slvt 0.1
-   the whole make 65.0
+Wall times after the top's GDS, from build/step_times.log (minutes), four steps side by side from 05:49:46::
 
-A clean ``make signoff`` runs the tile's sign-off beside the top's build, so after the top's GDS it waits only
-for the top's views and sign-off and the own checks beside them. From the two makes' step times, a clean run
-on this machine would take about 5 h 2 min: 4 h 23.8 min to the top's GDS and about 38 min after it, for the
-top's sign-off (37.8 min) and the top's scan shift (37.4 min) side by side. This is an estimate from the step
-times, not a measured run, and it is over five hours.
+   signoff-top 48.0, the last step to end
+   scan-shift-top 47.2 (9 simulations side by side, 3.0 to 46.5 min each)
+   the top's views at three corners 8.6, then power-ratios 15.8, check-floorplan-final 0.6, check-slvt 0.1,
+   check-cases 2.0, check-top-view 0.8
+   flat-timing 36.2, then check-handoff 1.6, then check-view-cases 3.5
+   after the top's GDS: 48.0; the whole make: 4 h 57.0 min
+
+The steps after the GDS ran beside each other on more threads than the machine has (the sign-off on 8 jobs,
+9 simulations, flat timing on 2 runs of 4 threads), and took longer than in the first build's release run,
+where the top's sign-off took 37.8 minutes and its scan shift 37.4 with less beside them. The make ended
+3.0 minutes inside five hours.
 
 Left alone
 ----------
 
-- The length of a clean ``make signoff``, over five hours, as above. Each ECO pass of the top routes the whole
-  top again in detail. Confining that route to the edited nets' regions changes the layout and was not tried.
-- The top's record was not renewed in the release build (Build, above).
+- The length of a clean ``make signoff``: 4 h 57.0 min, 3.0 minutes inside five hours on this machine. The
+  top's ECO took 2 h 43.6 min of it, each of its five passes routing the whole top again in detail, and 15
+  threads gained little over 12 there. Fewer passes would shorten it (the slew pass routes again the two nets
+  of the detour pass, and repairs hold as the hold pass does), but change the layout and the record; not tried.
+- The top's record was not renewed in either release build (Build, above).
 - The new classes of both view checks (hold at SS and setup at FF) were never run on release 1.0's views.
 - Top port skew rose from 35.2 to 43.5 ps with two u_loader registers on a slow leaf (within the 50 ps limit).

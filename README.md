@@ -21,13 +21,14 @@ and output hold at FF up to 21.3 ps better (runs/top_views.rst). One table per c
 setup at FF read 5 to 10 ps too well through the tile's views. An SoC that times the block through those views
 could accept paths that fail, so release 1.0's hand-off should not be used.
 
-Release 1.0.1 is commit 61c97aa (runs/release_1.0.1.rst), and it corrects the views. Every view carries an
+Release 1.0.1 is commit ec484cc (runs/release_1.0.1.rst), and it corrects the views. Every view carries an
 early and a late clock-to-output arc, each port's first or last cell stands at its pin, and both view checks
 pass at setup and hold at SS and FF within 0.9 ps. Its release run, `make signoff SIGNOFF_ARGS=--release` on a
-fresh clone of 61c97aa with a new empty build folder and an empty HOME, gave SIGNOFF PASS at both levels under
-the release bars (28 and 30 passed, the lock comparison among them), and every own check of `make signoff`
-passed. signoff/pending is empty. The table gives the figures of that build. A clean `make signoff` takes more
-than five hours, mostly in the top's ECO (see Open items). The RTL is frozen at commit f509320.
+fresh clone of ec484cc with a new empty build folder and an empty HOME, ended with exit 0 after 4 h 57.0 min and
+gave SIGNOFF PASS at both levels under the release bars (28 and 30 passed, the lock comparison among them),
+and every own check of `make signoff` passed. signoff/pending is empty. The table gives the figures of that
+run. Its layout is that of the first build of 1.0.1 (commit 61c97aa), which ran the detailed router on fewer
+threads and took longer. The RTL is frozen at commit f509320.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,18 +80,16 @@ The sign-off command reports these checks as not applicable, with these reasons 
 
 signoff/pending is empty.
 
-- A clean `make signoff` takes more than five hours. The release build reached the top's GDS 4 h 24 min after
-  its start, of which the top's ECO took 2 h 52 min: each of its five passes routes the whole top again in
-  detail (32 to 38 min a pass, with the detailed router's first two iterations 13 to 14 min each over the whole
-  die, though no pass edits more than about 300 cells). A clean run would then need about 38 min more for the
-  top's sign-off and scan shift, about 5 h 2 min in all (an estimate from the step times of the release build,
-  runs/release_1.0.1.rst).
-  An ECO route confined to the edited nets' regions would shorten it, but changes the layout, and with it the
-  record and the release run.
-- The top's row of runs/signoff.csv comes from a record run on the development build, not on the release
-  build, whose record make was stopped once the top's GDS was written (runs/release_1.0.1.rst, Build). The
-  release run's record check compared the release build's figures with that row and passed, and all 17 of
-  the row's figures equal the release build's.
+- A clean `make signoff` took 4 h 57.0 min in the release run, 3.0 minutes inside five hours on this machine: a
+  slower machine may need more than five hours. The top's ECO took 2 h 44 min of it. Each of its five
+  passes routes the whole top again in detail (30 to 36 min a pass, with the detailed router's first two
+  iterations 12 to 14 min each over the whole die, though no pass edits more than about 300 cells), and
+  15 threads gained little over 12 there. Fewer passes would shorten it: the detour pass routes again the
+  two nets that the slew pass routes again anyway, and the slew pass also repairs hold. That changes the
+  layout, and with it the record, and was not tried.
+- The top's row of runs/signoff.csv comes from a record run on the development build, not on a release
+  build (runs/release_1.0.1.rst, Build). The release run's record check compared its figures with that row
+  and passed, and all 17 of the row's figures equal the release build's.
 - Flat hold of the top is +5.9 ps at FF and +9.3 ps at SS. Flat setup at SS is +11.8 ps, inside a tile.
 - The top's static drop on VSS is 1.95 % against 2.0 %, with 0.4 mV to spare, for the assumed bump pattern.
 - Port skew of the top is 43.5 ps against 50 ps. Two u_loader registers hang on a slow clock leaf, and the
@@ -152,25 +151,25 @@ levels. The top is built there on views of the placed tile.
 `scripts/integration_figures.sh` prints the figures of the integration notes' outline, clock and port
 budget tables from a built folder (build/integration/figures.txt).
 
-Thread counts are pinned (8 for the tile, 12 for the top), so that a build repeats exactly. build/ may be
+Thread counts are pinned (8 for the tile, 12 for the top, and 15 for the detailed routes that run with nothing
+beside them: the tile's route and ECO and the top's ECO passes), so that a build repeats exactly. build/ may be
 a link to a folder elsewhere. Each stage saves a database under build/LEVEL/.
 
 ## Release
 
-Release 1.0.1 is commit 61c97aa. Its release build ran on a fresh clone of that commit, with build/ a new
+Release 1.0.1 is commit ec484cc. Its release build ran on a fresh clone of that commit, with build/ a new
 link to an empty folder and an empty HOME:
 
 ```sh
-make signoff SIGNOFF_ARGS=--record     # started 19:33 UTC, stopped at 23:58 once the top's GDS was written
-make signoff SIGNOFF_ARGS=--release    # on the same build, 23:58:37 to 01:03:36, exit 0
+make signoff SIGNOFF_ARGS=--release    # 01:40:48 to 06:37:48 UTC, exit 0, 4 h 57.0 min
 ```
 
-In the first make the tile's sign-off passed with `--record` and left runs/signoff.csv unchanged. It was stopped
-after the top's GDS because the second make runs every later step again: the top's views, both sign-offs and
-the own checks. The second make gave SIGNOFF PASS sge_tile (28 passed) and SIGNOFF PASS sge_top
-(30 passed) under the release bars, with the record check comparing the top with its row from the
-development build, and every own check passed. runs/release_1.0.1.rst gives the figures, the stage times and the
-reasons for every change from 1.0.
+It gave SIGNOFF PASS sge_tile (28 passed) and SIGNOFF PASS sge_top (30 passed) under the release bars, with
+the record check comparing both levels with runs/signoff.csv, and every own check passed.
+runs/release_1.0.1.rst gives the figures, the step times and the reasons for every change from 1.0. The first
+build of 1.0.1 was of commit 61c97aa, which ran the detailed router on 8 and 12 threads in place of 15. It
+gave the same layout (equal DEF, netlists and SPEF at both levels) and the same verdicts; from its step times
+a clean make of it was estimated at about 5 h 2 min.
 
 The hand-off is build/handoff of the release build (`make handoff`). Its Liberty views time as the netlists do
 at setup and hold at SS and FF, within 0.9 ps. The views of release 1.0 read the top's ports up to 41.3 ps better
