@@ -35,18 +35,14 @@ $(BUILD)/sge_top/grt.odb: $(BUILD)/sge_top/cts.odb flow/sge_top/grt.tcl flow/sge
 	BLOCK=sge_top $(OPENROAD) -log $(BUILD)/sge_top/grt_route.log flow/sge_top/grt_route.tcl
 
 # CUGR's incremental pass cannot follow an edit, so each pass of the top's ECO edits the database in
-# one session and routes it in another. The third pass routes again the nets that came out far out of
-# their way, the fourth moves late registers onto earlier clock nets, and the last repairs on the
-# fourth's extraction and routes again, inside the box of their pins, the nets whose routed wire
-# gives a pin too much slew.
-$(BUILD)/sge_top/eco.odb: $(BUILD)/sge_top/route.odb flow/sge_top/eco.tcl flow/sge_top/neighbours.tcl flow/sge_top/eco_route.tcl flow/sge_top/detour.tcl scripts/detours.py $(LIBRARY) constraints/sge_top.func.sdc constraints/sge_top.shift.sdc
+# one session and routes it in another. The first pass delays early registers, the second moves late
+# registers onto earlier clock nets, and the last repairs on the second's extraction and routes again,
+# inside the box of their pins, the nets whose routed wire gives a pin too much slew or runs far out
+# of its way (scripts/detours.py).
+$(BUILD)/sge_top/eco.odb: $(BUILD)/sge_top/route.odb flow/sge_top/eco.tcl flow/sge_top/neighbours.tcl flow/sge_top/eco_route.tcl scripts/detours.py $(LIBRARY) constraints/sge_top.func.sdc constraints/sge_top.shift.sdc
 	rm -f $(BUILD)/sge_top/reports/*.no_access $(BUILD)/sge_top/reports/*.boxes
-	for pass in clock hold detour skew slew; do \
-	  if [ $$pass = detour ]; then \
-	    BLOCK=sge_top $(OPENROAD) -log $(BUILD)/sge_top/eco_detour.log flow/sge_top/detour.tcl || exit 1; \
-	  else \
-	    BLOCK=sge_top PASS=$$pass $(OPENROAD) -log $(BUILD)/sge_top/eco_$$pass.log flow/sge_top/eco.tcl || exit 1; \
-	  fi; \
+	for pass in clock skew slew; do \
+	  BLOCK=sge_top PASS=$$pass $(OPENROAD) -log $(BUILD)/sge_top/eco_$$pass.log flow/sge_top/eco.tcl || exit 1; \
 	  for attempt in 1 2 3 4; do \
 	    BLOCK=sge_top PASS=$$pass ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(BUILD)/sge_top/eco_$${pass}_route.log \
 	      flow/sge_top/eco_route.tcl; \

@@ -3,8 +3,8 @@
 
 A net is listed when its wire is longer than twice the span of its instance pins plus 40 um, the span
 being the half perimeter of the box around the pins. The pins come from a file with one pin a line
-(net name, then the x and y of the pin's centre in database units), which flow/sge_top/detour.tcl
-writes from the database. Instance origins would not do, since a pin of an SRAM or a tile can lie
+(net name, then the x and y of the pin's centre in database units), which the slew pass of the top's
+ECO (flow/sge_top/eco.tcl) writes from the database. Instance origins would not do, since a pin of an SRAM or a tile can lie
 40 um or more from its macro's origin. Prints one net name a line; with --report, also the lengths.
 Fails on a DEF without NETS and on a pin list that names no net of the DEF.
 """

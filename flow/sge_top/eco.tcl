@@ -2,12 +2,14 @@ source flow/lib/stage.tcl
 source flow/lib/pins.tcl
 source flow/sge_top/neighbours.tcl
 set ::clock_tree_built 1
-# The clock pass starts from the routed database and delays early registers, and the hold pass
-# repairs what the clock pass's routed buffers left. After the detour pass (detour.tcl), the skew
-# pass moves late registers onto earlier clock nets, and the slew pass repairs on the skew pass's
-# extraction and routes again the nets that give a pin too much slew.
+# The clock pass starts from the routed database and delays early registers, the skew pass moves late
+# registers onto earlier clock nets, and the slew pass repairs on the skew pass's extraction and routes
+# again, inside the box of their pins, the nets that give a pin too much slew and those that came out
+# far out of their way. Each pass repairs hold and setup too. Up to ec484cc a hold pass and a
+# detour pass stood between the clock and the skew pass, each with a detailed route of the whole top
+# (32.5 and 34.4 minutes in its release run).
 set pass $::env(PASS)
-set from [dict get {clock route hold eco_clock skew eco_detour slew eco_skew} $pass]
+set from [dict get {clock route skew eco_clock slew eco_skew} $pass]
 open_stage $from
 read_spef $build/$block/$from.spef
 set_dont_use $dont_use_cells
@@ -44,6 +46,46 @@ if {$pass eq "slew"} {
     dict set slew_nets [$db_net getName] $db_net
     dict set slew_sta_nets [$db_net getName] $net
   }
+
+  # nets far out of their way
+  # The ECO routes again the nets that its edits touched, after a fresh global route, and a few of them
+  # came out far out of their way: in the second full pass one net from a buffer to three tiles ran
+  # 737 um for pins 179 um apart, over 20 kohm, which gave 1.56 ns of slew at a tile input and 133 ps
+  # of setup miss in flat timing. A net whose wire is longer than twice the half perimeter of its pins
+  # plus 40 um (scripts/detours.py) is routed again in the box of its pins as well. A pass of its own
+  # once routed such nets again after a fresh global route, which sent the two nets above round the
+  # tile row once more.
+  set db_block [ord::get_db_block]
+  write_def $reports/$from.def
+  set pins [open $reports/$from.pins w]
+  foreach db_net [$db_block getNets] {
+    if {[$db_net getSigType] in {POWER GROUND}} continue
+    foreach term [concat [$db_net getITerms] [$db_net getBTerms]] {
+      set box [$term getBBox]
+      puts $pins "[$db_net getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+    }
+  }
+  close $pins
+  set far [split [string trim [exec python3 scripts/detours.py $reports/$from.def $reports/$from.pins]] "\n"]
+  file delete $reports/$from.def $reports/$from.pins
+  set far [lsearch -all -inline -not -exact $far ""]
+  foreach name $far {
+    set db_net [$db_block findNet $name]
+    if {$db_net eq "NULL"} {
+      utl::error FLW 13 "detours.py names $name, which is not a net"
+    }
+    if {[$db_net getSigType] eq "CLOCK"} {
+      utl::error FLW 65 "the clock net $name is far out of its way, and this pass does not route clock nets"
+    }
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      utl::error FLW 66 "no timing net for $name"
+    }
+    dict set slew_nets $name $db_net
+    dict set slew_sta_nets $name $net
+  }
+  utl::info FLW 12 "[llength $far] nets far out of their way: [join $far {, }]"
+
   dict for {name db_net} $slew_nets {
     if {[$db_net getWire] ne "NULL"} {
       odb::dbWire_destroy [$db_net getWire]
@@ -364,13 +406,6 @@ utl::info FLW 11 "$upsized cells resized and $buffered outputs buffered for slew
 # Sign-off read -2.1 ps of setup where the first run's last flow session read +12.3 ps (an input path
 # to u_loader.sram_ce[2]), so setup is repaired to 15 ps.
 repair_timing -hold -hold_margin 8
-# In the hold pass, which starts from CUGR's route of the clock pass, setup repair stopped at once on
-# a net whose driver and one load share a cell of the routing grid: the resizer found a route to one of
-# its two pins (RSZ-0074, net233), with and without buffering and with the guides cleared. That pass
-# therefore repairs setup on placement estimates of the nets.
-if {$pass eq "hold"} {
-  estimate_parasitics -placement
-}
 repair_timing -setup -setup_margin 15
 
 # resized cells may move
@@ -455,6 +490,6 @@ if {$pass eq "slew"} {
     unset_dont_touch [dict get $slew_sta_nets $name]
   }
   close $file
-  utl::info FLW 58 "[dict size $slew_nets] nets over 300 ps routed again inside the box of their pins: [join [dict keys $slew_nets] {, }]"
+  utl::info FLW 58 "[dict size $slew_nets] nets over 300 ps or far out of their way routed again inside the box of their pins: [join [dict keys $slew_nets] {, }]"
 }
 save_stage eco_edited_$pass

@@ -1,7 +1,7 @@
 source flow/lib/stage.tcl
 set ::clock_tree_built 1
 set pass $::env(PASS)
-set stage [dict get {clock eco_clock hold eco_hold detour eco_detour skew eco_skew slew eco} $pass]
+set stage [dict get {clock eco_clock skew eco_skew slew eco} $pass]
 open_stage eco_edited_$pass
 set db_block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer

@@ -132,7 +132,7 @@ levels. The top is built there on views of the placed tile.
 |---|---|
 | `make signoff` | both levels from synthesis to GDS, the sign-off command on each, the hand-off views and the own checks, four steps side by side |
 | `make sge_tile-views` | tile from synthesis to GDS and its views (LEF, Liberty by corner, netlist, SPEF) |
-| `make build/sge_top/final.gds` | top through global route, detailed route and the ECO's five passes to GDS |
+| `make build/sge_top/final.gds` | top through global route, detailed route and the ECO's three passes to GDS |
 | `make flat-timing` | flat timing of the top with the tiles' netlists and parasitics |
 | `make scan-shift` | scan shift through every chain of the tile and of the top |
 | `make power-reports` | power of both levels at the three loads, and the idle and four-tile ratios |
