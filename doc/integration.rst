@@ -7,8 +7,8 @@ engine: twelve sge_tile blocks in three rows of four, eight fakeram_256x64 SRAMs
 own logic in the strips and channels. It takes core_clk (1.0 GHz) and pclk (200 MHz, asynchronous to core_clk),
 receives its supply at bump pads on its own M9 mesh, and has signal pins on all four edges. The ports and
 registers are specified in the Manaslu-SGE interface specification, and the function and pipeline in the
-Manaslu-SGE specification. Every figure below comes from the release build of release 1.0.1, commit ec484cc (see Sources
-of the figures).
+Manaslu-SGE specification. Every figure below comes from the release build of release 1.0.1, commit ff50e4a (see
+Sources of the figures).
 
 
 Outline and pins
@@ -118,8 +118,9 @@ typical and fast corners, the netlist, the SPEF and the constraints of both mode
 and hold at its own corner (see Timing through the hand-off views). The views limit the transition at every input
 pin to 320 ps, the kit's limit. The constraints take their reference clock arrival from the sign-off's SDC
 procedures (at_mean_arrival), which must be installed where they are read. In standalone OpenSTA these procedures
-count the tiles' and SRAMs' clock pins into the mean (437.8 ps at SS instead of 438.7 ps) and pick another
-reference register, and the worst port slack at SS is the same 49.9 ps. The figures here were read in OpenROAD, as
+count the tiles' and SRAMs' clock pins into the mean (438.0 ps at SS instead of 438.9 ps) and pick another
+reference register. In the build of commit ec484cc the worst port slack at SS read the same there as in OpenROAD;
+that comparison was not repeated on this build. The figures here were read in OpenROAD, as
 the flow and the sign-off read them.
 
 
@@ -152,56 +153,56 @@ sign-off's limit of 5% of the period.
    * - core_clk
      - SS
      - 2,375
-     - 395.2
-     - 438.7
-     - 545.9
-     - 150.7
-     - 43.5
+     - 396.2
+     - 438.9
+     - 544.7
+     - 148.5
+     - 42.7
      - 50
    * - core_clk
      - TT
      - 2,375
-     - 300.1
-     - 338.4
-     - 441.2
-     - 141.0
-     - 41.5
+     - 300.8
+     - 338.5
+     - 439.6
+     - 138.8
+     - 40.1
      - 50
    * - core_clk
      - FF
      - 2,375
-     - 247.2
-     - 282.9
-     - 383.2
-     - 136.0
-     - 42.9
+     - 247.6
+     - 283.0
+     - 381.4
+     - 133.7
+     - 41.0
      - 50
    * - pclk
      - SS
      - 85
-     - 59.8
-     - 65.1
-     - 67.5
+     - 59.0
+     - 64.3
+     - 66.6
      - 7.7
-     - 5.4
+     - 5.3
      - 250
    * - pclk
      - TT
      - 85
-     - 45.0
-     - 50.6
-     - 53.0
-     - 7.9
-     - 5.6
+     - 44.0
+     - 49.7
+     - 52.1
+     - 8.1
+     - 5.7
      - 250
    * - pclk
      - FF
      - 85
-     - 37.2
-     - 43.0
-     - 45.3
-     - 8.1
-     - 5.7
+     - 36.1
+     - 41.9
+     - 44.3
+     - 8.2
+     - 5.8
      - 250
 
 The mean is the insertion delay that the SoC's clock tree must allow for at each clock pin, because the port
@@ -209,9 +210,9 @@ budgets count from it. The SoC's registers that exchange data with the block are
 block's pin plus this mean. The largest clock-pin slew is 41.6 ps at TT (limit 60 ps).
 
 The hand-off Liberty views give each clock a clock tree path that bounds the derated arrivals at every register of
-the block, the tiles' registers included through the clock tree paths of the tile's view: core_clk 337.2 ps early
-and 568.5 ps late at SS, 261.1 ps and 460.5 ps at TT, and 218.9 ps and 400.8 ps at FF (rising edge), and pclk 47.1
-ps and 65.1 ps at SS. These paths bound the spread and are not the insertion delay that the budgets count from.
+the block, the tiles' registers included through the clock tree paths of the tile's view: core_clk 338.1 ps early
+and 567.0 ps late at SS, 261.7 ps and 458.7 ps at TT, and 219.4 ps and 398.7 ps at FF (rising edge), and pclk 46.4
+ps and 64.1 ps at SS. These paths bound the spread and are not the insertion delay that the budgets count from.
 Clock balancing in the SoC should take the means in the table above.
 
 .. list-table:: Clock arrival at the macros' clock pins (ps, min / mean / max, all estimates)
@@ -224,15 +225,15 @@ Clock balancing in the SoC should take the means in the table above.
    * - SS
      - 233.8 / 250.1 / 276.2
      - 170.9 / 222.1
-     - 372.1 / 441.5 / 487.1
+     - 373.1 / 443.6 / 488.1
    * - TT
      - 177.2 / 190.0 / 205.7
      - 127.9 / 167.7
-     - 287.0 / 344.4 / 383.9
+     - 287.6 / 345.6 / 384.5
    * - FF
      - 142.3 / 155.1 / 164.9
      - 103.8 / 137.6
-     - 239.8 / 290.3 / 326.0
+     - 240.2 / 291.2 / 326.4
 
 The tiles' registers follow their clock pins by the clock tree path of the tile's view, and the tile pins are
 clocked about that much earlier than the top's registers, so that paths between the top and the tiles see little
@@ -241,7 +242,7 @@ model, so both are estimates. The arrivals at the top's registers come from the 
 
 The table below gives the arrival at the registers that launch or capture each port group. act_valid and
 wfill_valid also reach the enables of two clock gates (u_input.u_gate_a0 and u_fill.u_gate_data), whose clocks
-arrive 179.6 ps and 83.2 ps before the registers' mean at SS. Their checks pass with 112.7 ps and 117.6 ps of setup
+arrive 179.6 ps and 83.4 ps before the registers' mean at SS. Their checks pass with 110.9 ps and 115.7 ps of setup
 slack at SS and are part of the slacks in Port budgets.
 
 .. list-table:: Clock arrival at the registers of each port group (ps, mean and range)
@@ -257,87 +258,87 @@ slack at SS and are part of the slacks in Port budgets.
    * - act_valid, act_data
      - core_clk
      - 197
-     - 422.2 (413.8 to 477.6)
-     - 326.7 (317.3 to 377.9)
-     - 274.1 (263.7 to 322.3)
+     - 422.6 (414.2 to 478.6)
+     - 326.9 (317.5 to 378.6)
+     - 274.1 (263.8 to 322.8)
    * - act_ready
      - core_clk
      - 1
-     - 423.6
-     - 330.6
-     - 279.4
+     - 424.7
+     - 331.2
+     - 279.9
    * - wfill_valid, wfill_data
      - core_clk
      - 97
-     - 432.1 (418.0 to 469.6)
-     - 335.6 (325.5 to 370.6)
-     - 282.2 (274.5 to 315.4)
+     - 432.1 (419.1 to 439.1)
+     - 335.4 (326.1 to 338.9)
+     - 282.0 (275.0 to 285.2)
    * - wfill_ready
      - core_clk
      - 1
-     - 420.6
-     - 327.4
-     - 276.1
+     - 421.7
+     - 328.0
+     - 276.6
    * - psum_valid, psum_data
      - core_clk
      - 961
-     - 447.0 (422.5 to 469.2)
-     - 343.2 (327.2 to 357.1)
+     - 447.1 (422.4 to 469.2)
+     - 343.2 (327.1 to 357.1)
      - 285.6 (273.4 to 295.6)
    * - fault_flag, irq
      - core_clk
      - 13
-     - 425.6 (395.2 to 477.5)
-     - 332.0 (300.1 to 379.9)
-     - 280.2 (247.2 to 325.8)
+     - 425.1 (396.2 to 476.3)
+     - 331.1 (300.8 to 378.3)
+     - 279.2 (247.6 to 323.9)
    * - scan_in[0] to scan_in[7]
      - core_clk
      - 8
-     - 422.3 (413.9 to 435.9)
-     - 325.8 (317.4 to 337.9)
-     - 272.5 (264.0 to 284.1)
+     - 422.6 (414.2 to 435.9)
+     - 326.0 (317.6 to 337.9)
+     - 272.7 (264.1 to 284.6)
    * - scan_out[0] to scan_out[7]
      - core_clk
      - 8
-     - 427.2 (407.2 to 458.3)
-     - 331.5 (315.3 to 360.5)
-     - 278.6 (263.9 to 306.2)
+     - 427.8 (407.1 to 459.3)
+     - 331.8 (315.6 to 361.2)
+     - 278.8 (264.2 to 306.6)
    * - core_rst_n
      - core_clk
      - 1
-     - 441.3
-     - 345.1
-     - 291.7
+     - 442.3
+     - 345.7
+     - 292.2
    * - psel, penable, pwrite, paddr, pwdata
      - pclk
      - 77
-     - 65.2 (59.8 to 67.5)
-     - 50.7 (45.0 to 53.0)
-     - 43.0 (37.2 to 45.3)
+     - 64.3 (59.0 to 66.6)
+     - 49.7 (44.0 to 52.1)
+     - 41.9 (36.1 to 44.3)
    * - prdata, pready, pslverr
      - pclk
      - 20
-     - 64.3 (63.3 to 64.8)
-     - 49.9 (48.8 to 50.3)
-     - 42.3 (41.0 to 42.7)
+     - 63.5 (62.5 to 63.9)
+     - 48.9 (47.8 to 49.4)
+     - 41.2 (40.0 to 41.6)
    * - scan_in[8]
      - pclk
      - 1
-     - 67.2
-     - 52.7
-     - 45.0
+     - 66.4
+     - 51.8
+     - 44.0
    * - scan_out[8]
      - pclk
      - 1
-     - 64.5
-     - 50.1
-     - 42.4
+     - 63.7
+     - 49.1
+     - 41.4
    * - presetn
      - pclk
      - 1
-     - 59.9
-     - 45.1
-     - 37.4
+     - 59.1
+     - 44.1
+     - 36.2
 
 
 Port budgets
@@ -351,7 +352,7 @@ get the fill port's 500 ps in func mode. Every minimum external delay is 0 ps, a
 registers at these ports are clocked with the block's mean arrival.
 
 The slacks below are the worst of each group in func mode, setup at SS and hold at SS and FF, with 30 ps of setup
-and 8 ps of hold uncertainty and 5% OCV. The worst port path, act_valid to u_loader.addr[10]_reg at 49.9 ps, is
+and 8 ps of hold uncertainty and 5% OCV. The worst port path, act_valid to u_loader.addr[10]_reg at 48.9 ps, is
 also the worst setup path of the top at SS.
 
 .. list-table:: Port budgets in func mode and the slack left inside the block (ps)
@@ -369,65 +370,65 @@ also the worst setup path of the top at SS.
      - core_clk
      - 400
      -
-     - 49.9
-     - 31.5
-     - 11.8
+     - 48.9
+     - 24.9
+     - 9.8
    * - act_ready
      - core_clk
      -
      - 400
-     - 352.5
-     - 177.1
-     - 94.9
+     - 353.4
+     - 179.6
+     - 95.8
    * - wfill_valid, wfill_data
      - core_clk
      - 500
      -
-     - 93.7
-     - 44.8
-     - 9.9
+     - 92.7
+     - 42.1
+     - 9.3
    * - wfill_ready
      - core_clk
      -
      - 500
-     - 301.1
-     - 138.5
-     - 73.7
+     - 302.0
+     - 141.0
+     - 74.7
    * - psum_valid, psum_data
      - core_clk
      -
      - 400
-     - 159.8
-     - 81.3
-     - 37.1
+     - 160.6
+     - 82.8
+     - 37.6
    * - fault_flag, irq
      - core_clk
      -
      - 550
-     - 108.8
-     - 102.0
-     - 53.0
+     - 109.6
+     - 104.5
+     - 54.0
    * - scan_in[0] to scan_in[7]
      - core_clk
      - 500
      -
-     - 220.9
-     - 39.4
-     - 10.6
+     - 219.9
+     - 37.4
+     - 10.0
    * - scan_out[0] to scan_out[7]
      - core_clk
      -
      - 500
-     - 171.4
-     - 119.6
-     - 58.4
+     - 172.2
+     - 121.0
+     - 58.5
    * - psel, penable, pwrite, paddr, pwdata
      - pclk
      - 2,250
      -
-     - 2,175.0
-     - 37.1
-     - 14.2
+     - 2,175.3
+     - 37.3
+     - 14.6
    * - prdata, pready, pslverr
      - pclk
      -
@@ -439,16 +440,16 @@ also the worst setup path of the top at SS.
      - pclk
      - 500
      -
-     - 4,271.3
-     - 121.0
-     - 71.6
+     - 4,271.6
+     - 121.3
+     - 71.8
    * - scan_out[8]
      - pclk
      -
      - 500
-     - 4,175.1
-     - 243.6
-     - 140.1
+     - 4,176.4
+     - 242.6
+     - 139.4
 
 In shift mode both clocks have a period of 10 ns, and every data, APB and scan port gets 500 ps on the SoC's
 side. scan_en is held constant by the case analysis of each mode and is timed in neither.
@@ -523,7 +524,7 @@ the same way and is not compared.
      - -0.2 to -0.1
    * - inputs on pclk
      - 31 / 30
-     - 0.0
+     - 0.0 to +0.1
      - -0.2
      - 0.0
      - -0.1
@@ -688,20 +689,20 @@ because the SRAMs' current rests on that assumed figure and the tiles' current o
      - VSS
    * - sge_top, from the bumps to the tiles' M5 straps and the top's cells
      - 2.0 % (14 mV)
-     - 1.81 % (12.6 mV, at u_tile_9)
-     - 1.95 % (13.6 mV, at u_tile_4)
+     - 1.81 % (12.7 mV, at u_tile_9)
+     - 1.95 % (13.7 mV, at u_tile_4)
    * - sge_tile, inside a tile
      - 1.0 % (7 mV)
-     - 0.25 % (1.74 mV)
-     - 0.27 % (1.91 mV)
+     - 0.33 % (2.33 mV)
+     - 0.27 % (1.88 mV)
    * - engine, the sum of both levels
      - 3.0 %
-     - 2.06 %
+     - 2.14 %
      - 2.22 %
 
 Neither the Manaslu-SGE specification nor its requirements assign a share to the SoC's own grid and package. The
 SoC must therefore budget its drop from the supply to the bump pads on top of the engine's 3%. At the workload
-power of the top's sign-off (247.30 mW, an estimate) one engine draws about 353 mA at 0.70 V, or about 8.8 mA a
+power of the top's sign-off (247.31 mW, an estimate) one engine draws about 353 mA at 0.70 V, or about 8.8 mA a
 pad of each net.
 
 
@@ -724,25 +725,25 @@ figures are for one engine.
      - SRAMs (estimate)
      - Standard cells against the workload
    * - workload
-     - 20.610
+     - 20.620
      - 179.795
-     - 200.405
+     - 200.415
      - 22.576
      - 100 %
    * - idle (weights loaded, no valid input)
-     - 1.804
+     - 1.815
      - 3.514
-     - 5.319
+     - 5.329
      - 22.551
-     - 2.65 % (limit 15 %)
+     - 2.66 % (limit 15 %)
    * - four tiles (TILE_EN = 0x4A1, full input rate)
-     - 11.951
+     - 11.961
      - 65.121
-     - 77.072
+     - 77.083
      - 22.610
      - 38.46 % (limit 45 %)
 
-In the workload each tile draws between 14.761 mW and 15.202 mW. The top's sign-off gives 247.30 mW for the
+In the workload each tile draws between 14.761 mW and 15.202 mW. The top's sign-off gives 247.31 mW for the
 workload with the SRAMs (an estimate), over the run's window from 584.5 ns to 853.5 ns.
 
 
@@ -767,12 +768,12 @@ Open items and known weaknesses
 Both levels pass sign-off under the release bars on the build that these notes describe. The items below are
 those of the Manaslu-SGE README.
 
-- The top's static drop on VSS is 1.95 % against 2.0 %, with 0.4 mV to spare. It holds only for the assumed
+- The top's static drop on VSS is 1.95 % against 2.0 %, with 0.3 mV to spare. It holds only for the assumed
   bump pattern (see Supply mesh and IR drop).
-- Flat hold of the top is +5.9 ps at FF and +9.3 ps at SS, and from the tiles to the top +14.8 ps at FF.
+- Flat hold of the top is +6.1 ps at FF and +7.8 ps at SS, and from the tiles to the top +15.0 ps at FF.
 - The skew pass of the top's ECO repairs hold on placement estimates, which read hold worse than the
-  extracted route, and added 276 hold buffers on this build. They cost area and leakage, not timing. The
-  last pass of the ECO repairs on the skew pass's extraction and added 11.
+  extracted route, and added 280 hold buffers on this build. They cost area and leakage, not timing. The
+  last pass of the ECO repairs on the skew pass's extraction and added 18.
 - One mutant survives the top's mutation run (check_enable of u_tile_0.u_bank_1 stuck at load_en). A formal
   proof shows that it cannot be observed, under the assumptions listed in the Manaslu-SGE design review.
 - The scan shift of the top's final netlist passes only once the simulation gives the registers' outputs 100 ps.
@@ -783,10 +784,14 @@ those of the Manaslu-SGE README.
 Sources of the figures
 ======================
 
-The figures come from the release build of release 1.0.1: a fresh clone of commit ec484cc with an empty build
+The figures come from the release build of release 1.0.1: a fresh clone of commit ff50e4a with an empty build
 folder, on which both levels passed sign-off under the release bars (the Manaslu-SGE run record Release
-1.0.1). scripts/integration_figures.sh gave the same figures there as on the first build of 1.0.1 (commit
-61c97aa), whose layout is the same. The build folder's paths are written build/ below.
+1.0.1). Its top differs from that of the earlier build of commit ec484cc in its last stage, the ECO, and the
+tile is the same. Most clock and port figures moved by less than 2.5 ps. The latest register behind
+wfill_valid now arrives at 439.1 ps at SS, where it arrived at 469.6 ps, and in this build the ECO's skew pass
+moved u_loader.sram_ce[3]_reg, which wfill_valid reaches, onto an earlier clock net (build/sge_top/eco_skew.log).
+The hold slack at SS of act_valid and act_data went from 31.5 to 24.9 ps. Neither change was traced further.
+The build folder's paths are written build/ below.
 
 - The outline, macros, pins, clock arrivals and port slacks are written by scripts/integration_figures.sh to
   build/integration/figures.txt. The outline, macros and pins come from build/sge_top/final.odb and the abstract
@@ -799,7 +804,8 @@ folder, on which both levels passed sign-off under the release bars (the Manaslu
   the port registers' offsets equal those of the clocks check of the top's sign-off, and the clock-pin slew is
   that check's. The tiles' clock tree paths come from the tile's views, and those of the hand-off Liberty from
   build/handoff/sge_top/sge_top_slow.lib, sge_top_typical.lib and sge_top_fast.lib. The standalone figures
-  were read with OpenSTA's own binary on the same inputs at SS.
+  were read with OpenSTA's own binary on the same inputs at SS, on the build of commit ec484cc, and not read
+  again on this build.
 - The comparison of the hand-off Liberty with the netlist comes from ``make check-top-view``
   (scripts/check_top_view.sh, build/top_view_check/report.txt).
 - The port budgets come from constraints/sge_top.func.sdc, constraints/sge_top.shift.sdc,

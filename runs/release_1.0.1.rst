@@ -39,25 +39,89 @@ Changes from release 1.0
        by side
      - The single simulation ran 2 h 20 min on a fresh machine and ended the build last, and the eight
        flat timing runs took 48 minutes one after another.
+   * - The top's ECO in three passes, clock, skew and slew (ff50e4a): the hold and detour passes are
+       dropped, and the slew pass also routes again, inside the box of their pins, the nets far out of their
+       way (scripts/detours.py)
+     - Each pass routes the whole top again in detail, about 30 minutes a pass. A clean make of ec484cc, with
+       five passes, took 4 h 57.0 min, 3.0 minutes inside five hours. Its detour pass routed again the two
+       nets that its slew pass then routed again anyway, and every pass repairs hold.
 
 Build
 -----
 
-The release build ran on a fresh clone of commit ec484cc, in a checkout of its own, with build/ a new link
+The release build ran on a fresh clone of commit ff50e4a, in a checkout of its own, with build/ a new link
 to an empty folder and an empty HOME. One make ran on it, ``make signoff SIGNOFF_ARGS=--release``, from
-01:40:48 UTC to 06:37:48, exit 0, 4 h 57.0 min in all (Release run, below). A CI run (``bash .ci/run``) went beside
-it for its first 8 minutes at the lowest priority.
+07:14:14 UTC to 11:08:38 on 2026-12-27, exit 0, 3 h 54.4 min in all (Release run, below). A CI run
+(``bash .ci/run``) of the same commit went beside it for its first 8 minutes at the lowest priority.
 
-Commit ec484cc differs from 61c97aa, the first build of release 1.0.1 (below), only in the detailed router's
-thread count: the tile's route and ECO and the top's five ECO routes run on 15 threads (ROUTE_THREADS in the
-Makefile), where 61c97aa ran them on the level's 8 and 12. The router commits its work units in a fixed
-order whatever the thread count, and the two builds' layouts are the same. A comparison of the two build
-folders, file by file, found equal the SPEF of every routed stage of both levels (the tile's route and ECO,
-the top's route and each of its five ECO passes, the date line aside) and both levels' final.def and
-final.v. The GDS files were not compared shape by shape: they differ in their bytes, and both were streamed
-from databases whose DEF is equal.
+Commit ff50e4a differs from ec484cc, the earlier build of release 1.0.1 (below), only in the top's ECO, which
+now has three passes where it had five. The tile and the top up to its clock pass are the same in both
+builds: the tile's route and ECO SPEF, its final.def and final.v, and the top's route and clock pass SPEF equal
+those of the build of ec484cc (the date line aside; the GDS files differ in their bytes and were not compared
+shape by shape). The skew pass now starts from the clock pass's route, where it started from the detour
+pass's, and the slew pass follows it.
 
 Wall times of the make, from build/step_times.log (minutes)::
+
+   sge_tile   synthesis and floorplan 0.6, placement 2.4, scan 0.5, clock tree 3.3, global route 3.0
+   sge_tile   detailed route 9.9, ECO 10.7, GDS 0.4, views at three corners 2.7, scan shift 4.7
+   sge_tile   sign-off 23.7 (beside the top's build)
+   sge_top    synthesis and floorplan 0.7, placement 3.6, scan 0.5, clock tree 1.5, global route 1.3
+   sge_top    detailed route 43.6 (beside the tile's sign-off for its first 16 minutes)
+   sge_top    ECO 96.6: clock pass 29.8, skew pass 35.2, slew pass 31.2 (edit and route each)
+   sge_top    GDS 0.7
+   to the top's GDS: 3 h 1.8 min
+   after the GDS, the top's sign-off, scan shift and own checks side by side: 52.6
+   the whole make: 3 h 54.4 min
+
+The top's ECO took 96.6 minutes where ec484cc's five passes took 163.6, and the make ended 65.6 minutes inside
+five hours where that of ec484cc ended 3.0 minutes inside. Each pass still routes the whole top again in
+detail (29.1 to 30.3 minutes a pass in the routing session, eco_PASS_route.log).
+
+The top's record in runs/signoff.csv was that of the layout of ec484cc when the release run ran, and the
+release run's record check compared this build's figures with it and passed (all 19 items within 2%: setup
++48.9 against +49.9 ps, hold +6.1 against +5.9 ps, 247.31 against 247.30 mW, 652,220 against 652,065 um of
+wire). The row was then renewed on the same build by ``signoff run signoff/sge_top.toml -j 8 --record``
+(Record, below), after the release run and not before it: a record run of the top takes about 50 minutes, and
+a release run after it would have taken four hours more. The tile's row is unchanged, as is the tile's layout.
+
+Stage figures of the top, setup and hold at the corner named, in the flow's two-corner session, from each
+stage's log::
+
+   grt slow: worst setup 24.8 ps, tns 0.0 ps, worst hold 11.9 ps
+   route slow: worst setup 77.7 ps, tns 0.0 ps, worst hold -11.5 ps
+   eco_clock slow: worst setup 42.6 ps, tns 0.0 ps, worst hold 11.5 ps
+   eco_clock fast: worst setup 198.0 ps, tns 0.0 ps, worst hold 6.6 ps    (17 clock buffers, 187 hold buffers)
+   eco_skew slow: worst setup 57.9 ps, tns 0.0 ps, worst hold 1.3 ps      (3 registers moved, 280 hold buffers)
+   eco_skew fast: worst setup 208.1 ps, tns 0.0 ps, worst hold 5.1 ps
+   eco slow: worst setup 54.6 ps, tns 0.0 ps, worst hold 7.8 ps           (slew pass, 18 hold buffers)
+   eco fast: worst setup 210.5 ps, tns 0.0 ps, worst hold 6.0 ps
+
+The skew pass moved three registers onto earlier clock nets: u_loader.sram_ce[3]_reg (+28.0 ps from the
+registers' mean on placement estimates), u_output.fault_flag[2]_reg (+18.0 ps) and u_output.fault_flag[3]_reg
+(+13.4 ps). It left u_loader.addr[11]_reg and addr[7]_reg on their leaf at +44.3 ps from the mean extracted
+(+40.8 ps in the build of ec484cc), since no clock net among the 30 nearest brings them 5 to 30 ps after it.
+The slew pass found the same two nets as the build of ec484cc, by both tests::
+
+   [INFO FLW-0057] place12509/A: 456.8 ps at SS on act_row_data\[210\]
+   [INFO FLW-0057] place12517/A: 338.5 ps at SS on act_row_data\[214\]
+   [INFO FLW-0012] 2 nets far out of their way: act_row_data\[214\], act_row_data\[210\]
+   [INFO FLW-0062] guides of 2 nets replaced by the box around their pins on M1, M2, M3, M4, M5, M6, M7
+   [INFO FLW-0063] largest input slew after the slew pass 296.3 ps (place13062/A)
+
+Before the release run the slew pass's edit ran once on the skew database of the build of ec484cc, with the
+new test for nets far out of their way. It listed the same two nets, wrote the same boxes and inserted the
+same 11 hold buffers as that build's slew pass. The skew pass's edit ran once on that build's clock database
+and moved the same three registers and inserted the same 280 hold buffers as this build's skew pass.
+
+Earlier build, of ec484cc
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build of ec484cc, with the five-pass ECO, ran the same way from 01:40:48 to 06:37:48 UTC on 2026-12-27,
+exit 0, 4 h 57.0 min, with SIGNOFF PASS at both levels (28 and 30 passed) and every own check passing. Its
+layout is that of the first build of 61c97aa (below), which ran the detailed router on fewer threads: a
+comparison of the two build folders found equal the SPEF of every routed stage of both levels (the date
+line aside) and both levels' final.def and final.v. Its wall times (minutes)::
 
    sge_tile   synthesis and floorplan 0.3, placement 2.2, scan 0.5, clock tree 3.2, global route 2.6
    sge_tile   detailed route 9.8, ECO 10.4, GDS 0.5, views at three corners 2.7, scan shift 3.5
@@ -72,9 +136,20 @@ Wall times of the make, from build/step_times.log (minutes)::
 
 On 15 threads the tile's detailed route took 9.8 minutes where 61c97aa's took 15.4, and its ECO 10.4 where it
 took 15.1. The top's ECO gained little: the detailed router's first two iterations of its five passes took
-129.1 minutes in all on 15 threads, against 141.1 on 12, each on 2 h 50 min to 3 h 8 min of processor time
-where 12 threads had used 2 h 21 min to 3 h 6 min (eco_PASS_route.log). On this machine's 15 cores the
-router scales little beyond 12 threads.
+129.1 minutes in all on 15 threads, against 141.1 on 12. Its stage figures::
+
+   eco_clock fast: worst setup 198.0 ps, tns 0.0 ps, worst hold 6.6 ps    (17 clock buffers, 187 hold buffers)
+   eco_hold fast: worst setup 208.2 ps, tns 0.0 ps, worst hold 6.8 ps     (8 hold buffers)
+   eco_detour fast: worst setup 211.2 ps, tns 0.0 ps, worst hold 5.2 ps   (2 nets routed again)
+   eco_skew slow: worst setup 56.9 ps, tns 0.0 ps, worst hold 1.8 ps      (2 registers moved, 276 hold buffers)
+   eco slow: worst setup 53.6 ps, tns 0.0 ps, worst hold 9.3 ps           (slew pass, 11 hold buffers)
+   eco fast: worst setup 211.0 ps, tns 0.0 ps, worst hold 5.8 ps
+
+Its slew pass found act_row_data[210] and [214] at 421.4 and 397.4 ps at SS and routed them again inside the
+box of their pins (91.5 and 90.1 um, against 310 and 326 um before), leaving 296.3 ps as the largest slew.
+The top's row of runs/signoff.csv then came from the record run on the development build of the fifth pass
+(sge_top_fifth_pass.rst), carried on by running the slew pass on its skew pass's database, and all 17 figures
+of that row equalled those of the release run of ec484cc.
 
 First build, of 61c97aa
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -98,39 +173,6 @@ passed) and every own check passing, with the same figures as the release run be
    to the top's GDS: 4 h 23.8 min
 
 From these step times a clean ``make signoff`` of 61c97aa was estimated at about 5 h 2 min, over five hours.
-
-The top's record was not renewed in either build. Its row in runs/signoff.csv comes from the record run on
-the development build: the fifth pass's build (sge_top_fifth_pass.rst), carried on by running the slew pass
-on its skew pass's database with the recipe's commands, on which the top's sign-off passed with ``--record``
-(29 passed, record not applicable). Both release runs' record checks compared their build's figures with that
-row and passed, and all 17 figures of the row equal those of the release run's report
-(build/signoff/sge_top/report.json). Every stage's figures in the release builds' logs equal those of the
-development build below, to the 0.1 ps that they print.
-
-Each ECO pass routes the whole top again in detail. In the clock pass, the detailed router's first two
-iterations took 14.1 and 13.6 minutes over the whole die (eco_clock_route.log), and the rest of the pass 4.5 min.
-
-Stage figures of the top, setup and hold at the corner named, in the flow's two-corner session, from each
-stage's log::
-
-   grt slow: worst setup 24.8 ps, tns 0.0 ps, worst hold 11.9 ps
-   route slow: worst setup 77.7 ps, tns 0.0 ps, worst hold -11.5 ps
-   eco_clock fast: worst setup 198.0 ps, tns 0.0 ps, worst hold 6.6 ps    (17 clock buffers, 187 hold buffers)
-   eco_hold fast: worst setup 208.2 ps, tns 0.0 ps, worst hold 6.8 ps     (8 hold buffers)
-   eco_detour fast: worst setup 211.2 ps, tns 0.0 ps, worst hold 5.2 ps   (2 nets routed again)
-   eco_skew slow: worst setup 56.9 ps, tns 0.0 ps, worst hold 1.8 ps      (2 registers moved, 276 hold buffers)
-   eco slow: worst setup 53.6 ps, tns 0.0 ps, worst hold 9.3 ps           (slew pass, 11 hold buffers)
-   eco fast: worst setup 211.0 ps, tns 0.0 ps, worst hold 5.8 ps
-
-The release build's logs and the development build's give the same lines. The slew pass found the two nets
-of the fifth pass and nothing else::
-
-   [INFO FLW-0057] place12509/A: 421.4 ps at SS on act_row_data\[210\]
-   [INFO FLW-0057] place12517/A: 397.4 ps at SS on act_row_data\[214\]
-   [INFO FLW-0062] guides of 2 nets replaced by the box around their pins on M1, M2, M3, M4, M5, M6, M7
-   [INFO FLW-0063] largest input slew after the slew pass 296.3 ps (place13062/A)
-
-The two nets came out 91.5 and 90.1 um long, against 310 and 326 um before, mostly on M6 across tile 4.
 
 Sign-off
 --------
@@ -160,18 +202,21 @@ The sign-off's main figures against release 1.0 (runs/release_1.0.rst), from the
      - The new clock root and port cells. Not traced further.
    * - Top setup
      - +56.1 ps (fault_flag[9] output)
-     - +49.9 ps (act_valid to u_loader.addr[10]_reg)
-     - The path appeared with the port cells at their pins (+51.0 ps in the fifth pass) and was not traced
-       further. 1.0 read this input path at +74.6 ps.
+     - +48.9 ps (act_valid to u_loader.addr[10]_reg)
+     - The path appeared with the port cells at their pins (+51.0 ps in the fifth pass, +49.9 ps in the
+       build of ec484cc) and was not traced further. 1.0 read this input path at +74.6 ps.
    * - Top hold, SS / FF
      - +15.9 ps / +5.1 ps
-     - +9.3 ps / +5.9 ps
-     - The fifth pass left +1.8 ps at SS (fault_flag[10]_reg to a lanes register's scan input), which the
-       new last ECO pass repaired on the extraction with 11 buffers.
+     - +7.8 ps / +6.1 ps
+     - The skew pass leaves hold at SS near zero on the extraction (+1.3 ps in the flow), and the last ECO
+       pass repairs it on the extraction (18 buffers). The build of ec484cc read +9.3 ps / +5.9 ps.
    * - Top port skew
      - 35.2 ps
-     - 43.5 ps
-     - Two u_loader registers on a slow leaf, left within 45 ps by the skew pass.
+     - 42.7 ps
+     - The farthest port register at SS is u_output.fault_flag[8]_reg, 42.7 ps before the registers' mean
+       (43.5 ps in the build of ec484cc, the same register). This row gave two u_loader registers on a slow
+       leaf as the reason before; those are the registers that the skew pass leaves late, and at SS they lie
+       nearer the mean than fault_flag[8]_reg.
    * - Top slew, worst pin
      - under 320 ps
      - 296.3 ps at SS
@@ -179,10 +224,10 @@ The sign-off's main figures against release 1.0 (runs/release_1.0.rst), from the
    * - Top power, IR drop
      - 247.3 mW, 1.81 % / 1.95 %
      - 247.3 mW, 1.81 % / 1.95 %
-     - Unchanged.
+     - Unchanged to the figures given.
    * - Top cell area
      - 2,168 um2
-     - 2,167.7 um2
+     - 2,167.6 um2
      - Port cells and ties moved, hold buffers changed.
 
 Flat timing of both levels, worst slack (ps):
@@ -198,13 +243,13 @@ Flat timing of both levels, worst slack (ps):
      - +11.8 (inside a tile)
    * - func hold, FF
      - +5.1
-     - +5.9
+     - +6.1
    * - func hold, SS
      - +15.9
-     - +9.3
+     - +7.8
    * - func setup, FF
      - +225.4
-     - +208.7
+     - +207.3
    * - shift setup, SS and FF
      - +451.7, +715.8
      - +474.8, +715.5
@@ -221,8 +266,9 @@ of eight (top_views.rst), and its check-handoff passed (every class within -1.4 
 and setup at FF were not compared through 1.0's views, and no build of 1.0 was at hand to do so; only flat
 timing read them (+15.9 ps and +225.4 ps).
 
-The 1.0.1 columns below are from the release run (build/top_view_check/report.txt and
-build/handoff_check/report.txt), and equal those of the development build.
+The 1.0.1 columns below are from the release run of ff50e4a (build/top_view_check/report.txt and
+build/handoff_check/report.txt). The build of ec484cc gave the same check-top-view columns but for setup at SS
+of the pclk inputs (+0.0 there); its check-handoff table stands in this file at commit 708178f.
 
 check-top-view, the top's views less its netlist (ps, the largest difference of each class, positive where
 the view reads a port better, failing above +2.0):
@@ -247,7 +293,7 @@ the view reads a port better, failing above +2.0):
    * - input pclk
      - +35.8
      - +3.2
-     - +0.0
+     - +0.1
      - -0.2
      - +0.0
      - -0.1
@@ -269,29 +315,35 @@ the view reads a port better, failing above +2.0):
 check-handoff, the top through the tile's views less flat timing (ps, failing above +2.0)::
 
    corner check  paths              view      flat   view-flat
-   slow   setup  top_to_tile       195.5     208.9       -13.4
-   slow   setup  tile_to_top       383.9     383.8        +0.1
+   slow   setup  worst_slack        49.0      11.8       +37.2  (flat worst inside a tile)
+   slow   setup  top_to_tile       195.1     220.5       -25.4
+   slow   setup  tile_to_top       383.8     383.7        +0.1
    slow   setup  tile_to_tile      471.7     471.2        +0.5
-   slow   hold   top_to_tile        15.4      15.4        +0.0
-   slow   hold   tile_to_top        67.2      67.3        -0.1
+   slow   hold   worst_slack         7.8       7.8        +0.0
+   slow   hold   top_to_tile        15.2      15.3        -0.1
+   slow   hold   tile_to_top        67.4      67.5        -0.1
    slow   hold   tile_to_tile      176.1     176.3        -0.2
-   fast   hold   top_to_tile        17.9      17.9        +0.0
-   fast   hold   tile_to_top        14.7      14.8        -0.1
+   fast   hold   worst_slack         6.1       6.1        +0.0
+   fast   hold   top_to_tile        18.2      18.2        +0.0
+   fast   hold   tile_to_top        14.8      15.0        -0.2
    fast   hold   tile_to_tile       83.2      83.5        -0.3
-   fast   setup  top_to_tile       514.3     553.1       -38.8
-   fast   setup  tile_to_top       657.9     657.6        +0.3
+   fast   setup  worst_slack       207.3     207.3        +0.0
+   fast   setup  top_to_tile       514.3     552.6       -38.3
+   fast   setup  tile_to_top       658.0     657.6        +0.4
    fast   setup  tile_to_tile      706.6     705.7        +0.9
    PASS: hand-off views of sge_tile sge_top agree
 
 In 1.0 the same check read +0.0, -0.8 and -1.4 ps at setup at SS and -0.4, -0.1 and -0.3 ps at hold at FF.
-Setup into the tiles reads 13.4 ps (SS) and 38.8 ps (FF) worse through the views than flat, on the side that
-hides nothing.
+Setup into the tiles reads 25.4 ps (SS) and 38.3 ps (FF) worse through the views than flat, on the side that
+hides nothing (13.4 and 38.8 ps in the build of ec484cc, where that path read 208.9 ps flat at SS). The
+worst_slack rows compare the worst path of each check; at setup at SS the flat worst lies inside a tile, which
+the views do not model, and that row is not bounded.
 
 Release run
 -----------
 
-``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of ec484cc, from 01:40:48 to 06:37:48 UTC, exit 0
-after 17,820 s (4 h 57.0 min)::
+``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of ff50e4a, from 07:14:14 to 11:08:38 UTC, exit 0
+after 14,064 s (3 h 54.4 min)::
 
    SIGNOFF PASS sge_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS sge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -300,19 +352,19 @@ The own checks in the same make, with their outputs::
 
    scripts/flat_timing.sh (two runs side by side)
    mode   corner check   worst ps      tns ps top>tile ps tile>top ps tile>tile ps  in tile ps  slews  seconds
-   func   slow  setup       11.8         0.0       208.9       383.8        471.2        11.8      0      510
-   func   fast  hold         5.9         0.0        17.9        14.8         83.5         6.5      0      519
-   shift  slow  setup      474.8         0.0      9208.9      9383.8       9471.2      9011.8      0      556
-   shift  fast  hold         5.9         0.0        17.9        14.8         83.5         6.5      0      543
-   func   slow  hold         9.3         0.0        15.4        67.3        176.3        27.8      0      609
-   func   fast  setup      208.7         0.0       553.1       657.6        705.7       426.0      0      586
-   shift  slow  hold         9.3         0.0        15.4        67.3        176.3        27.8      0      517
-   shift  fast  setup      715.5         0.0      9553.1      9657.6       9705.7      9426.0      0      494
+   func   slow  setup       11.8         0.0       220.5       383.7        471.2        11.8      0      593
+   func   fast  hold         6.1         0.0        18.2        15.0         83.5         6.5      0      582
+   shift  slow  setup      474.8         0.0      9220.5      9383.7       9471.2      9011.8      0      636
+   shift  fast  hold         6.1         0.0        18.2        15.0         83.5         6.5      0      615
+   func   slow  hold         7.8         0.0        15.3        67.5        176.3        27.8      0      589
+   func   fast  setup      207.3         0.0       552.6       657.6        705.7       426.0      0      633
+   shift  slow  hold         7.8         0.0        15.3        67.5        176.3        27.8      0      538
+   shift  fast  setup      715.5         0.0      9552.6      9657.6       9705.7      9426.0      0      522
 
    scripts/check_handoff.sh          PASS: hand-off views of sge_tile sge_top agree (table under View checks)
    scripts/check_top_view.sh         PASS: the view of sge_top reads no port more than 2.0 ps better than its netlist
    scripts/view_cases.sh             PASS: every broken view fails its check (6 cases, +10.0 to +25.3 ps)
-   scripts/power_ratios.sh           idle 2.65 %, four tiles 38.46 %, PASS
+   scripts/power_ratios.sh           idle 2.66 %, four tiles 38.46 %, PASS
    scripts/check_floorplan.tcl       PASS, port wires: tile 4.46 um (act_data[1]), top 3.13 um (wfill_data[18])
    scripts/check_slvt.tcl            tile 4.23 %, top 0.75 %, both 4.08 %, PASS
    scripts/check_cases.sh            PASS: every broken copy fails its check
@@ -323,30 +375,37 @@ The own checks in the same make, with their outputs::
 The two view checks give the tables under View checks, class by class. scripts/integration_figures.sh on the
 release build gave the figures that the integration notes quote.
 
-The verdicts, the own checks' outputs and every figure of both sign-off reports equal those of the first
-build's release run, apart from the seconds that each step took and the date in the SPEF headers.
+Wall times after the top's GDS, from build/step_times.log (minutes), four steps side by side from 10:16:04::
 
-Wall times after the top's GDS, from build/step_times.log (minutes), four steps side by side from 05:49:46::
+   signoff-top 52.6, the last step to end
+   scan-shift-top 49.1 (9 simulations side by side, 3.3 to 48.3 min each)
+   the top's views at three corners 9.7, then power-ratios 17.7, check-floorplan-final 0.6, check-slvt 0.2,
+   check-cases 2.4, check-top-view 0.9
+   flat-timing 39.6, then check-handoff 1.7, then check-view-cases 3.7
+   after the top's GDS: 52.6; the whole make: 3 h 54.4 min
 
-   signoff-top 48.0, the last step to end
-   scan-shift-top 47.2 (9 simulations side by side, 3.0 to 46.5 min each)
-   the top's views at three corners 8.6, then power-ratios 15.8, check-floorplan-final 0.6, check-slvt 0.1,
-   check-cases 2.0, check-top-view 0.8
-   flat-timing 36.2, then check-handoff 1.6, then check-view-cases 3.5
-   after the top's GDS: 48.0; the whole make: 4 h 57.0 min
+As in the build of ec484cc, the steps after the GDS ran beside each other on more threads than the machine
+has (the sign-off on 8 jobs, 9 simulations, flat timing on 2 runs of 4 threads).
 
-The steps after the GDS ran beside each other on more threads than the machine has (the sign-off on 8 jobs,
-9 simulations, flat timing on 2 runs of 4 threads), and took longer than in the first build's release run,
-where the top's sign-off took 37.8 minutes and its scan shift 37.4 with less beside them. The make ended
-3.0 minutes inside five hours.
+Record
+------
+
+After the release run, ``signoff run signoff/sge_top.toml -j 8 --record --out`` (a folder of its own) on the
+same build, from 11:08:59 to 11:49:10 UTC (2,411 s), wrote the top's row of runs/signoff.csv::
+
+   SIGNOFF PASS sge_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal those of the release run's report: setup 0.048889 ns, hold 0.006119 ns, 247.312 mW,
+2,167.62 um2 of cells and 652,220 um of wire, the rest of the row unchanged. The release run's record check
+had compared the same figures with the earlier row and passed.
 
 Left alone
 ----------
 
-- The length of a clean ``make signoff``: 4 h 57.0 min, 3.0 minutes inside five hours on this machine. The
-  top's ECO took 2 h 43.6 min of it, each of its five passes routing the whole top again in detail, and 15
-  threads gained little over 12 there. Fewer passes would shorten it (the slew pass routes again the two nets
-  of the detour pass, and repairs hold as the hold pass does), but change the layout and the record; not tried.
-- The top's record was not renewed in either release build (Build, above).
+- The length of a clean ``make signoff``: 3 h 54.4 min on this machine, 65.6 minutes inside five hours. Each
+  of the top's three ECO passes still routes the whole top again in detail (about 30 minutes a pass), though
+  no pass edits more than about 300 cells, and 15 threads gain little over 12 there.
+- The top's record was renewed after the release run, on the same build, not before it (Build, above).
 - The new classes of both view checks (hold at SS and setup at FF) were never run on release 1.0's views.
-- Top port skew rose from 35.2 to 43.5 ps with two u_loader registers on a slow leaf (within the 50 ps limit).
+- Top port skew rose from 35.2 to 42.7 ps against release 1.0 (within the 50 ps limit); the farthest register,
+  u_output.fault_flag[8]_reg, was not traced.

@@ -331,7 +331,7 @@ figures come from the stage's own log. Area is standard-cell area without the ti
      - router 0, deck 0
      - 2,168
      - release_1.0.1.rst
-   * - tile, release 1.0.1 release build (ec484cc), route and ECO on 15 threads
+   * - tile, release 1.0.1 build of ec484cc, route and ECO on 15 threads
      - sign-off --release (PASS)
      - +11.8
      - 0
@@ -340,11 +340,29 @@ figures come from the stage's own log. Area is standard-cell area without the ti
      - router 0, deck 0
      - 4,150
      - release_1.0.1.rst
-   * - top, release 1.0.1 release build (ec484cc), ECO routes on 15 threads
+   * - top, release 1.0.1 build of ec484cc, ECO routes on 15 threads
      - sign-off --release (PASS)
      - +49.9
      - 0
      - +5.9
+     - --
+     - router 0, deck 0
+     - 2,168
+     - release_1.0.1.rst
+   * - tile, release 1.0.1 release build (ff50e4a)
+     - sign-off --release (PASS)
+     - +11.8
+     - 0
+     - +6.5
+     - --
+     - router 0, deck 0
+     - 4,150
+     - release_1.0.1.rst
+   * - top, release 1.0.1 release build (ff50e4a), ECO in three passes
+     - sign-off --release (PASS)
+     - +48.9
+     - 0
+     - +6.1
      - --
      - router 0, deck 0
      - 2,168

@@ -19,16 +19,16 @@ sge_top,bench_cycles,853
 sge_top,bench_macs_per_cycle,384
 sge_top,bench_window_end_ns,853.5
 sge_top,bench_window_start_ns,584.501
-sge_top,cell_area_um2,2167.74
+sge_top,cell_area_um2,2167.62
 sge_top,core_area_um2,105491
 sge_top,die_area_um2,108373
 sge_top,excepted_endpoints,596
 sge_top,exceptions,18
-sge_top,hold_slack_ns,0.005885
+sge_top,hold_slack_ns,0.006119
 sge_top,max_delays_ns,1
 sge_top,period_ns,1
-sge_top,power_mw,247.301
-sge_top,setup_slack_ns,0.049875
+sge_top,power_mw,247.312
+sge_top,setup_slack_ns,0.048889
 sge_top,synth_cells,8818
 sge_top,timed_endpoints,21030
-sge_top,wire_length_um,652065
+sge_top,wire_length_um,652220

@@ -21,20 +21,20 @@ and output hold at FF up to 21.3 ps better (runs/top_views.rst). One table per c
 setup at FF read 5 to 10 ps too well through the tile's views. An SoC that times the block through those views
 could accept paths that fail, so release 1.0's hand-off should not be used.
 
-Release 1.0.1 is commit ec484cc (runs/release_1.0.1.rst), and it corrects the views. Every view carries an
+Release 1.0.1 is commit ff50e4a (runs/release_1.0.1.rst), and it corrects the views. Every view carries an
 early and a late clock-to-output arc, each port's first or last cell stands at its pin, and both view checks
 pass at setup and hold at SS and FF within 0.9 ps. Its release run, `make signoff SIGNOFF_ARGS=--release` on a
-fresh clone of ec484cc with a new empty build folder and an empty HOME, ended with exit 0 after 4 h 57.0 min and
+fresh clone of ff50e4a with a new empty build folder and an empty HOME, ended with exit 0 after 3 h 54.4 min and
 gave SIGNOFF PASS at both levels under the release bars (28 and 30 passed, the lock comparison among them),
 and every own check of `make signoff` passed. signoff/pending is empty. The table gives the figures of that
-run. Its layout is that of the first build of 1.0.1 (commit 61c97aa), which ran the detailed router on fewer
-threads and took longer. The RTL is frozen at commit f509320.
+run. The earlier build of 1.0.1, of commit ec484cc, passed the same way in 4 h 57.0 min; ff50e4a differs from
+it only in the top's ECO, which has three passes in place of five. The RTL is frozen at commit f509320.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 1.0 ns | setup +11.8 ps (SS), hold +6.5 ps (FF), SIGNOFF PASS with `--record` | tile sign-off |
-| Core clock, top | 1.0 ns | setup +49.9 ps (SS, act_valid to u_loader.addr[10]_reg), hold +9.3 ps (SS) and +5.9 ps (FF), SIGNOFF PASS with `--record` | top sign-off |
-| Flat timing, both levels | 0 | setup +11.8 ps (SS), hold +5.9 ps (FF), hold +9.3 ps (SS), setup +208.7 ps (FF), 0 pins over their slew limit | flat-timing |
+| Core clock, top | 1.0 ns | setup +48.9 ps (SS, act_valid to u_loader.addr[10]_reg), hold +7.8 ps (SS) and +6.1 ps (FF), SIGNOFF PASS with `--record` | top sign-off |
+| Flat timing, both levels | 0 | setup +11.8 ps (SS), hold +6.1 ps (FF), hold +7.8 ps (SS), setup +207.3 ps (FF), 0 pins over their slew limit | flat-timing |
 | Tile views against flat timing | at most 2 ps better | every class at setup and hold at SS and FF at most +0.9 ps (setup at FF, tile to tile) | check-handoff |
 | Top views against the top's netlist | at most 2 ps better | every class at setup and hold at SS and FF within -0.2 to +0.1 ps | check-top-view |
 | Broken views | each fails its check | every broken copy fails (6 cases) | check-view-cases |
@@ -42,19 +42,19 @@ threads and took longer. The RTL is frozen at commit f509320.
 | Latency | at most 13 cycles | 8 cycles, asserted for every slice | tile and top sign-off, bench |
 | Throughput | 384 MAC per cycle | 384 | tile and top sign-off, bench (test=workload) |
 | Tile cells | about 27,000 | 27,289 synthesized, 30,656 in the final layout | tile sign-off, check-slvt |
-| Top cells | about 12,000 | 8,818 synthesized, 17,012 in the final layout | top sign-off, check-slvt |
+| Top cells | about 12,000 | 8,818 synthesized, 17,010 in the final layout | top sign-off, check-slvt |
 | Tile utilization | 58 % +- 1 at the floorplan | 57.21 % (59.53 % placed, 62.16 % routed, for information) | check-floorplan-final |
 | Top utilization | 53 % +- 0.5, both levels' cells and SRAMs at placement | 52.89 % (50.79 % at the floorplan, 55.32 % routed, for information) | check-floorplan-final |
 | Tile outline | 6,560 to 6,800 um2 | 6,771.7 um2 (76.464 x 88.56 um) | tile sign-off, goals |
 | Top outline | 107,350 to 109,400 um2 | 108,373 um2 (401.38 x 270.0 um, aspect 1.49) | top sign-off, goals |
 | Channels | at most 10 um | 8.10 um | check-floorplan-final |
-| SLVT share | at most 35 % | tile 4.23 % (1,297 of 30,656), top 0.75 % (127 of 17,012), both 4.08 % | check-slvt |
+| SLVT share | at most 35 % | tile 4.23 % (1,297 of 30,656), top 0.75 % (127 of 17,010), both 4.08 % | check-slvt |
 | Static IR drop, tile | 1.0 % | 0.33 % VDD, 0.27 % VSS | tile sign-off |
 | Static IR drop, top | 2.0 % | 1.81 % VDD, 1.95 % VSS | top sign-off |
-| Idle power ratio | at most 15 % | 2.65 % | power-ratios |
+| Idle power ratio | at most 15 % | 2.66 % | power-ratios |
 | Four-tile power ratio | at most 45 % | 38.46 % | power-ratios |
-| Power, workload (TT) | | tile 14.94 mW, top 247.30 mW with SRAMs | tile and top sign-off |
-| Port skew | 50 ps | tile 13.9 ps, top 43.5 ps | tile and top sign-off |
+| Power, workload (TT) | | tile 14.94 mW, top 247.31 mW with SRAMs | tile and top sign-off |
+| Port skew | 50 ps | tile 13.9 ps, top 42.7 ps | tile and top sign-off |
 | Slew | 320 ps | tile 294.8 ps (FF), top 296.3 ps (SS, place13062/A) | tile and top sign-off |
 | Clock-pin slew (TT) | 60 ps | tile 35.3 ps, top 41.6 ps | tile and top sign-off |
 | DRC and router violations | 0 | tile and top decks pass, router 0 | tile and top sign-off |
@@ -80,25 +80,23 @@ The sign-off command reports these checks as not applicable, with these reasons 
 
 signoff/pending is empty.
 
-- A clean `make signoff` took 4 h 57.0 min in the release run, 3.0 minutes inside five hours on this machine: a
-  slower machine may need more than five hours. The top's ECO took 2 h 44 min of it. Each of its five
-  passes routes the whole top again in detail (30 to 36 min a pass, with the detailed router's first two
-  iterations 12 to 14 min each over the whole die, though no pass edits more than about 300 cells), and
-  15 threads gained little over 12 there. Fewer passes would shorten it: the detour pass routes again the
-  two nets that the slew pass routes again anyway, and the slew pass also repairs hold. That changes the
-  layout, and with it the record, and was not tried.
-- The top's row of runs/signoff.csv comes from a record run on the development build, not on a release
-  build (runs/release_1.0.1.rst, Build). The release run's record check compared its figures with that row
-  and passed, and all 17 of the row's figures equal the release build's.
-- Flat hold of the top is +5.9 ps at FF and +9.3 ps at SS. Flat setup at SS is +11.8 ps, inside a tile.
-- The top's static drop on VSS is 1.95 % against 2.0 %, with 0.4 mV to spare, for the assumed bump pattern.
-- Port skew of the top is 43.5 ps against 50 ps. Two u_loader registers hang on a slow clock leaf, and the
-  skew pass leaves a register there when no nearby clock net serves and its offset is within 45 ps.
+- A clean `make signoff` took 3 h 54.4 min in the release run, 65.6 minutes inside five hours on this
+  machine. The top's ECO took 96.6 minutes of it: each of its three passes routes the whole top again in
+  detail (about 30 minutes a pass), though no pass edits more than about 300 cells.
+- The top's row of runs/signoff.csv was renewed by a record run on the release build after the release run,
+  not before it (runs/release_1.0.1.rst, Build). The release run's record check compared its figures with the
+  row of the layout of ec484cc and passed, every figure within 2%.
+- Flat hold of the top is +6.1 ps at FF and +7.8 ps at SS. Flat setup at SS is +11.8 ps, inside a tile.
+- The top's static drop on VSS is 1.95 % against 2.0 %, with 0.3 mV to spare, for the assumed bump pattern.
+- Port skew of the top is 42.7 ps against 50 ps, at u_output.fault_flag[8]_reg, 42.7 ps before the
+  registers' mean at SS (not traced). Two u_loader registers hang on a slow clock leaf, and the skew pass
+  leaves a register there when no nearby clock net serves and its offset is within 45 ps.
 - The global router sends a few nets from the west strip round a tile row on M3 where tile 4's act_data pins
   crowd the M6 band. The ECO's last pass routes any net over 300 ps of slew again inside the box of its pins
-  (two nets in this build). The largest slew left is 296.3 ps at SS against 320 ps.
+  (two nets in this build), and so does any net whose wire is longer than twice the half perimeter of its
+  pins plus 40 um (the same two nets). The largest slew left is 296.3 ps at SS against 320 ps.
 - The skew pass repairs hold on placement estimates, which read hold about 20 ps worse than the extracted
-  route, so it added hold buffers (276 in this build) that the extraction did not ask for. They cost area and
+  route, so it added hold buffers (280 in this build) that the extraction did not ask for. They cost area and
   leakage, not timing.
 - One mutant survives the top's mutation run: in u_tile_0.u_bank_1, the check group's enable stuck at
   load_en. A formal proof (`make proof`, SymbiYosys with smtbmc and z3, k-induction) shows it
@@ -157,19 +155,21 @@ a link to a folder elsewhere. Each stage saves a database under build/LEVEL/.
 
 ## Release
 
-Release 1.0.1 is commit ec484cc. Its release build ran on a fresh clone of that commit, with build/ a new
+Release 1.0.1 is commit ff50e4a. Its release build ran on a fresh clone of that commit, with build/ a new
 link to an empty folder and an empty HOME:
 
 ```sh
-make signoff SIGNOFF_ARGS=--release    # 01:40:48 to 06:37:48 UTC, exit 0, 4 h 57.0 min
+make signoff SIGNOFF_ARGS=--release    # 07:14:14 to 11:08:38 UTC, exit 0, 3 h 54.4 min
 ```
 
 It gave SIGNOFF PASS sge_tile (28 passed) and SIGNOFF PASS sge_top (30 passed) under the release bars, with
-the record check comparing both levels with runs/signoff.csv, and every own check passed.
-runs/release_1.0.1.rst gives the figures, the step times and the reasons for every change from 1.0. The first
-build of 1.0.1 was of commit 61c97aa, which ran the detailed router on 8 and 12 threads in place of 15. It
-gave the same layout (equal DEF, netlists and SPEF at both levels) and the same verdicts; from its step times
-a clean make of it was estimated at about 5 h 2 min.
+the record check comparing both levels with runs/signoff.csv, and every own check passed. The top's row of
+runs/signoff.csv was then renewed on the same build with `--record`. runs/release_1.0.1.rst gives the
+figures, the step times and the reasons for every change from 1.0. The earlier build of 1.0.1, of commit
+ec484cc, ran the top's ECO in five passes and took 4 h 57.0 min; the first, of commit 61c97aa, ran the
+detailed router on fewer threads and gave the same layout as ec484cc. The figures in this README, in
+runs/release_1.0.1.rst and in the integration notes come from the release build of ff50e4a unless they name
+another build.
 
 The hand-off is build/handoff of the release build (`make handoff`). Its Liberty views time as the netlists do
 at setup and hold at SS and FF, within 0.9 ps. The views of release 1.0 read the top's ports up to 41.3 ps better
