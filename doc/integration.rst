@@ -7,7 +7,7 @@ engine: twelve sge_tile blocks in three rows of four, eight fakeram_256x64 SRAMs
 own logic in the strips and channels. It takes core_clk (1.0 GHz) and pclk (200 MHz, asynchronous to core_clk),
 receives its supply at bump pads on its own M9 mesh, and has signal pins on all four edges. The ports and
 registers are specified in the Manaslu-SGE interface specification, and the function and pipeline in the
-Manaslu-SGE specification. Every figure below comes from the release build of release 1.0.1, commit ff50e4a (see
+Manaslu-SGE specification. Every figure below comes from the release build of release 1.0.1, commit 489a841 (see
 Sources of the figures).
 
 
@@ -784,14 +784,15 @@ those of the Manaslu-SGE README.
 Sources of the figures
 ======================
 
-The figures come from the release build of release 1.0.1: a fresh clone of commit ff50e4a with an empty build
-folder, on which both levels passed sign-off under the release bars (the Manaslu-SGE run record Release
-1.0.1). Its top differs from that of the earlier build of commit ec484cc in its last stage, the ECO, and the
-tile is the same. Most clock and port figures moved by less than 2.5 ps. The latest register behind
-wfill_valid now arrives at 439.1 ps at SS, where it arrived at 469.6 ps, and in this build the ECO's skew pass
-moved u_loader.sram_ce[3]_reg, which wfill_valid reaches, onto an earlier clock net (build/sge_top/eco_skew.log).
-The hold slack at SS of act_valid and act_data went from 31.5 to 24.9 ps. Neither change was traced further.
-The build folder's paths are written build/ below.
+The figures come from the release build of release 1.0.1: a fresh clone of commit 489a841 with an empty build
+folder, on which both levels passed sign-off under the release bars (the Manaslu-SGE run record Release 1.0.1).
+Its layout is that of the build of commit ff50e4a, which has the same design and flow files, and
+scripts/integration_figures.sh gave the same figures on both builds. Their top differs from that of the earlier
+build of commit ec484cc in its last stage, the ECO, and the tile is the same. Most clock and port figures moved
+by less than 2.5 ps. The latest register behind wfill_valid now arrives at 439.1 ps at SS, where it arrived at
+469.6 ps, and in this build the ECO's skew pass moved u_loader.sram_ce[3]_reg, which wfill_valid reaches, onto
+an earlier clock net (build/sge_top/eco_skew.log). The hold slack at SS of act_valid and act_data went from
+31.5 to 24.9 ps. Neither change was traced further. The build folder's paths are written build/ below.
 
 - The outline, macros, pins, clock arrivals and port slacks are written by scripts/integration_figures.sh to
   build/integration/figures.txt. The outline, macros and pins come from build/sge_top/final.odb and the abstract

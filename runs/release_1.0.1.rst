@@ -6,7 +6,8 @@ the top's ports better than the top's own netlist: input setup at SS up to 41.3 
 24.5 ps and output hold at FF up to 21.3 ps (top_views.rst). One table a corner also read hold at SS and
 setup at FF through the tile's views 5 to 10 ps too well. An SoC that timed four engines through those
 views would have accepted paths that fail. Release 1.0.1 corrects the views and checks them at both checks
-of both corners. The RTL is unchanged (frozen at f509320).
+of both corners. Its commit is 489a841, whose design and flow files are those of ff50e4a. The RTL is
+unchanged (frozen at f509320).
 
 Changes from release 1.0
 ------------------------
@@ -49,44 +50,43 @@ Changes from release 1.0
 Build
 -----
 
-The release build ran on a fresh clone of commit ff50e4a, in a checkout of its own, with build/ a new link
+The release build ran on a fresh clone of commit 489a841, in a checkout of its own, with build/ a new link
 to an empty folder and an empty HOME. One make ran on it, ``make signoff SIGNOFF_ARGS=--release``, from
-07:14:14 UTC to 11:08:38 on 2026-12-27, exit 0, 3 h 54.4 min in all (Release run, below). A CI run
-(``bash .ci/run``) of the same commit went beside it for its first 8 minutes at the lowest priority.
+12:05:54 UTC to 15:55:33 on 2026-12-27, exit 0, 3 h 49.6 min in all (Release run, below), with nothing else
+running on the machine but short reads of finished files.
 
-Commit ff50e4a differs from ec484cc, the earlier build of release 1.0.1 (below), only in the top's ECO, which
-now has three passes where it had five. The tile and the top up to its clock pass are the same in both
-builds: the tile's route and ECO SPEF, its final.def and final.v, and the top's route and clock pass SPEF equal
-those of the build of ec484cc (the date line aside; the GDS files differ in their bytes and were not compared
-shape by shape). The skew pass now starts from the clock pass's route, where it started from the detour
-pass's, and the slew pass follows it.
+Commit 489a841 changes none of the design, constraint or flow files of ff50e4a. It holds the run records of
+the build of ff50e4a (below) and the top's row of runs/signoff.csv that a record run on that build wrote
+(Record, below). The release run's record check therefore compared this build with the record of its own
+layout, renewed before the run, and passed (18 of 18 items at the tile, 19 of 19 at the top). The layout is
+that of the build of ff50e4a: a comparison of the two build folders found equal the SPEF of every routed stage
+of both levels (route, ECO and each ECO pass of the top; the date line aside) and both levels' final.def and
+final.v. The GDS files differ in their bytes and were not compared shape by shape. Every figure of both
+sign-off reports is equal but the seconds of the RTL simulation, and so are the flat timing table, both view
+checks' reports, the power ratios and the integration figures (scripts/integration_figures.sh, all but the
+files' dates).
 
 Wall times of the make, from build/step_times.log (minutes)::
 
-   sge_tile   synthesis and floorplan 0.6, placement 2.4, scan 0.5, clock tree 3.3, global route 3.0
-   sge_tile   detailed route 9.9, ECO 10.7, GDS 0.4, views at three corners 2.7, scan shift 4.7
-   sge_tile   sign-off 23.7 (beside the top's build)
-   sge_top    synthesis and floorplan 0.7, placement 3.6, scan 0.5, clock tree 1.5, global route 1.3
-   sge_top    detailed route 43.6 (beside the tile's sign-off for its first 16 minutes)
-   sge_top    ECO 96.6: clock pass 29.8, skew pass 35.2, slew pass 31.2 (edit and route each)
-   sge_top    GDS 0.7
-   to the top's GDS: 3 h 1.8 min
-   after the GDS, the top's sign-off, scan shift and own checks side by side: 52.6
-   the whole make: 3 h 54.4 min
+   sge_tile   synthesis and floorplan 0.6, placement 2.2, scan 0.5, clock tree 2.9, global route 2.8
+   sge_tile   detailed route 10.8, ECO 12.0, GDS 0.5, views at three corners 3.4, scan shift 4.9
+   sge_tile   sign-off 27.0 (beside the top's build)
+   sge_top    synthesis and floorplan 0.8, placement 3.8, scan 0.7, clock tree 1.7, global route 1.7
+   sge_top    detailed route 52.1 (beside the tile's sign-off for its first 18 minutes)
+   sge_top    ECO 95.2: clock pass 34.9, skew pass 35.2, slew pass 24.8 (edit and route each)
+   sge_top    GDS 0.5
+   to the top's GDS: 3 h 12.0 min
+   after the GDS, the top's sign-off, scan shift and own checks side by side: 37.7
+   the whole make: 3 h 49.6 min
 
-The top's ECO took 96.6 minutes where ec484cc's five passes took 163.6, and the make ended 65.6 minutes inside
-five hours where that of ec484cc ended 3.0 minutes inside. Each pass still routes the whole top again in
-detail (29.1 to 30.3 minutes a pass in the routing session, eco_PASS_route.log).
-
-The top's record in runs/signoff.csv was that of the layout of ec484cc when the release run ran, and the
-release run's record check compared this build's figures with it and passed (all 19 items within 2%: setup
-+48.9 against +49.9 ps, hold +6.1 against +5.9 ps, 247.31 against 247.30 mW, 652,220 against 652,065 um of
-wire). The row was then renewed on the same build by ``signoff run signoff/sge_top.toml -j 8 --record``
-(Record, below), after the release run and not before it: a record run of the top takes about 50 minutes, and
-a release run after it would have taken four hours more. The tile's row is unchanged, as is the tile's layout.
+The make ended 70.4 minutes inside five hours. Against the build of ff50e4a, the top's detailed route took
+8.5 minutes more and the steps after the GDS 14.9 minutes less (the flat timing runs 407 to 472 s each, against
+522 to 636 s, and the scan shift simulations 2.3 to 34.1 minutes, against 3.3 to 48.3). The causes were not
+traced: the two builds ran the same commands on the same thread counts, and that of ff50e4a had a CI run
+beside it for its first 8 minutes.
 
 Stage figures of the top, setup and hold at the corner named, in the flow's two-corner session, from each
-stage's log::
+stage's log (the same lines, byte for byte, in both builds)::
 
    grt slow: worst setup 24.8 ps, tns 0.0 ps, worst hold 11.9 ps
    route slow: worst setup 77.7 ps, tns 0.0 ps, worst hold -11.5 ps
@@ -109,13 +109,52 @@ The slew pass found the same two nets as the build of ec484cc, by both tests::
    [INFO FLW-0062] guides of 2 nets replaced by the box around their pins on M1, M2, M3, M4, M5, M6, M7
    [INFO FLW-0063] largest input slew after the slew pass 296.3 ps (place13062/A)
 
-Before the release run the slew pass's edit ran once on the skew database of the build of ec484cc, with the
-new test for nets far out of their way. It listed the same two nets, wrote the same boxes and inserted the
-same 11 hold buffers as that build's slew pass. The skew pass's edit ran once on that build's clock database
-and moved the same three registers and inserted the same 280 hold buffers as this build's skew pass.
+Before the build of ff50e4a, the slew pass's edit ran once on the skew database of the build of ec484cc,
+with the new test for nets far out of their way. It listed the same two nets, wrote the same boxes and
+inserted the same 11 hold buffers as that build's slew pass. The skew pass's edit ran once on that build's
+clock database and moved the same three registers and inserted the same 280 hold buffers as the skew pass of
+the build of ff50e4a.
 
-Earlier build, of ec484cc
+Earlier build, of ff50e4a
 ~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build of ff50e4a ran the same way on a fresh clone of that commit, from 07:14:14 to 11:08:38 UTC on
+2026-12-27, exit 0, 3 h 54.4 min, with SIGNOFF PASS at both levels (28 and 30 passed) and every own check
+passing, with the figures of this file. A CI run (``bash .ci/run``) of the same commit went beside it for its
+first 8 minutes at the lowest priority.
+
+Commit ff50e4a differs from ec484cc, the build before it (below), only in the top's ECO, which
+now has three passes where it had five. The tile and the top up to its clock pass are the same in both
+builds: the tile's route and ECO SPEF, its final.def and final.v, and the top's route and clock pass SPEF equal
+those of the build of ec484cc (the date line aside; the GDS files differ in their bytes and were not compared
+shape by shape). The skew pass now starts from the clock pass's route, where it started from the detour
+pass's, and the slew pass follows it.
+
+Wall times of the make, from build/step_times.log (minutes)::
+
+   sge_tile   synthesis and floorplan 0.6, placement 2.4, scan 0.5, clock tree 3.3, global route 3.0
+   sge_tile   detailed route 9.9, ECO 10.7, GDS 0.4, views at three corners 2.7, scan shift 4.7
+   sge_tile   sign-off 23.7 (beside the top's build)
+   sge_top    synthesis and floorplan 0.7, placement 3.6, scan 0.5, clock tree 1.5, global route 1.3
+   sge_top    detailed route 43.6 (beside the tile's sign-off for its first 16 minutes)
+   sge_top    ECO 96.6: clock pass 29.8, skew pass 35.2, slew pass 31.2 (edit and route each)
+   sge_top    GDS 0.7
+   to the top's GDS: 3 h 1.8 min
+   after the GDS, the top's sign-off, scan shift and own checks side by side: 52.6
+   the whole make: 3 h 54.4 min
+
+Its top's ECO took 96.6 minutes where ec484cc's five passes took 163.6, and the make ended 65.6 minutes inside
+five hours where that of ec484cc ended 3.0 minutes inside. Each pass still routes the whole top again in
+detail (29.1 to 30.3 minutes a pass in the routing session, eco_PASS_route.log).
+
+The top's record in runs/signoff.csv was that of the layout of ec484cc when this build's release run ran, and
+its record check compared the build's figures with it and passed (all 19 items within 2%: setup +48.9
+against +49.9 ps, hold +6.1 against +5.9 ps, 247.31 against 247.30 mW, 652,220 against 652,065 um of wire). The
+row was then renewed on the same build (Record, below), so that the release run of 489a841 compared its build
+with the record of its own layout.
+
+Build of ec484cc
+~~~~~~~~~~~~~~~~
 
 The build of ec484cc, with the five-pass ECO, ran the same way from 01:40:48 to 06:37:48 UTC on 2026-12-27,
 exit 0, 4 h 57.0 min, with SIGNOFF PASS at both levels (28 and 30 passed) and every own check passing. Its
@@ -266,9 +305,10 @@ of eight (top_views.rst), and its check-handoff passed (every class within -1.4 
 and setup at FF were not compared through 1.0's views, and no build of 1.0 was at hand to do so; only flat
 timing read them (+15.9 ps and +225.4 ps).
 
-The 1.0.1 columns below are from the release run of ff50e4a (build/top_view_check/report.txt and
-build/handoff_check/report.txt). The build of ec484cc gave the same check-top-view columns but for setup at SS
-of the pclk inputs (+0.0 there); its check-handoff table stands in this file at commit 708178f.
+The 1.0.1 columns below are from the release run of 489a841 (build/top_view_check/report.txt and
+build/handoff_check/report.txt); the build of ff50e4a gave the same reports but for their seconds. The
+build of ec484cc gave the same check-top-view columns but for setup at SS of the pclk inputs (+0.0 there); its
+check-handoff table stands in this file at commit 708178f.
 
 check-top-view, the top's views less its netlist (ps, the largest difference of each class, positive where
 the view reads a port better, failing above +2.0):
@@ -342,24 +382,25 @@ the views do not model, and that row is not bounded.
 Release run
 -----------
 
-``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of ff50e4a, from 07:14:14 to 11:08:38 UTC, exit 0
-after 14,064 s (3 h 54.4 min)::
+``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of 489a841, from 12:05:54 to 15:55:33 UTC, exit 0
+after 13,779 s (3 h 49.6 min)::
 
    SIGNOFF PASS sge_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS sge_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The own checks in the same make, with their outputs::
+The record check among them passed 18 of 18 items at the tile and 19 of 19 at the top, against the rows of
+runs/signoff.csv at 489a841. The own checks in the same make, with their outputs::
 
    scripts/flat_timing.sh (two runs side by side)
    mode   corner check   worst ps      tns ps top>tile ps tile>top ps tile>tile ps  in tile ps  slews  seconds
-   func   slow  setup       11.8         0.0       220.5       383.7        471.2        11.8      0      593
-   func   fast  hold         6.1         0.0        18.2        15.0         83.5         6.5      0      582
-   shift  slow  setup      474.8         0.0      9220.5      9383.7       9471.2      9011.8      0      636
-   shift  fast  hold         6.1         0.0        18.2        15.0         83.5         6.5      0      615
-   func   slow  hold         7.8         0.0        15.3        67.5        176.3        27.8      0      589
-   func   fast  setup      207.3         0.0       552.6       657.6        705.7       426.0      0      633
-   shift  slow  hold         7.8         0.0        15.3        67.5        176.3        27.8      0      538
-   shift  fast  setup      715.5         0.0      9552.6      9657.6       9705.7      9426.0      0      522
+   func   slow  setup       11.8         0.0       220.5       383.7        471.2        11.8      0      407
+   func   fast  hold         6.1         0.0        18.2        15.0         83.5         6.5      0      411
+   shift  slow  setup      474.8         0.0      9220.5      9383.7       9471.2      9011.8      0      418
+   shift  fast  hold         6.1         0.0        18.2        15.0         83.5         6.5      0      428
+   func   slow  hold         7.8         0.0        15.3        67.5        176.3        27.8      0      444
+   func   fast  setup      207.3         0.0       552.6       657.6        705.7       426.0      0      472
+   shift  slow  hold         7.8         0.0        15.3        67.5        176.3        27.8      0      426
+   shift  fast  setup      715.5         0.0      9552.6      9657.6       9705.7      9426.0      0      416
 
    scripts/check_handoff.sh          PASS: hand-off views of sge_tile sge_top agree (table under View checks)
    scripts/check_top_view.sh         PASS: the view of sge_top reads no port more than 2.0 ps better than its netlist
@@ -373,39 +414,45 @@ The own checks in the same make, with their outputs::
    scripts/scan_shift.sh sge_top     PASS: all 9 chains of sge_top shift, one run each
 
 The two view checks give the tables under View checks, class by class. scripts/integration_figures.sh on the
-release build gave the figures that the integration notes quote.
+release build gave the figures that the integration notes quote, the same as on the build of ff50e4a.
 
-Wall times after the top's GDS, from build/step_times.log (minutes), four steps side by side from 10:16:04::
+Wall times after the top's GDS, from build/step_times.log (minutes), four steps side by side from 15:17:53::
 
-   signoff-top 52.6, the last step to end
-   scan-shift-top 49.1 (9 simulations side by side, 3.3 to 48.3 min each)
-   the top's views at three corners 9.7, then power-ratios 17.7, check-floorplan-final 0.6, check-slvt 0.2,
-   check-cases 2.4, check-top-view 0.9
-   flat-timing 39.6, then check-handoff 1.7, then check-view-cases 3.7
-   after the top's GDS: 52.6; the whole make: 3 h 54.4 min
+   signoff-top 37.7, the last step to end
+   scan-shift-top 34.6 (9 simulations side by side, 2.3 to 34.1 min each)
+   the top's views at three corners 6.7, then power-ratios 11.9, check-floorplan-final 0.5, check-slvt 0.1,
+   check-cases 1.8, check-top-view 0.7
+   flat-timing 28.9, then check-handoff 1.2, then check-view-cases 2.6
+   after the top's GDS: 37.7; the whole make: 3 h 49.6 min
 
-As in the build of ec484cc, the steps after the GDS ran beside each other on more threads than the machine
-has (the sign-off on 8 jobs, 9 simulations, flat timing on 2 runs of 4 threads).
+The build of ff50e4a took 52.6 minutes after its GDS, with the same steps: signoff-top 52.6, scan-shift-top
+49.1 (3.3 to 48.3 min a simulation) and flat-timing 39.6. As in the earlier builds, the steps after the GDS
+ran beside each other on more threads than the machine has (the sign-off on 8 jobs, 9 simulations, flat
+timing on 2 runs of 4 threads).
 
 Record
 ------
 
-After the release run, ``signoff run signoff/sge_top.toml -j 8 --record --out`` (a folder of its own) on the
-same build, from 11:08:59 to 11:49:10 UTC (2,411 s), wrote the top's row of runs/signoff.csv::
+The top's row of runs/signoff.csv at 489a841 was written on the build of ff50e4a, after that build's release
+run, by ``signoff run signoff/sge_top.toml -j 8 --record --out`` (a folder of its own), from 11:08:59 to
+11:49:10 UTC (2,411 s)::
 
    SIGNOFF PASS sge_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its figures equal those of the release run's report: setup 0.048889 ns, hold 0.006119 ns, 247.312 mW,
-2,167.62 um2 of cells and 652,220 um of wire, the rest of the row unchanged. The release run's record check
-had compared the same figures with the earlier row and passed.
+Its figures equal those of that build's release report: setup 0.048889 ns, hold 0.006119 ns, 247.312 mW,
+2,167.62 um2 of cells and 652,220 um of wire, the rest of the row unchanged. The tile's row is unchanged, as
+is the tile's layout since the build of 61c97aa. The release run of 489a841, on the same layout, compared its
+figures with these rows and passed; its report's figures equal them.
 
 Left alone
 ----------
 
-- The length of a clean ``make signoff``: 3 h 54.4 min on this machine, 65.6 minutes inside five hours. Each
-  of the top's three ECO passes still routes the whole top again in detail (about 30 minutes a pass), though
-  no pass edits more than about 300 cells, and 15 threads gain little over 12 there.
-- The top's record was renewed after the release run, on the same build, not before it (Build, above).
+- The length of a clean ``make signoff``: 3 h 49.6 min on this machine in the release run, 70.4 minutes inside
+  five hours (3 h 54.4 min in the build of ff50e4a). Each of the top's three ECO passes still routes the whole
+  top again in detail (25 to 35 minutes a pass), though no pass edits more than about 300 cells, and 15
+  threads gain little over 12 there.
+- The top's detailed route took 52.1 minutes in the release run and 43.6 in the build of ff50e4a, and the steps
+  after the GDS 37.7 and 52.6 minutes, on the same commands and thread counts. The causes were not traced.
 - The new classes of both view checks (hold at SS and setup at FF) were never run on release 1.0's views.
 - Top port skew rose from 35.2 to 42.7 ps against release 1.0 (within the 50 ps limit); the farthest register,
   u_output.fault_flag[8]_reg, was not traced.

@@ -349,7 +349,7 @@ figures come from the stage's own log. Area is standard-cell area without the ti
      - router 0, deck 0
      - 2,168
      - release_1.0.1.rst
-   * - tile, release 1.0.1 release build (ff50e4a)
+   * - tile, release 1.0.1 build of ff50e4a
      - sign-off --release (PASS)
      - +11.8
      - 0
@@ -358,7 +358,25 @@ figures come from the stage's own log. Area is standard-cell area without the ti
      - router 0, deck 0
      - 4,150
      - release_1.0.1.rst
-   * - top, release 1.0.1 release build (ff50e4a), ECO in three passes
+   * - top, release 1.0.1 build of ff50e4a, ECO in three passes
+     - sign-off --release (PASS)
+     - +48.9
+     - 0
+     - +6.1
+     - --
+     - router 0, deck 0
+     - 2,168
+     - release_1.0.1.rst
+   * - tile, release 1.0.1 release build (489a841), the layout of ff50e4a
+     - sign-off --release (PASS)
+     - +11.8
+     - 0
+     - +6.5
+     - --
+     - router 0, deck 0
+     - 4,150
+     - release_1.0.1.rst
+   * - top, release 1.0.1 release build (489a841), the layout of ff50e4a
      - sign-off --release (PASS)
      - +48.9
      - 0

@@ -21,19 +21,20 @@ and output hold at FF up to 21.3 ps better (runs/top_views.rst). One table per c
 setup at FF read 5 to 10 ps too well through the tile's views. An SoC that times the block through those views
 could accept paths that fail, so release 1.0's hand-off should not be used.
 
-Release 1.0.1 is commit ff50e4a (runs/release_1.0.1.rst), and it corrects the views. Every view carries an
+Release 1.0.1 is commit 489a841 (runs/release_1.0.1.rst), and it corrects the views. Every view carries an
 early and a late clock-to-output arc, each port's first or last cell stands at its pin, and both view checks
 pass at setup and hold at SS and FF within 0.9 ps. Its release run, `make signoff SIGNOFF_ARGS=--release` on a
-fresh clone of ff50e4a with a new empty build folder and an empty HOME, ended with exit 0 after 3 h 54.4 min and
+fresh clone of 489a841 with a new empty build folder and an empty HOME, ended with exit 0 after 3 h 49.6 min and
 gave SIGNOFF PASS at both levels under the release bars (28 and 30 passed, the lock comparison among them),
 and every own check of `make signoff` passed. signoff/pending is empty. The table gives the figures of that
-run. The earlier build of 1.0.1, of commit ec484cc, passed the same way in 4 h 57.0 min; ff50e4a differs from
-it only in the top's ECO, which has three passes in place of five. The RTL is frozen at commit f509320.
+run. Commit 489a841 has the design and flow files of ff50e4a, whose build gave the same layout and figures in
+3 h 54.4 min and renewed the top's record in runs/signoff.csv, so the release run compared its build with the
+record of its own layout. The RTL is frozen at commit f509320.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1.0 ns | setup +11.8 ps (SS), hold +6.5 ps (FF), SIGNOFF PASS with `--record` | tile sign-off |
-| Core clock, top | 1.0 ns | setup +48.9 ps (SS, act_valid to u_loader.addr[10]_reg), hold +7.8 ps (SS) and +6.1 ps (FF), SIGNOFF PASS with `--record` | top sign-off |
+| Core clock, tile | 1.0 ns | setup +11.8 ps (SS), hold +6.5 ps (FF), SIGNOFF PASS with `--release` | tile sign-off |
+| Core clock, top | 1.0 ns | setup +48.9 ps (SS, act_valid to u_loader.addr[10]_reg), hold +7.8 ps (SS) and +6.1 ps (FF), SIGNOFF PASS with `--release` | top sign-off |
 | Flat timing, both levels | 0 | setup +11.8 ps (SS), hold +6.1 ps (FF), hold +7.8 ps (SS), setup +207.3 ps (FF), 0 pins over their slew limit | flat-timing |
 | Tile views against flat timing | at most 2 ps better | every class at setup and hold at SS and FF at most +0.9 ps (setup at FF, tile to tile) | check-handoff |
 | Top views against the top's netlist | at most 2 ps better | every class at setup and hold at SS and FF within -0.2 to +0.1 ps | check-top-view |
@@ -80,12 +81,10 @@ The sign-off command reports these checks as not applicable, with these reasons 
 
 signoff/pending is empty.
 
-- A clean `make signoff` took 3 h 54.4 min in the release run, 65.6 minutes inside five hours on this
-  machine. The top's ECO took 96.6 minutes of it: each of its three passes routes the whole top again in
-  detail (about 30 minutes a pass), though no pass edits more than about 300 cells.
-- The top's row of runs/signoff.csv was renewed by a record run on the release build after the release run,
-  not before it (runs/release_1.0.1.rst, Build). The release run's record check compared its figures with the
-  row of the layout of ec484cc and passed, every figure within 2%.
+- A clean `make signoff` took 3 h 49.6 min in the release run, 70.4 minutes inside five hours on this
+  machine (3 h 54.4 min in the build of ff50e4a). The top's ECO took 95.2 minutes of it: each of its three
+  passes routes the whole top again in detail (25 to 35 minutes a pass), though no pass edits more than about
+  300 cells.
 - Flat hold of the top is +6.1 ps at FF and +7.8 ps at SS. Flat setup at SS is +11.8 ps, inside a tile.
 - The top's static drop on VSS is 1.95 % against 2.0 %, with 0.3 mV to spare, for the assumed bump pattern.
 - Port skew of the top is 42.7 ps against 50 ps, at u_output.fault_flag[8]_reg, 42.7 ps before the
@@ -155,20 +154,22 @@ a link to a folder elsewhere. Each stage saves a database under build/LEVEL/.
 
 ## Release
 
-Release 1.0.1 is commit ff50e4a. Its release build ran on a fresh clone of that commit, with build/ a new
+Release 1.0.1 is commit 489a841. Its release build ran on a fresh clone of that commit, with build/ a new
 link to an empty folder and an empty HOME:
 
 ```sh
-make signoff SIGNOFF_ARGS=--release    # 07:14:14 to 11:08:38 UTC, exit 0, 3 h 54.4 min
+make signoff SIGNOFF_ARGS=--release    # 2026-12-27, 12:05:54 to 15:55:33 UTC, exit 0, 3 h 49.6 min
 ```
 
 It gave SIGNOFF PASS sge_tile (28 passed) and SIGNOFF PASS sge_top (30 passed) under the release bars, with
-the record check comparing both levels with runs/signoff.csv, and every own check passed. The top's row of
-runs/signoff.csv was then renewed on the same build with `--record`. runs/release_1.0.1.rst gives the
-figures, the step times and the reasons for every change from 1.0. The earlier build of 1.0.1, of commit
-ec484cc, ran the top's ECO in five passes and took 4 h 57.0 min; the first, of commit 61c97aa, ran the
+the record check comparing both levels with runs/signoff.csv (18 of 18 and 19 of 19 items), and every own
+check passed. runs/release_1.0.1.rst gives the figures, the step times and the reasons for every change from
+1.0. Commit 489a841 changes no design, constraint or flow file of ff50e4a; it adds the records of the build of
+ff50e4a, which gave the same layout (equal DEF, netlists and SPEF at both levels) in 3 h 54.4 min, and the
+top's row of runs/signoff.csv that a record run on that build wrote before the release run. The build of
+ec484cc ran the top's ECO in five passes and took 4 h 57.0 min; the first, of commit 61c97aa, ran the
 detailed router on fewer threads and gave the same layout as ec484cc. The figures in this README, in
-runs/release_1.0.1.rst and in the integration notes come from the release build of ff50e4a unless they name
+runs/release_1.0.1.rst and in the integration notes come from the release build of 489a841 unless they name
 another build.
 
 The hand-off is build/handoff of the release build (`make handoff`). Its Liberty views time as the netlists do
