@@ -116,7 +116,7 @@ ci-tile-place: sge_tile-check
 ci-tile-early: $(BUILD)/sge_tile/place.odb
 	signoff run signoff/sge_tile.toml --early $< --out $(BUILD)/signoff_early_tile
 
--include flow/sge_top.mk
+-include flow/sge_top.mk flow/sge_top_eco1.mk
 include flow/ci.mk
 include flow/signoff.mk
 -include flow/checks.mk flow/power.mk flow/faults.mk flow/formal.mk

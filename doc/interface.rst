@@ -276,8 +276,11 @@ Registers
 =========
 
 Registers are 32 bits wide and word aligned. Bits outside the fields read as zero and are ignored on writes.
-Offsets 0x028 to 0xFFC are unmapped. The pclk-domain registers are CTRL, TILE_EN, SET_FIRST, SET_LAST,
-ROWS_PER_SET and ID, and the core-domain registers are STATUS, FILL_PTR, FAULT_STATUS and FAULT_MASK.
+Offsets 0x02C to 0xFFC are unmapped. The pclk-domain registers are CTRL, TILE_EN, SET_FIRST, SET_LAST,
+ROWS_PER_SET and ID, and the core-domain registers are STATUS, FILL_PTR, FAULT_STATUS, FAULT_MASK and
+FIRST_FAULT. FIRST_FAULT (0x028) is added by release 1.1. In release 1.0.1 offset 0x028 is unmapped, so software
+can tell the two releases apart by a read of it, which completes with pslverr on release 1.0.1. ID is the same
+in both releases.
 
 CTRL (0x000)
 ------------
@@ -463,6 +466,94 @@ FAULT_MASK (0x020)
      - Bit t lets FAULT_STATUS bit t raise irq.
 
 irq is the registered OR of FAULT_STATUS AND FAULT_MASK, one core edge after either changes.
+
+FIRST_FAULT (0x028)
+-------------------
+
+FIRST_FAULT records the first fault since it was last cleared, so that software knows which weight set to reload
+and retest. It is added by release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 10 58
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - 0
+     - VALID
+     - RW1C
+     - 0
+     - A fault has been recorded since VALID was last cleared. Writing 1 clears VALID and OVERFLOW. Writing 0
+       leaves the register as it is.
+   * - 1
+     - MULTIPLE
+     - RO
+     - 0
+     - More than one counted flag was high for the recorded slice.
+   * - 2
+     - OVERFLOW
+     - RO
+     - 0
+     - A counted flag was high at a later edge while VALID was 1.
+   * - 7:4
+     - TILE
+     - RO
+     - 0
+     - Lowest tile number among the counted flags of the recorded slice.
+   * - 12:8
+     - SET
+     - RO
+     - 0
+     - Weight set of the recorded slice.
+   * - 16
+     - BANK
+     - RO
+     - 0
+     - Bank tag of the recorded slice.
+
+A flag counts at a core edge when fault_flag[t] is 1 before that edge and FAULT_MASK bit t is set, so a tile that
+software has masked cannot take the record over again. For a faulty slice accepted at edge n, the flags count at
+n + 9, the edge at which they set FAULT_STATUS. At an edge with at least one counted flag:
+
+- if VALID is 0, or a write of 1 to VALID is served at that edge, the record loads the slice. VALID is set,
+  OVERFLOW is cleared, MULTIPLE tells whether two or more flags counted, and TILE, SET and BANK are written,
+- otherwise the record holds and OVERFLOW is set.
+
+A write of 1 to VALID at an edge without a counted flag clears VALID and OVERFLOW and leaves MULTIPLE, TILE, SET
+and BANK as they are. SET and BANK are the values that the slice carried at its acceptance edge (those that
+STATUS shows before edge n), so they do not depend on the run still being active or on later set changes. The
+table gives the outcome where two requests meet at one core edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - At the same core edge
+     - Outcome
+   * - Write of 1 to VALID and a counted flag
+     - The record loads the new slice, with OVERFLOW clear (a new fault wins over the clear, as in FAULT_STATUS).
+   * - Read of FIRST_FAULT and a counted flag
+     - The read returns the register as it stood before the edge. The record loads, or OVERFLOW is set, at that
+       edge, and the next read shows it.
+   * - FAULT_MASK write and a flag
+     - The mask as it stood before the edge decides whether the flag counts.
+   * - FAULT_STATUS write of 1 and a counted flag of the same tile
+     - FAULT_STATUS bit t stays set (set wins) and FIRST_FAULT takes the flag as usual. A FAULT_STATUS write never
+       changes FIRST_FAULT.
+   * - Core reset
+     - FIRST_FAULT is cleared, whatever else arrives. Slices in the pipeline are dropped with their flags.
+   * - presetn alone
+     - FIRST_FAULT is kept. An access outstanding at the reset is given up as for any core-domain register.
+   * - presetn and core reset together
+     - FIRST_FAULT is cleared, as for the core reset.
+   * - Run start or stop
+     - FIRST_FAULT is kept. Slices accepted before a stop still reach A2 and can be recorded.
+
+A read returns FIRST_FAULT as it stood before the core edge that serves the read, and a write of 1 to VALID
+takes effect at that edge. A read in the first core cycle after a core reset ends returns zero.
 
 ID (0x024)
 ----------

@@ -95,6 +95,34 @@ tile's psum_valid is high. They are forced to zero on the first edge after the c
 after each run start (S + 1), which makes a tile disabled in a run show zero lanes and a zero flag instead of values from an earlier run.
 
 
+First-fault record
+------------------
+
+Release 1.1 adds FIRST_FAULT (Manaslu-SGE interface specification, FIRST_FAULT), which names the tile, weight set
+and bank of the first counted fault. The flags reach the record at n + 9 through the A2 fault flag registers, but
+the tile does not carry the set number, so the top keeps a tag of its own for every slice in flight. The sequencer's
+set and bank at edge n are captured at n into tag stage 0, and the tag moves one stage per edge, stage k capturing
+at n + k. Stage 8 (at n + 8, beside the A2 flags) holds the tag of the slice whose flags fault_flag carries, and the
+record loads from it at n + 9.
+
+======  ==================  ==============================================
+Stage   Captures at         Clock gate enable (valid before that edge)
+======  ==================  ==============================================
+0       n                   slice accepted (act_valid and act_ready)
+1       n + 1               A0 valid
+2       n + 2               A1 valid
+3 to 8  n + 3 to n + 8      top valid delay line, positions 0 to 5
+======  ==================  ==============================================
+
+Each stage is a 6-bit data register (set and bank) on a clock gate of its own, opened by the valid bit of the stage
+before it, as for every other data register. No stage shares a gate with the A1 rows or the A2 lanes, because
+those gates follow TILE_EN and would keep a disabled tile's old tag. A stage holds its tag while no slice enters,
+and a tag is only read when a flag of the same slice is high, so the tag registers need no reset. The record itself
+is 13 flops on the ungated clock with a synchronous core reset: VALID, MULTIPLE, OVERFLOW, TILE (4), SET (5) and
+BANK. FIRST_FAULT at offset 0x028 crosses to the core by the request and acknowledge toggles like FAULT_STATUS,
+so the pclk-domain decode of offset 0x028 changes from an unmapped offset to a core-domain register, and no crossing
+is added.
+
 Weight memory
 =============
 
