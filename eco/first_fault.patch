@@ -1,3 +1,53 @@
+diff -ruN a/model/sge_model.py b/model/sge_model.py
+--- a/model/sge_model.py
++++ b/model/sge_model.py
+@@ -465,6 +465,46 @@
+     return hits
+ 
+ 
++# first-fault record
++
++# flags of a slice accepted at edge n are on the east pins after n + 8 and count at n + 9
++RECORD_DEPTH = DEPTH_OUT + 1
++
++
++@dataclass
++class FirstFault:
++    valid: int = 0
++    multiple: int = 0
++    overflow: int = 0
++    tile: int = 0
++    weight_set: int = 0
++    bank: int = 0
++
++    def read_value(self):
++        return (self.valid | self.multiple << 1 | self.overflow << 2 | self.tile << 4 | self.weight_set << 8
++                | self.bank << 16)
++
++    # one core edge: flags and mask as they stood before it, weight_set and bank those of the slice
++    # that the flags belong to, and clear for a write of 1 to VALID served at it
++    def step(self, flags, mask, clear=False, reset=False, weight_set=0, bank=0):
++        if reset:
++            self.valid = self.multiple = self.overflow = self.tile = self.weight_set = self.bank = 0
++            return
++        counted = flags & mask & ((1 << TILES) - 1)
++        if counted and (not self.valid or clear):
++            self.valid = 1
++            self.multiple = int(counted & (counted - 1) != 0)
++            self.overflow = 0
++            self.tile = (counted & -counted).bit_length() - 1
++            self.weight_set = weight_set & ((1 << SET_W) - 1)
++            self.bank = bank & 1
++        elif counted:
++            self.overflow = 1
++        elif clear:
++            self.valid = 0
++            self.overflow = 0
++
++
+ # package constants
+ 
+ def package_constants(path):
 diff -ruN a/rtl/sge_apb.sv b/rtl/sge_apb.sv
 --- a/rtl/sge_apb.sv
 +++ b/rtl/sge_apb.sv

@@ -7,4 +7,15 @@ fault-demo: $(addprefix fault-demo-,$(FAULT_LEVELS))
 $(addprefix fault-demo-,$(FAULT_LEVELS)): fault-demo-%:
 	BUILD=$(BUILD) scripts/fault_demo.sh $*
 
-.PHONY: fault-demo $(addprefix fault-demo-,$(FAULT_LEVELS))
+# The patched top's RTL, its synthesis and the ECO's final netlist, with every read of FIRST_FAULT
+# checked against the model. Each run is a list of plusargs joined by commas, and at least one of them
+# must read FIRST_FAULT with VALID set.
+ECO1_FAULT_LEVELS = eco1_rtl eco1_synth eco1_final
+ECO1_FAULT_RUNS ?= test=faults,seed=1 test=faults,seed=2
+
+fault-demo-eco1: $(addprefix fault-demo-,$(ECO1_FAULT_LEVELS))
+
+$(addprefix fault-demo-,$(ECO1_FAULT_LEVELS)): fault-demo-%: $(ECO1)/src/patched
+	BUILD=$(BUILD) FAULT_RUNS="$(ECO1_FAULT_RUNS)" scripts/fault_demo.sh $*
+
+.PHONY: fault-demo fault-demo-eco1 $(addprefix fault-demo-,$(FAULT_LEVELS) $(ECO1_FAULT_LEVELS))

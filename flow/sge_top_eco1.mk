@@ -22,4 +22,8 @@ sge_top_eco1-synth: $(ECO1)/synth.v
 # the bench, mutants and coverage of the patched top need its sources
 ci-bench-sge_top_eco1 ci-mutants-sge_top_eco1 ci-coverage-sge_top_eco1: $(ECO1)/src/patched
 
-.PHONY: sge_top_eco1-src sge_top_eco1-synth
+# four-state reset run on the patched RTL
+four-state-eco1: $(ECO1)/src/patched
+	scripts/four_state.sh designs/sge_top_eco1.json
+
+.PHONY: sge_top_eco1-src sge_top_eco1-synth four-state-eco1

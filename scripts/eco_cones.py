@@ -136,6 +136,10 @@ class Netlist:
 COMBINATIONAL = set()
 
 
+def new_name(prefix, name):
+    return prefix + re.sub(r"[^A-Za-z0-9]+", "_", name).strip("_")
+
+
 def identifier(text):
     return "n_" + re.sub(r"[^A-Za-z0-9_]", "_", text) + "_" + hashlib.sha1(text.encode()).hexdigest()[:8]
 
@@ -344,12 +348,12 @@ def main():
                 if name in released.cells:
                     ref = {"kind": "output", "cell": name, "pin": pin}
                 else:
-                    ref = {"kind": "new", "name": args.prefix + "net_" + net.lstrip("\\_").strip("_")}
+                    ref = {"kind": "new", "name": new_name(args.prefix + "net_", net)}
                     new_nets.add(ref["name"])
             else:
-                ref = {"kind": "new", "name": args.prefix + "net_" + net.lstrip("\\_").strip("_")}
+                ref = {"kind": "new", "name": new_name(args.prefix + "net_", net)}
                 new_nets.add(ref["name"])
-                cell = args.prefix + name.lstrip("\\_").strip("_")
+                cell = new_name(args.prefix, name)
                 if cell not in new_cells:
                     master, connections = patched.cells[name]
                     new_cells[cell] = {"master": master, "pins": {}}

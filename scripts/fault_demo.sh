@@ -13,18 +13,33 @@ fail() {
 }
 
 case $level in
-  rtl) netlists=() ;;
+  rtl | eco1_rtl) netlists=() ;;
   tile_synth | tile_final) netlists=("$build/sge_tile/${level#tile_}.v") ;;
   top_synth | top_final) netlists=("$build/sge_top/${level#top_}.v" "$build/sge_tile/${level#top_}.v") ;;
   stuck) netlists=("$build/sge_top/final.v" "$build/sge_tile/final.v") ;;
-  *) fail "level '$level': rtl, tile_synth, tile_final, top_synth, top_final or stuck" ;;
+  eco1_synth | eco1_final) netlists=("$build/sge_top_eco1/${level#eco1_}.v" "$build/sge_tile/${level#eco1_}.v") ;;
+  *) fail "level '$level': rtl, tile_synth, tile_final, top_synth, top_final, stuck, eco1_rtl, eco1_synth or eco1_final" ;;
+esac
+
+# The patched top's levels take their sources from its design description (ECO1_DESIGN) and run the
+# lists in FAULT_RUNS, one word a run with commas between its plusargs, with the monitor's record log on.
+case $level in
+  eco1_*)
+    description=${ECO1_DESIGN:-designs/sge_top_eco1.json}
+    read -r -a named_runs <<< "${FAULT_RUNS:-test=faults,seed=1 test=faults,seed=2}"
+    record=(+record_log)
+    ;;
+  *)
+    description=designs/sge_top.json
+    record=()
+    ;;
 esac
 
 for tool in verilator python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-for file in "${netlists[@]}" designs/sge_top.json tests/fault_demo/fault_monitor.sv tests/fault_demo/fault_cells.v \
+for file in "${netlists[@]}" "$description" tests/fault_demo/fault_monitor.sv tests/fault_demo/fault_cells.v \
     tests/fault_demo/fault_check.py tests/power/sge_power_cells.v tests/four_state/icg_latch.v scripts/power_netlist.py; do
   [ -f "$file" ] || fail "missing $file"
 done
@@ -32,14 +47,15 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # design and bench files from the design description
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("designs/sge_top.json"))["files"]))')
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("designs/sge_top.json"))["bench"]["files"]))')
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$description")
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$description")
+record_model=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["model"])' "$description")
 [ "$(basename "${rtl[0]}")" = sge_pkg.sv ] || fail "sge_pkg.sv is not the first design file"
-for file in "${rtl[@]}" "${bench[@]}"; do
+for file in "${rtl[@]}" "${bench[@]}" "$record_model"; do
   [ -f "$file" ] || fail "missing $file"
 done
 case $level in
-  rtl) design=("${rtl[@]}") ;;
+  rtl | eco1_rtl) design=("${rtl[@]}") ;;
   tile_*)
     printf '%s\n' "${rtl[@]}" | grep -qx rtl/sge_tile.sv || fail "designs/sge_top.json does not list rtl/sge_tile.sv"
     design=()
@@ -116,6 +132,10 @@ echo "$level build $((SECONDS - started)) s" > "$out/times.txt"
 run_limit=1800
 if [ "$level" = stuck ]; then
   runs=("+test=workload")
+elif [ "${#record[@]}" -gt 0 ]; then
+  runs=()
+  for run in "${named_runs[@]}"; do runs+=("+${run//,/ +}"); done
+  [ "${#runs[@]}" -gt 0 ] || fail "FAULT_RUNS names no run"
 else
   runs=("+test=faults +seed=1" "+test=faults +seed=2")
 fi
@@ -128,7 +148,7 @@ for run in "${runs[@]}"; do
   (
     begun=$SECONDS
     status=0
-    nice -n 10 timeout "$run_limit" "$out/obj/sge_tb" $run > "$log" 2>&1 || status=$?
+    nice -n 10 timeout "$run_limit" "$out/obj/sge_tb" $run "${record[@]}" > "$log" 2>&1 || status=$?
     echo "$status $((SECONDS - begun))" > "$log.status"
   ) &
 done
@@ -140,22 +160,39 @@ done
 cat "$out/times.txt"
 
 # verdicts
+valid_reads=0
 for run in "${runs[@]}"; do
   log=$out/$(name "$run").log
+  summary=$out/$(name "$run").summary
   read -r status seconds < "$log.status"
   [ "$status" -ne 124 ] || fail "$(name "$run") timed out after $run_limit s on $level, see $log"
+  checks=()
   if [ "$level" = stuck ]; then
-    check=(planted "$log" "$stuck_tile" "$stuck_bit" "$stuck_value")
+    checks=("planted $log $stuck_tile $stuck_bit $stuck_value")
   else
     [ "$status" -eq 0 ] || fail "$(name "$run") ended with status $status on $level, see $log"
     grep -qx 'BENCH PASS' "$log" || fail "$(name "$run") printed no BENCH PASS on $level, see $log"
     ! grep -q -e 'BENCH FAIL' -e '%Error' "$log" || fail "$(name "$run") failed on $level, see $log"
-    check=(faults "$log")
+    if [ "${#record[@]}" -eq 0 ] || [[ " $run " == *" +test=faults "* ]]; then
+      checks+=("faults $log")
+    fi
+    [ "${#record[@]}" -eq 0 ] || checks+=("record $log $record_model")
   fi
   echo "$level $(name "$run"):"
-  python3 tests/fault_demo/fault_check.py "${check[@]}" > "$out/$(name "$run").summary" \
-    || { cat "$out/$(name "$run").summary"; fail "$(name "$run") on $level, see $log"; }
-  cat "$out/$(name "$run").summary"
-  grep -E '^FAULTMON (apb|irq|run [0-9]+ start)' "$log" > "$out/$(name "$run").events" || true
+  : > "$summary"
+  for check in "${checks[@]}"; do
+    python3 tests/fault_demo/fault_check.py $check >> "$summary" \
+      || { cat "$summary"; fail "$(name "$run") on $level, see $log"; }
+  done
+  cat "$summary"
+  grep -E '^FAULTMON (apb|irq|run [0-9]+ start|access)' "$log" > "$out/$(name "$run").events" || true
+  if [ "${#record[@]}" -gt 0 ]; then
+    count=$(sed -n 's/^first_fault reads [0-9]* valid \([0-9]*\)$/\1/p' "$summary")
+    [ -n "$count" ] || fail "no count of FIRST_FAULT reads in $summary"
+    valid_reads=$((valid_reads + count))
+  fi
 done
+if [ "${#record[@]}" -gt 0 ] && [ "$valid_reads" -eq 0 ]; then
+  fail "no run on $level read FIRST_FAULT with VALID set, so the record was never compared"
+fi
 echo "PASS: $level, ${runs[*]}"

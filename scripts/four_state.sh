@@ -2,7 +2,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# a design description as the argument runs that design, with its own output folder
+description=${1:-}
 out=build/four_state
+[ -z "$description" ] || out=build/four_state_$(basename "$description" .json)
 mkdir -p "$out"
 
 fail() {
@@ -15,6 +18,9 @@ if [ -n "${SGE_RTL_FILES:-}" ]; then
   read -r -a listed <<< "$SGE_RTL_FILES"
 elif [ -n "${SGE_RTL_DIR:-}" ]; then
   listed=("$SGE_RTL_DIR"/*.sv)
+elif [ -n "$description" ]; then
+  [ -f "$description" ] || fail "missing $description"
+  mapfile -t listed < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$description")
 elif [ -f designs/sge_top.json ]; then
   mapfile -t listed < <(python3 -c '
 import json, sys

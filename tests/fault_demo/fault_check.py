@@ -1,5 +1,7 @@
-"""Fault flags of the reference model, and checks of the bench's output against them."""
+"""Fault flags and the first-fault record of the reference model, and checks of the bench's output against them."""
 import argparse
+import dataclasses
+import importlib.util
 import re
 import sys
 from pathlib import Path
@@ -16,6 +18,26 @@ from sge_model import (CHECKSUM_W, COLS, COLSUM_W, ENTRIES, LANES, PSUM_W, TILES
 CASES = ROOT / "tests" / "cases"
 PROD_W = 16
 FAULT_CASES = ("faults", "duplicates", "extremes")
+
+CTRL = 0x000
+SET_FIRST = 0x00C
+SET_LAST = 0x010
+ROWS_PER_SET = 0x014
+FAULT_MASK = 0x020
+FIRST_FAULT = 0x028
+MASK_RESET = 0xFFF
+
+# The core edge that serves an access is not seen at the ports. It comes after the pclk edge that
+# first sees the access phase, and the acknowledge then passes two synchronizer stages and the
+# registered pready, so it lies more than two pclk periods before the completing edge.
+RESPONSE_PS = 10000
+
+# The record takes its reset from the register behind the synchronizer, which holds it from the fifth
+# edge after the pin falls at the latest to the second after it rises at the earliest. The edges before
+# that range are modelled as running, because the reset clears what they change, and so are those
+# after it, at which no slice is in flight.
+RESET_DELAY = 4
+RELEASE_DELAY = 1
 
 
 def fail(text):
@@ -172,6 +194,206 @@ def check_planted(path, tile, index, value):
         print(line)
 
 
+def load_model(path):
+    spec = importlib.util.spec_from_file_location("sge_model_record", path)
+    if spec is None or not Path(path).is_file():
+        fail(f"missing model {path}")
+    model = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(model)
+    for name in ("FirstFault", "RECORD_DEPTH", "Config", "slice_set", "slice_bank"):
+        if not hasattr(model, name):
+            fail(f"the model {path} has no {name}")
+    return model
+
+
+@dataclasses.dataclass
+class Access:
+    write: bool
+    word: int
+    data: int
+    error: bool
+    begin: int
+    end: int
+
+
+def record_log(log):
+    if not monitor(log, "record log"):
+        fail("the monitor's record log is missing, run the bench with +record_log")
+    clock = monitor(log, r"core edge 1 at (\d+) ps period (\d+) ps")
+    if len(clock) != 1 or int(clock[0][1]) <= 0:
+        fail("the monitor's core clock line is missing")
+    first, period = map(int, clock[0])
+
+    def last_at(time):
+        return (time - first) // period + 1
+
+    def last_before(time):
+        return -((first - time) // period)
+
+    accepted = [int(edge) for edge in monitor(log, r"accept edge (\d+)")]
+    flags = {}
+    for edge, value in monitor(log, r"flags edge (\d+) ([0-9a-fxz]{3})"):
+        flags[int(edge)] = None if re.search("[xz]", value) else int(value, 16)
+    if len(flags) != len(monitor(log, r"flags edge .*")):
+        fail("a flags line of the monitor does not parse")
+    accesses = []
+    for kind, word, data, error, begin, end in monitor(
+            log, r"access (write|read ) ([0-9a-f]{3}) ([0-9a-fxz]{8}) ([01xz]) from (\d+) to (\d+) ps"):
+        if re.search("[xz]", data + error):
+            fail(f"an access to {word} at {end} ps completed with unknown data {data} or pslverr {error}")
+        accesses.append(Access(kind == "write", int(word, 16), int(data, 16), error == "1", int(begin), int(end)))
+    if len(accesses) != len(monitor(log, r"access .*")):
+        fail("an access line of the monitor does not parse")
+    resets = [(name, value == "1", int(time)) for name, value, time in
+              monitor(log, r"reset (core_rst_n|presetn) ([01xz]) at (\d+) ps")]
+    if len(resets) != len(monitor(log, r"reset .*")):
+        fail("a reset line of the monitor does not parse")
+
+    # core reset: the edges at which the logic is surely held, from the pin's fall to its rise
+    held = []
+    low = None
+    for name, high, time in resets:
+        if name != "core_rst_n":
+            continue
+        if not high and low is None:
+            low = time
+        elif high and low is not None:
+            held.append((last_at(low) + 1 + RESET_DELAY, last_before(time) + 1 + RELEASE_DELAY))
+            low = None
+    if low is not None or not held:
+        fail("no complete core reset in the monitor's lines")
+    if any(fall > rise for fall, rise in held):
+        fail(f"a core reset too short to hold the logic: {held}")
+    return last_at, last_before, accepted, flags, accesses, resets, held
+
+
+# Configuration is replayed from the accesses, and a start without pslverr begins a run whose slices
+# are those accepted after its access began. presetn returns the configuration to its reset values.
+def slice_tags(model, accesses, resets, accepted, last_at):
+    default = {SET_FIRST: 0, SET_LAST: 0, ROWS_PER_SET: 16}
+    registers = dict(default)
+    events = [(a.end, 0, a) for a in accesses] + [(time, 1, name) for name, high, time in resets
+                                                 if name == "presetn" and not high]
+    starts = []
+    for time, order, event in sorted(events, key=lambda e: (e[0], e[1])):
+        if order == 1:
+            registers = dict(default)
+        elif event.write and not event.error and event.word in registers:
+            registers[event.word] = event.data & (0x1F if event.word != ROWS_PER_SET else 0xFFFF)
+        elif event.write and not event.error and event.word == CTRL and event.data & 1:
+            config = model.Config(registers[SET_FIRST], registers[SET_LAST], registers[ROWS_PER_SET])
+            starts.append((last_at(event.begin), config))
+    tags = {}
+    run = -1
+    index = 0
+    for edge in accepted:
+        while run + 1 < len(starts) and starts[run + 1][0] < edge:
+            run += 1
+            index = 0
+        if run < 0:
+            fail(f"a slice was accepted at edge {edge} before any start")
+        config = starts[run][1]
+        tags[edge] = (model.slice_set(config, index), model.slice_bank(config, index))
+        index += 1
+    return tags, len(starts)
+
+
+def check_record(path, model_path):
+    model = load_model(model_path)
+    log = Path(path).read_text()
+    if not re.search(r"^BENCH PASS$", log, re.M) or "BENCH FAIL" in log:
+        fail("the bench did not pass")
+    last_at, last_before, accepted, flags, accesses, resets, held = record_log(log)
+    tags, runs = slice_tags(model, accesses, resets, accepted, last_at)
+    reset_edges = set()
+    for fall, rise in held:
+        reset_edges.update(range(fall, rise + 1))
+
+    # accesses that the record sees, each with the edges that can serve it
+    windows = []
+    for access in accesses:
+        if access.word == FAULT_MASK and access.write or access.word == FIRST_FAULT:
+            window = (last_at(access.begin) + 1, last_before(access.end - RESPONSE_PS))
+            if window[0] > window[1]:
+                fail(f"no core edge can serve the access to {access.word:03x} from {access.begin} to {access.end} ps")
+            windows.append((window, access))
+    start = held[0][1]
+    stop = max([edge + 1 for edge in flags] + [window[1] for window, access in windows] + [start])
+    earlier = [edge for edge in flags if edge <= start]
+    flag_value = flags[max(earlier)] if earlier else 0
+
+    # Each candidate is a state that the design can be in (record, mask, and whether the open write
+    # has been served), with the values that the open read can have returned. Every edge of a
+    # write's window is tried as its serving edge.
+    candidates = {dataclasses.astuple(model.FirstFault()) + (MASK_RESET, False): set()}
+    current = 0
+    reads = valid_reads = open_reads = 0
+    shown = []
+    for edge in range(start + 1, stop + 1):
+        flag_value = flags.get(edge - 1, flag_value)
+        reset = edge in reset_edges
+        while current < len(windows) and windows[current][0][1] < edge:
+            current += 1
+        window, access = (None, None)
+        if current < len(windows) and windows[current][0][0] <= edge:
+            window, access = windows[current]
+
+        tag = (0, 0)
+        if not reset:
+            if flag_value is None:
+                fail(f"fault_flag is unknown before edge {edge}")
+            if flag_value:
+                if edge - model.RECORD_DEPTH not in tags:
+                    fail(f"fault_flag {flag_value:03x} before edge {edge} belongs to no accepted slice")
+                tag = tags[edge - model.RECORD_DEPTH]
+
+        following = {}
+        for key, seen in candidates.items():
+            fields, mask, served = key[:-2], key[-2], key[-1]
+            if access is not None and not access.write:
+                seen = seen | {model.FirstFault(*fields).read_value()}
+            options = [False]
+            if access is not None and access.write and not served:
+                options = [True] if edge == window[1] and not access.error else [False, True]
+            for serve in options:
+                record = model.FirstFault(*fields)
+                clear = serve and access.word == FIRST_FAULT and bool(access.data & 1)
+                record.step(0 if reset else flag_value, mask, clear, reset, *tag)
+                next_mask = mask
+                if serve and access.word == FAULT_MASK:
+                    next_mask = access.data & MASK_RESET
+                if reset:
+                    next_mask = MASK_RESET
+                state = dataclasses.astuple(record) + (next_mask, served or serve)
+                following.setdefault(state, set()).update(seen)
+        candidates = following
+
+        # a read is judged when its window closes
+        if window is None or edge != window[1]:
+            continue
+        if not access.write and not access.error:
+            possible = set().union(*candidates.values())
+            kept = {key: seen for key, seen in candidates.items() if access.data in seen}
+            if not kept:
+                fail(f"FIRST_FAULT read {access.data:08x}, served at an edge from {window[0]} to {window[1]}, "
+                     f"the model gives {' or '.join(f'{value:08x}' for value in sorted(possible))}")
+            candidates = kept
+            reads += 1
+            valid_reads += access.data & 1
+            open_reads += len(possible) > 1
+            if access.data & 1 and len(shown) < 6:
+                shown.append(f"{access.data:08x} by edge {window[1]}")
+        candidates = {key[:-1] + (False,): set() for key in candidates}
+
+    clears = sum(1 for window, access in windows if access.write and access.word == FIRST_FAULT and access.data & 1)
+    masks = sum(1 for window, access in windows if access.word == FAULT_MASK)
+    print(f"first_fault reads {reads} valid {valid_reads}")
+    print(f"{runs} runs, {len(accepted)} slices accepted, {clears} clears of VALID and {masks} FAULT_MASK writes "
+          f"replayed, {open_reads} reads with more than one possible value, {len(candidates)} states at the end")
+    if shown:
+        print("reads with VALID: " + ", ".join(shown))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -187,6 +409,9 @@ def main():
         command.add_argument("value", type=int)
     command = commands.add_parser("faults", help="check a run of test=faults")
     command.add_argument("log")
+    command = commands.add_parser("record", help="check every read of FIRST_FAULT in a run with +record_log")
+    command.add_argument("log")
+    command.add_argument("model", help="sge_model.py holding FirstFault")
     args = parser.parse_args()
 
     if args.command == "flags":
@@ -202,6 +427,8 @@ def main():
             print(f"slice {i} clean {clean} stuck {flag} lane {faulty:05x} clean_lane {lane:05x}")
     elif args.command == "faults":
         check_faults(args.log)
+    elif args.command == "record":
+        check_record(args.log, args.model)
     else:
         check_planted(args.log, args.tile, args.bit, args.value)
 

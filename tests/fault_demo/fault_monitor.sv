@@ -1,5 +1,6 @@
 // Bound into sge_tb. The model's flags of a compared slice are the bench's a2_flags and a2_known,
-// which check_outputs sets at the falling edge, so they are read 10 ps after it.
+// which check_outputs sets at the falling edge, so they are read 10 ps after it. With +record_log the
+// monitor also lists the port events from which fault_check.py rebuilds FIRST_FAULT.
 
 `timescale 1ns/1ps
 
@@ -16,6 +17,10 @@ module fault_monitor
   input logic [TILES-1:0]     raised,
   input logic [LANE_BITS-1:0] lanes,
   input logic                 irq,
+  input logic                 core_rst_n,
+  input logic                 presetn,
+  input logic                 act_valid,
+  input logic                 act_ready,
   input logic                 psel,
   input logic                 penable,
   input logic                 pwrite,
@@ -44,7 +49,24 @@ module fault_monitor
   logic [15:0] rows = 16'd16;
   logic [TILES-1:0] tile_en = '1;
 
+  // record log
+  bit record_log = 1'b0;
+  bit access_open = 1'b0;
+  longint access_from = 0;
+  longint first_edge = -1;
+  longint period = -1;
+  logic [TILES-1:0] flags_before = '0;
+
+  // $realtime loses its fraction inside an expression in this simulator, so it is copied first
+  function automatic longint picoseconds();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
   initial begin
+    record_log = $test$plusargs("record_log");
+    if (record_log) $display("FAULTMON record log");
     for (int r = 0; r < RUNS; r++) begin
       run_slices[r] = 0;
       run_name[r] = "before the first run";
@@ -79,6 +101,33 @@ module fault_monitor
       if (irq === 1'b1) irq_rises++;
       $display("FAULTMON irq %b edge %0d", irq, edge_count);
       irq_before = irq;
+    end
+    if (record_log) begin
+      if (act_valid === 1'b1 && act_ready === 1'b1) $display("FAULTMON accept edge %0d", edge_count + 1);
+      if (raised !== flags_before) $display("FAULTMON flags edge %0d %03h", edge_count, raised);
+      flags_before = raised;
+    end
+  end
+
+  // edge numbers of the record log are edge_count's, and access and reset times convert to them
+  always @(posedge core_clk) begin
+    if (edge_count == 0) first_edge = picoseconds();
+    if (edge_count == 1) period = picoseconds() - first_edge;
+  end
+
+  always @(core_rst_n) if (record_log) $display("FAULTMON reset core_rst_n %b at %0d ps", core_rst_n, picoseconds());
+  always @(presetn) if (record_log) $display("FAULTMON reset presetn %b at %0d ps", presetn, picoseconds());
+
+  // every access, from the edge that first sees its access phase to the edge that completes it
+  always @(posedge pclk) begin
+    if (record_log && psel === 1'b1 && penable === 1'b1) begin
+      if (!access_open) access_from = picoseconds();
+      access_open = 1'b1;
+      if (pready === 1'b1) begin
+        $display("FAULTMON access %s %03h %08h %0d from %0d to %0d ps", pwrite ? "write" : "read ",
+                 {paddr[11:2], 2'b00}, pwrite ? pwdata : prdata, pslverr, access_from, picoseconds());
+        access_open = 1'b0;
+      end
     end
   end
 
@@ -128,6 +177,7 @@ module fault_monitor
     end
     $display("FAULTMON compared %0d mismatches %0d irq_rises %0d", seen, mismatches, irq_rises);
     $display("FAULTMON lane signature %016h", signature);
+    if (record_log) $display("FAULTMON core edge 1 at %0d ps period %0d ps", first_edge, period);
   end
 
 endmodule
@@ -143,6 +193,10 @@ bind sge_tb fault_monitor u_fault_monitor (
   .raised    (fault_flag),
   .lanes     (psum_data),
   .irq       (irq),
+  .core_rst_n(core_rst_n),
+  .presetn   (presetn),
+  .act_valid (act_valid),
+  .act_ready (act_ready),
   .psel      (psel),
   .penable   (penable),
   .pwrite    (pwrite),

@@ -1,0 +1,320 @@
+source flow/lib/stage.tcl
+source flow/lib/scan.tcl
+source flow/sge_top_eco1/ports.tcl
+package require json
+set ::clock_tree_built 1
+read_libraries
+read_db $build/$block/eco1_netlist.odb
+read_constraints $sdc_func
+set_parasitics
+set_dont_use $dont_use_cells
+set db_block [ord::get_db_block]
+set reports $build/$block/reports
+
+set file [open $build/$block/patch.json]
+set patch [json::json2dict [read $file]]
+close $file
+
+# the patch's cells and the tap buffers, found by name
+set new_names [concat [dict keys [dict get $patch new_cells]] [dict keys [dict get $patch new_registers]]]
+set new {}
+foreach name $new_names {
+  lappend new [$db_block findInst $name]
+}
+foreach inst [$db_block getInsts] {
+  if {[string match eco1_tap_* [$inst getName]]} {
+    lappend new $inst
+  }
+}
+set new_set [dict create]
+foreach inst $new {
+  dict set new_set [$inst getName] 1
+}
+utl::info FLW 120 "[llength $new] new cells"
+
+proc xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# start cells are held
+set held {}
+foreach inst [$db_block getInsts] {
+  if {![dict exists $new_set [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
+# Each new cell goes to the mean of its neighbours' places, over its nets of fewer than 40 pins, in
+# rounds until the new cells settle. A tap buffer stays at the pin that it taps.
+set position [dict create]
+foreach inst $new {
+  if {[string match eco1_tap_* [$inst getName]]} {
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set position [$inst getName] [xy $iterm]
+      }
+    }
+  }
+}
+for {set round 0} {$round < 40} {incr round} {
+  set next [dict create]
+  foreach inst $new {
+    set name [$inst getName]
+    if {[string match eco1_tap_* $name]} continue
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [llength [$net getITerms]] >= 40} continue
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {$other_name eq $name} continue
+        if {[dict exists $new_set $other_name]} {
+          if {![dict exists $position $other_name]} continue
+          lassign [dict get $position $other_name] x y
+        } else {
+          lassign [xy $other] x y
+        }
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr count
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
+        set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set next $name [list [expr {round($sx / $count)}] [expr {round($sy / $count)}]]
+    }
+  }
+  dict for {name place} $next {
+    dict set position $name $place
+  }
+}
+foreach inst $new {
+  if {![dict exists $position [$inst getName]]} {
+    utl::error FLW 121 "[$inst getName] has no placed neighbour"
+  }
+  lassign [dict get $position [$inst getName]] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement {*}$detail_place_args
+utl::info FLW 122 "new cells placed beside their connections"
+
+# clock and scan enable leaves
+# A new clock sink joins the nearest leaf net of the ungated core_clk tree, that is a net reached from
+# the port through buffers and inverters only, whose sinks are neither macros nor port registers, so
+# that no port arc and no macro's clock moves.
+proc tree_nets {port} {
+  set start [[[ord::get_db_block] findBTerm $port] getNet]
+  set nets [list $start]
+  set queue [list $start]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# a register that drives an output port, or that an input port reaches, through logic only
+mark_port_facing
+proc port_register {inst} {
+  global port_facing
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "QN" && [dict exists $port_facing "OUTPUT [$net getName]"]} {
+      return 1
+    }
+    if {$pin eq "D" && [dict exists $port_facing "INPUT [$net getName]"]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaves {}
+foreach net [tree_nets core_clk] {
+  set sinks {}
+  set usable 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set kind [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $kind]} continue
+    if {[[$inst getMaster] getType] eq "BLOCK" || [port_register $inst]} {
+      set usable 0
+      break
+    }
+    lappend sinks [xy $iterm]
+  }
+  if {$usable && [llength $sinks]} {
+    lappend leaves [list $net $sinks]
+  }
+}
+set enables {}
+foreach net [tree_nets scan_en] {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {SE}} {
+      lappend sinks [xy $iterm]
+    }
+  }
+  if {[llength $sinks]} {
+    lappend enables [list $net $sinks]
+  }
+}
+utl::info FLW 123 "[llength $leaves] core_clk leaf nets without macros or port registers, [llength $enables] scan_en nets"
+
+proc nearest {candidates iterm} {
+  lassign [xy $iterm] x y
+  set best ""
+  set best_distance 1e18
+  foreach candidate $candidates {
+    lassign $candidate net sinks
+    foreach sink $sinks {
+      set distance [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return [list $best $best_distance]
+}
+
+set file [open $reports/eco1_leaves.txt w]
+foreach inst $new {
+  set kind [[$inst getMaster] getName]
+  set pins {}
+  if {[regexp {^ICG} $kind]} {
+    set pins {CLK SE}
+  } elseif {[regexp {^SDFH} $kind] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    set pins {CLK SE}
+  } elseif {[regexp {^SDFH} $kind]} {
+    set pins {SE}
+  }
+  foreach pin $pins {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      utl::error FLW 124 "[$inst getName]/$pin is already connected"
+    }
+    lassign [nearest [expr {$pin eq "CLK" ? $leaves : $enables}] $iterm] net distance
+    $iterm connect $net
+    puts $file [format "%s/%s %s %.1f um" [$inst getName] $pin [$net getName] [expr {$distance / 1000.0}]]
+  }
+}
+close $file
+
+# scan stitching
+# The new flops are walked from west to east, nearest first, and cut into strings at hops of over
+# 40 um. Each string goes into the chain just ahead of the nearest core_clk scan flop of the release,
+# so the chain gains the string's length.
+proc clock_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [expr {[[$driver getMTerm] getName] eq "GCLK" ? "CLK" : "A"}]
+    set net [[[$driver getInst] findITerm $input] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+set flops {}
+set released_flops {}
+foreach inst [$db_block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[dict exists $new_set [$inst getName]]} {
+    lappend flops [list $inst {*}[center $inst]]
+  } elseif {[clock_port [[$inst findITerm CLK] getNet]] eq "core_clk" && ![string match *sync* [$inst getName]]} {
+    lappend released_flops [list $inst {*}[center $inst]]
+  }
+}
+set remaining [lsort -integer -index 1 $flops]
+set strings {}
+set current [list [lindex $remaining 0]]
+set remaining [lrange $remaining 1 end]
+while {[llength $remaining]} {
+  lassign [lrange [lindex $current end] 1 2] x y
+  set best 0
+  set best_distance 1e18
+  for {set index 0} {$index < [llength $remaining]} {incr index} {
+    lassign [lrange [lindex $remaining $index] 1 2] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  set flop [lindex $remaining $best]
+  set remaining [lreplace $remaining $best $best]
+  if {$best_distance > 40000} {
+    lappend strings $current
+    set current {}
+  }
+  lappend current $flop
+}
+lappend strings $current
+
+# an anchor whose scan input hangs on a port's path would move that port's arc
+set file [open $reports/eco1_scan.txt w]
+set taken [dict create]
+foreach string $strings {
+  lassign [lrange [lindex $string 0] 1 2] x y
+  set anchor ""
+  set best_distance 1e18
+  foreach flop $released_flops {
+    if {[dict exists $taken [[lindex $flop 0] getName]]} continue
+    if {[facing [[[lindex $flop 0] findITerm SI] getNet]] || [port_register [lindex $flop 0]]} continue
+    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+    if {$distance < $best_distance} {
+      set anchor [lindex $flop 0]
+      set best_distance $distance
+    }
+  }
+  dict set taken [$anchor getName] 1
+  set si [$anchor findITerm SI]
+  set previous [$si getNet]
+  $si disconnect
+  foreach flop $string {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $si connect $previous
+  puts $file "[llength $string] flops ahead of [$anchor getName] ([format %.1f [expr {$best_distance / 1000.0}]] um): [join [lmap flop $string {[lindex $flop 0] getName}] { }]"
+}
+close $file
+utl::info FLW 125 "[llength $flops] new scan flops in [llength $strings] strings"
+
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+save_stage eco1_placed
+report_stage eco1_placed

@@ -1,0 +1,60 @@
+source flow/lib/stage.tcl
+package require json
+set ::clock_tree_built 1
+open_stage eco1_placed
+set_dont_use $dont_use_cells
+set db_block [ord::get_db_block]
+
+set file [open $build/$block/patch.json]
+set patch [json::json2dict [read $file]]
+close $file
+set new {}
+foreach inst [$db_block getInsts] {
+  if {[string match eco1_* [$inst getName]] || [dict exists [dict get $patch new_registers] [$inst getName]]} {
+    lappend new $inst
+  }
+}
+set held {}
+foreach inst [$db_block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && !([string match eco1_* [$inst getName]] || [dict exists [dict get $patch new_registers] [$inst getName]])} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
+# repair on the new cells and the nets that they touch, every other cell and net held
+set touched [dict create]
+foreach inst $new {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+    # clock and scan enable leaves, and the nets behind a tap, which face a port, stay as they are
+    if {[[$iterm getMTerm] getName] in {CLK GCLK SE} || [string match eco1_tap_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} continue
+    dict set touched [[$iterm getNet] getName] 1
+  }
+}
+set held_nets {}
+foreach net [$db_block getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+    lappend held_nets $net
+  }
+}
+foreach object [concat $held $held_nets] {
+  $object setDoNotTouch 1
+}
+estimate_parasitics -placement
+report_stage eco1_place.unrepaired
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 8
+detailed_placement {*}$detail_place_args
+check_placement
+foreach object [concat $held $held_nets] {
+  $object setDoNotTouch 0
+}
+
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+save_stage eco1_place
+report_stage eco1_place

@@ -1,0 +1,49 @@
+source flow/lib/stage.tcl
+set ::clock_tree_built 1
+read_libraries
+read_db $build/$block/eco1_routed.odb
+read_constraints $sdc_func
+set_parasitics
+set db_block [ord::get_db_block]
+set reports $build/$block/reports
+
+# held nets get their own wires back
+set file [open $reports/eco1_held_wires.txt]
+set restored 0
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign $line name id count
+  set net [$db_block findNet $name]
+  set wire [odb::dbWire_getWire $db_block $id]
+  if {$net eq "NULL" || $wire eq "NULL" || [$wire count] != $count} {
+    utl::error FLW 132 "held net $name has lost its wire $id"
+  }
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+  incr restored
+}
+close $file
+utl::info FLW 133 "$restored held nets have their wires back"
+
+# nets that the sweep left without a pin
+set empty 0
+foreach net [$db_block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && ![$net isSpecial]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbNet_destroy $net
+    incr empty
+  }
+}
+utl::info FLW 131 "$empty nets without pins removed"
+check_antennas -report_file $reports/eco1_route.antenna.rpt
+save_stage eco1_route
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/$block/eco1_route.spef
+read_spef $build/$block/eco1_route.spef
+report_stage eco1_route

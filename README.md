@@ -141,6 +141,8 @@ levels. The top is built there on views of the placed tile.
 | `make check-view-cases` | broken copies of both levels' views, which check-handoff and check-top-view must fail |
 | `make layout-pictures` | pictures of both final layouts under build/pictures, which runs/ keeps |
 | `make fault-demo` | test=faults on the RTL and the netlists of both levels, and a planted stuck product bit |
+| `make fault-demo-eco1` | the runs in ECO1_FAULT_RUNS on the patched top's RTL, its synthesis and the ECO's final netlist, with every read of FIRST_FAULT checked against the model |
+| `make four-state-eco1` | the four-state reset run on the patched RTL |
 | `make proof` | the proof that the surviving mutant of tile 0 is unobservable, and its failing row 1 task |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels under build/handoff |
 | `make sge_top-tracks` | M6 nets over each tile row, from the top's global route |
