@@ -523,9 +523,11 @@ n + 9, the edge at which they set FAULT_STATUS. At an edge with at least one cou
 - otherwise the record holds and OVERFLOW is set.
 
 A write of 1 to VALID at an edge without a counted flag clears VALID and OVERFLOW and leaves MULTIPLE, TILE, SET
-and BANK as they are. SET and BANK are the values that the slice carried at its acceptance edge (those that
-STATUS shows before edge n), so they do not depend on the run still being active or on later set changes. The
-table gives the outcome where two requests meet at one core edge.
+and BANK as they are. SET and BANK are the set whose weights the slice was multiplied with and its bank tag, as
+STATUS shows them before the slice's acceptance edge n. They do not depend on the run still being active or on
+later set changes. In a run, slice j (counted from 0) belongs to set SET_FIRST + floor(j / ROWS_PER_SET), wrapping
+from SET_LAST to SET_FIRST, and the bank tag starts at 0 and flips with each set change. A run with one set keeps
+bank 0. The table gives the outcome where two requests meet at one core edge.
 
 .. list-table::
    :header-rows: 1
@@ -553,7 +555,18 @@ table gives the outcome where two requests meet at one core edge.
      - FIRST_FAULT is kept. Slices accepted before a stop still reach A2 and can be recorded.
 
 A read returns FIRST_FAULT as it stood before the core edge that serves the read, and a write of 1 to VALID
-takes effect at that edge. A read in the first core cycle after a core reset ends returns zero.
+takes effect at that edge. After a core reset, an access completes with pslverr until the pclk-domain copy of the
+core reset is released. The first read after that returns zero, because no run can have started. presetn alone
+leaves the record as it is, so the first read after presetn returns the kept record.
+
+Software is expected to read FIRST_FAULT, reload and retest the named set, and then write 1 to VALID. Note that a
+fault that arrives between that read and the clear only sets OVERFLOW, and the clear removes it, so a second fault
+of a tile whose FAULT_STATUS bit is already set leaves no trace in that window. A handler that must not miss it
+reads FIRST_FAULT again after the clear and compares FAULT_STATUS with the bits that it cleared. A tile whose
+FAULT_MASK bit is clear sets FAULT_STATUS but neither loads nor overflows the record, so a later write of 1 to its
+mask bit raises irq with VALID still 0. An access outstanding at presetn behaves as for every core-domain
+register: if the core served it before the reset, a transfer that the master repeats after the reset is served
+again, so a clear can be applied twice.
 
 ID (0x024)
 ----------

@@ -105,14 +105,18 @@ set and bank at edge n are captured at n into tag stage 0, and the tag moves one
 at n + k. Stage 8 (at n + 8, beside the A2 flags) holds the tag of the slice whose flags fault_flag carries, and the
 record loads from it at n + 9.
 
-======  ==================  ==============================================
-Stage   Captures at         Clock gate enable (valid before that edge)
-======  ==================  ==============================================
-0       n                   slice accepted (act_valid and act_ready)
-1       n + 1               A0 valid
-2       n + 2               A1 valid
-3 to 8  n + 3 to n + 8      top valid delay line, positions 0 to 5
-======  ==================  ==============================================
+======  ==================  ==================================================================
+Stage   Captures at         Clock gate enable, high before that edge
+======  ==================  ==================================================================
+0       n                   accept (act_valid and act_ready, the sequencer's acceptance)
+1       n + 1               A0 valid, captured at n
+2       n + 2               A1 valid, captured at n + 1 (the stage's one valid, before TILE_EN)
+k       n + k, k = 3 to 8   valid delay line position k - 3, captured at n + k - 1
+======  ==================  ==================================================================
+
+The valid delay line in the top (sge_output) runs from T0 to A2 on the ungated clock, position 0 capturing A1
+valid at n + 2 and position 6 giving psum_valid after n + 8. The number of stages is DEPTH_OUT + 1 in sge_pkg, so a
+reserve stage added to the pipeline lengthens the tag line with it.
 
 Each stage is a 6-bit data register (set and bank) on a clock gate of its own, opened by the valid bit of the stage
 before it, as for every other data register. No stage shares a gate with the A1 rows or the A2 lanes, because
@@ -121,7 +125,12 @@ and a tag is only read when a flag of the same slice is high, so the tag registe
 is 13 flops on the ungated clock with a synchronous core reset: VALID, MULTIPLE, OVERFLOW, TILE (4), SET (5) and
 BANK. FIRST_FAULT at offset 0x028 crosses to the core by the request and acknowledge toggles like FAULT_STATUS,
 so the pclk-domain decode of offset 0x028 changes from an unmapped offset to a core-domain register, and no crossing
-is added.
+is added. The minimum reset lengths are those of release 1.0.1, because the record clears in one core edge and the
+tags need no reset.
+
+The 67 new flops are scan flops. Their clock gates take scan_en as test enable, like every other gate of the top,
+and they are stitched into one string in a core_clk chain of the top (see First-fault ECO for the chain and its
+length). After scan, a core reset must be applied before functional use, as for every other register.
 
 Weight memory
 =============

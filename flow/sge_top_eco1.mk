@@ -19,6 +19,73 @@ $(ECO1)/synth.v: $(ECO1)/src/patched flow/synth.tcl flow/lib/platform.tcl flow/s
 
 sge_top_eco1-synth: $(ECO1)/synth.v
 
+# The ECO on the frozen top. Its stages read the released final database and save one database
+# each: the copied cones and the swept gates, the new cells placed and stitched, their repair, the
+# route of the changed nets alone, and the routed wires brought back into the placed database.
+ECO1_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_VIEWS)/sge_tile.lef
+ECO1_CELL_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard build/lib/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib))
+ECO1_STAGE = BLOCK=sge_top_eco1 $(OPENROAD) -log $(ECO1)/$(1).log flow/sge_top_eco1/$(1).tcl
+
+$(ECO1)/patch.json: $(ECO1)/synth.v $(BUILD)/sge_top/synth.v $(BUILD)/sge_top/final.v scripts/eco_cones.py | libs
+	rm -rf $(ECO1)/cones
+	python3 scripts/eco_cones.py --released $(BUILD)/sge_top/synth.v --patched $(ECO1)/synth.v \
+	  --frozen $(BUILD)/sge_top/final.v --lef $(ECO1_LEFS) --liberty $(ECO1_CELL_LIBS) --work $(ECO1)/cones \
+	  --out $@ > $(ECO1)/patch.log || { cat $(ECO1)/patch.log; exit 1; }
+	grep -v '^  ' $(ECO1)/patch.log
+
+$(ECO1)/eco1_netlist.odb: $(ECO1)/patch.json $(BUILD)/sge_top/final.odb flow/sge_top_eco1/netlist.tcl $(LIBRARY)
+	$(call ECO1_STAGE,netlist)
+
+$(ECO1)/eco1_placed.odb: $(ECO1)/eco1_netlist.odb flow/sge_top_eco1/place.tcl flow/sge_top_eco1/ports.tcl \
+    flow/lib/scan.tcl $(LIBRARY) constraints/sge_top.func.sdc
+	$(call ECO1_STAGE,place)
+
+$(ECO1)/eco1_place.odb: $(ECO1)/eco1_placed.odb flow/sge_top_eco1/repair.tcl $(LIBRARY) constraints/sge_top.func.sdc
+	$(call ECO1_STAGE,repair)
+
+$(ECO1)/eco1_routed.odb: $(ECO1)/eco1_place.odb flow/sge_top_eco1/route.tcl $(LIBRARY) constraints/sge_top.func.sdc
+	BLOCK=sge_top_eco1 ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(ECO1)/route.log flow/sge_top_eco1/route.tcl
+
+$(ECO1)/eco1_restored.odb: $(ECO1)/eco1_routed.odb $(ECO1)/eco1_place.odb flow/sge_top_eco1/restore.py
+	BLOCK=sge_top_eco1 openroad -python -no_init -no_splash flow/sge_top_eco1/restore.py > $(ECO1)/restore_py.log 2>&1 \
+	  || { tail -5 $(ECO1)/restore_py.log; exit 1; }
+	tail -1 $(ECO1)/restore_py.log
+
+$(ECO1)/eco1_route.odb: $(ECO1)/eco1_restored.odb flow/sge_top_eco1/restore.tcl $(LIBRARY) constraints/sge_top.func.sdc
+	$(call ECO1_STAGE,restore)
+
+sge_top_eco1-netlist: $(ECO1)/eco1_netlist.odb
+sge_top_eco1-place: $(ECO1)/eco1_place.odb
+sge_top_eco1-route: $(ECO1)/eco1_route.odb
+
+# fill, netlist and GDS by the top's own finishing stage
+$(ECO1)/final.odb $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.gds &: $(ECO1)/eco1_route.odb flow/stages/finish.tcl $(LIBRARY) constraints/sge_top.func.sdc constraints/sge_top.shift.sdc
+	BLOCK=sge_top_eco1 FROM=eco1_route GDS_ALLOW_EMPTY=fakeram_256x64 $(OPENROAD) -log $(ECO1)/finish.log flow/stages/finish.tcl
+
+sge_top_eco1-final: $(ECO1)/final.gds
+
+# The top's view stage reads build/sge_top, so the ECO's views are written in a folder laid out the same
+# way, with the final database and the tile's views in place.
+ECO1_ROOT = $(ECO1)/root
+SGE_TOP_ECO1_VIEWS = $(addprefix $(ECO1_ROOT)/sge_top/views/sge_top,.lef .v .spef _slow.lib _typical.lib _fast.lib)
+
+$(SGE_TOP_ECO1_VIEWS) &: $(ECO1)/final.odb $(ECO1)/final.v flow/stages/views.tcl $(LIBRARY) constraints/sge_top.func.sdc \
+    $(TILE_LIBS) $(TILE_VIEWS)/sge_tile.lef
+	rm -rf $(ECO1_ROOT)
+	mkdir -p $(ECO1_ROOT)/sge_top/views
+	ln -s $(abspath $(ECO1)/final.odb) $(ECO1_ROOT)/sge_top/final.odb
+	ln -s $(abspath $(ECO1)/final.v) $(ECO1_ROOT)/sge_top/final.v
+	cp $(TILE_LIBS) $(TILE_VIEWS)/sge_tile.lef $(ECO1_ROOT)/sge_top/views/
+	for corner in slow typical fast; do \
+	  BUILD=$(ECO1_ROOT) BLOCK=sge_top CORNER=$$corner $(OPENROAD) -log $(ECO1_ROOT)/sge_top/views/sge_top_$$corner.log \
+	    flow/stages/views.tcl || exit 1; \
+	done
+
+sge_top_eco1-views: $(SGE_TOP_ECO1_VIEWS)
+
+.PHONY: sge_top_eco1-netlist sge_top_eco1-place sge_top_eco1-route sge_top_eco1-final sge_top_eco1-views
+
 # the bench, mutants and coverage of the patched top need its sources
 ci-bench-sge_top_eco1 ci-mutants-sge_top_eco1 ci-coverage-sge_top_eco1: $(ECO1)/src/patched
 

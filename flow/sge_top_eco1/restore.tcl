@@ -1,31 +1,11 @@
 source flow/lib/stage.tcl
 set ::clock_tree_built 1
 read_libraries
-read_db $build/$block/eco1_routed.odb
+read_db $build/$block/eco1_restored.odb
 read_constraints $sdc_func
 set_parasitics
 set db_block [ord::get_db_block]
 set reports $build/$block/reports
-
-# held nets get their own wires back
-set file [open $reports/eco1_held_wires.txt]
-set restored 0
-foreach line [split [string trim [read $file]] "\n"] {
-  lassign $line name id count
-  set net [$db_block findNet $name]
-  set wire [odb::dbWire_getWire $db_block $id]
-  if {$net eq "NULL" || $wire eq "NULL" || [$wire count] != $count} {
-    utl::error FLW 132 "held net $name has lost its wire $id"
-  }
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  $wire attach $net
-  incr restored
-}
-close $file
-utl::info FLW 133 "$restored held nets have their wires back"
 
 # nets that the sweep left without a pin
 set empty 0

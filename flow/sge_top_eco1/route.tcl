@@ -47,8 +47,8 @@ close $file
 utl::info FLW 130 "[llength $changed] nets to route, [llength $held] held as they are"
 
 # Every held net stands as a special net for the session, with its wire's rectangles and vias as
-# special wiring, so the routers leave it and see it as fixed metal. Its own wire is kept aside and
-# given back after the route.
+# special wiring, so the routers leave it and see it as fixed metal. The routed nets' wires are then
+# copied into the placed database, whose held nets never lost theirs (restore.py).
 proc hold_net {net} {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -71,9 +71,8 @@ proc hold_net {net} {
       }
     }
   }
-  $wire detach
+  odb::dbWire_destroy $wire
   $net setSpecial
-  return $wire
 }
 
 foreach net $changed {
@@ -81,9 +80,8 @@ foreach net $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set kept {}
 foreach net $held {
-  lappend kept $net [hold_net $net]
+  hold_net $net
 }
 
 # the frozen guides would send the detailed router to the held nets too
@@ -94,11 +92,4 @@ global_route -verbose -congestion_report_file $reports/eco1_route.congestion.rpt
 set_route_threads
 detailed_route -output_drc $reports/eco1_route.drc.rpt -droute_end_iter 64 -verbose 1
 
-# The detailed router keeps its own copy of the design after a run, and destroying special wires
-# under it crashes (double free), so the held wires are given back in a session of their own.
-set file [open $reports/eco1_held_wires.txt w]
-foreach {net wire} $kept {
-  puts $file "[$net getName] [$wire getId] [$wire count]"
-}
-close $file
 write_db $build/$block/eco1_routed.odb
