@@ -64,7 +64,9 @@
       "+test=apb",
       "+test=resets",
       "+test=apb +period_ns=9.7",
-      "+test=faults +seed=2"
+      "+test=faults +seed=2",
+      "+test=first_fault",
+      "+test=first_fault_random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

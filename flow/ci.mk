@@ -7,7 +7,8 @@ $(PLACED_TILE)/sge_tile_%.lib: $(BUILD)/sge_tile/place.odb flow/sge_top/placed_t
 
 $(PLACED_TILE)/sge_tile.lef: $(PLACED_TILE)/sge_tile_slow.lib ;
 
-# continuous integration: lock, bench, mutants and coverage of both levels, the four-state reset run, the
+# continuous integration: lock, bench, mutants and coverage of both levels and of the patched top, the
+# four-state reset run on the released and the patched RTL, the
 # tile's placement with its checks, early sign-off of both levels, and the floorplan check, with the
 # top built on the placed tile's views
 CI_OUT = $(BUILD)/ci
@@ -35,6 +36,7 @@ ci-top-early: $(BUILD)/sge_top/synth.v
 
 ci-checks: ci-lock ci-bench-sge_top ci-bench-sge_tile ci-mutants-sge_top ci-mutants-sge_tile \
     ci-coverage-sge_top ci-coverage-sge_tile ci-four-state \
+    ci-bench-sge_top_eco1 ci-mutants-sge_top_eco1 ci-coverage-sge_top_eco1 four-state-eco1 \
     ci-tile-place ci-tile-early ci-top-early check-floorplan
 
 .PHONY: ci ci-checks ci-lock ci-four-state ci-top-early

@@ -11,7 +11,7 @@ $(addprefix fault-demo-,$(FAULT_LEVELS)): fault-demo-%:
 # checked against the model. Each run is a list of plusargs joined by commas, and at least one of them
 # must read FIRST_FAULT with VALID set.
 ECO1_FAULT_LEVELS = eco1_rtl eco1_synth eco1_final
-ECO1_FAULT_RUNS ?= test=faults,seed=1 test=faults,seed=2
+ECO1_FAULT_RUNS ?= test=faults,seed=1 test=faults,seed=2 test=first_fault test=first_fault_random,seed=3
 
 fault-demo-eco1: $(addprefix fault-demo-,$(ECO1_FAULT_LEVELS))
 

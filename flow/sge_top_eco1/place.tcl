@@ -312,6 +312,59 @@ foreach string $strings {
 close $file
 utl::info FLW 125 "[llength $flops] new scan flops in [llength $strings] strings"
 
+# chains traced from their scan inputs, for the scan shift simulation
+proc scan_sinks {net depth} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[string match scan_in* $pin]} {
+      lappend found [list tile $inst $pin]
+    } elseif {$depth > 0 && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend found {*}[scan_sinks [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+    }
+  }
+  return $found
+}
+
+set file [open $reports/scan.chains.rpt w]
+puts $file [format "%-6s %8s %10s  %s" chain clock "top flops" "tile chains"]
+for {set chain 0} {$chain < 9} {incr chain} {
+  set net [[[$db_block findInst scan_in_buffer_$chain] findITerm Y] getNet]
+  set count 0
+  set tiles {}
+  set clock ""
+  while 1 {
+    set sinks [scan_sinks $net 40]
+    if {[llength $sinks] != 1} {
+      utl::error FLW 126 "chain $chain: [llength $sinks] scan sinks on [$net getName]"
+    }
+    lassign [lindex $sinks 0] kind object pin
+    if {$kind eq "port"} break
+    if {$kind eq "flop"} {
+      incr count
+      if {$clock eq ""} {
+        set clock [clock_port [[$object findITerm CLK] getNet]]
+      }
+      set net [[$object findITerm QN] getNet]
+    } else {
+      regexp {scan_in\[(\d+)\]} $pin -> index
+      lappend tiles [string range [$object getName] 2 end].$index
+      set net [[$object findITerm "scan_out\[$index\]"] getNet]
+    }
+  }
+  puts $file [format "%-6d %8s %10d  %s" $chain $clock $count [join $tiles " "]]
+}
+close $file
+
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

@@ -312,6 +312,12 @@ def check_record(path, model_path):
     # accesses that the record sees, each with the edges that can serve it
     windows = []
     for access in accesses:
+        # An access refused with pslverr is not served, or is served before a core reset that clears the
+        # record and the mask, so only its read data is judged.
+        if access.error and (access.word == FAULT_MASK and access.write or access.word == FIRST_FAULT):
+            if not access.write and access.data != 0:
+                fail(f"a read of {access.word:03x} refused at {access.end} ps returned {access.data:08x}")
+            continue
         if access.word == FAULT_MASK and access.write or access.word == FIRST_FAULT:
             window = (last_at(access.begin) + 1, last_before(access.end - RESPONSE_PS))
             if window[0] > window[1]:
