@@ -120,3 +120,4 @@ ci-tile-early: $(BUILD)/sge_tile/place.odb
 include flow/ci.mk
 include flow/signoff.mk
 -include flow/checks.mk flow/power.mk flow/faults.mk flow/formal.mk
+-include flow/checks_eco1.mk

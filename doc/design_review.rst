@@ -141,3 +141,157 @@ between its first weight beat and the check beat. The proof assumes that both co
 and that no start reaches the sequencer during a run, which CTRL refuses (test=apb), and covers the functional
 mode of the RTL only. In rows 1 and 2, which receive the check group earlier, the same mutant is observable: the
 proof's second task finds the counterexample in tile 4.
+
+Release 1.1
+===========
+
+The first-fault record was planned as an ECO of the frozen top, and the plan was reviewed against the requirements
+before the change's specification was written. Findings E1 to E5 come from that review. The specification of the
+change (FIRST_FAULT in the Manaslu-SGE interface specification, First-fault record and First-fault ECO in the
+Manaslu-SGE specification) was then reviewed again, before the patch, against the requirements and the plan alone.
+Its findings are F1 to F18. Where a finding is not taken, the row says why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The set and bank of a slice need nine gated stages to reach the record at n + 9, and the top has no gate
+       for the stages inside the tile. Flops on an ungated leaf are not equivalent to the patched synthesis, and
+       flops on a tile's A2 lane gate keep an old set when that tile is disabled.
+     - high
+     - Each tag stage has a clock gate of its own, opened by the valid of the stage before it, which the ECO takes
+       from the patched synthesis with its enable cone. Each gate joins the nearest ungated core_clk leaf and
+       scan_en.
+     - equivalence of the ECO's netlist with the patched synthesis, the [frozen] check, test=first_fault (tiles 0
+       and 11 disabled after a run on other sets)
+   * - E2
+     - A masked tile that faults on every slice takes the record over again at every clear, and a later fault of
+       another tile is never named.
+     - medium
+     - Only flags whose FAULT_MASK bit is set count, for TILE and MULTIPLE too.
+     - test=first_fault (a masked tile faulting on every slice, another tile later in another set)
+   * - E3
+     - The decode of offset 0x028 changes, so the arcs of the APB inputs in the hand-off views move, and a claim
+       that every port's timing equals release 1.0.1's fails there.
+     - medium
+     - The APB inputs may move within their 2.25 ns budget. Every other port's arcs stay within 2 ps.
+     - the sign-off port budgets, check-top-view on the ECO's top, make check-views-eco1
+   * - E4
+     - A new scan flop between chain neighbours moves a scan connection, and every new scan enable pin loads a
+       scan_en net, so a target of rerouting only the changed cones fails on every run.
+     - low
+     - The target's allowance and the [frozen] exceptions include the scan nets at each insertion point and the
+       scan_en nets that gain loads.
+     - the [frozen] figures against the goals in signoff/sge_top_eco1.toml
+   * - E5
+     - A second fault of the recorded tile in another set, while software reads and clears, changes no register.
+     - low
+     - OVERFLOW is set by any counted flag while VALID is 1 and not being cleared, and is cleared with VALID.
+     - test=first_fault (consecutive faults, a second fault before the clear and at the clearing edge)
+   * - F1
+     - A fault between software's read and its clear sets OVERFLOW, and the clear removes it. For a tile whose
+       FAULT_STATUS bit is already set, the fault leaves no trace.
+     - high
+     - Not taken, because the register table of the plan fixes OVERFLOW as read-only and cleared with VALID. The
+       interface specification states the window and a handler that reads FIRST_FAULT again after the clear.
+     - listed as a limitation in the interface specification and the README
+   * - F2
+     - If stage 2 were opened by a tile's A1 valid, which follows TILE_EN, the record would name a stale set when
+       that tile is disabled.
+     - high
+     - Stage 2 is opened by the one A1 valid of the top, taken before TILE_EN, and the specification names it.
+     - test=first_fault (tiles 0 and 11 disabled, and a run with one tile row only)
+   * - F3
+     - The gates of stages 3 to 8 were named by delay line positions that no document tied to an edge. Counted
+       one late, a lone slice takes the tag of the slice before it.
+     - medium
+     - The specification gives each stage's enable by the edge at which it is captured.
+     - test=first_fault (faults on the first slice of a set and of a run), test=first_fault_random
+   * - F4
+     - New loads on the A2 flag nets, on the acceptance logic and on scan_en move the arcs of fault_flag,
+       act_valid and act_ready in the views.
+     - high
+     - Every released net that gains a load gets it behind a tap buffer at its driver, scan_en and clock leaves
+       aside. No register that faces a port, and no leaf that clocks one, takes a new load.
+     - make check-views-eco1
+   * - F5
+     - A new clock sink on a leaf that clocks port registers, or a reroute of a port's net, moves that port's
+       arcs, and nothing fails on it.
+     - medium
+     - New sinks join only leaves without macros or port registers. Only nets whose pins changed are routed, and
+       every other wire stays as it was. make check-views-eco1 compares the two releases' views.
+     - make check-views-eco1, the [frozen] check
+   * - F6
+     - The nearest clock net to a new gate can be a gated net that follows TILE_EN.
+     - medium
+     - A leaf counts as ungated only if its driver chain back to core_clk holds buffers and inverters alone.
+     - the ECO's leaf report (reports/eco1_leaves.txt), test=first_fault on the ECO's netlist
+   * - F7
+     - An access outstanding at presetn can be served again after the reset, so a clear can be applied twice.
+     - medium
+     - Not changed, because every core-domain register behaves so. The interface specification states it.
+     - test=first_fault (a FIRST_FAULT clear with presetn at each of six cycles of the transfer)
+   * - F8
+     - No access can be served in the first core cycle after a core reset, so that case had no outcome.
+     - medium
+     - An access completes with pslverr until the pclk copy of the core reset is released, and the first read
+       after it returns zero.
+     - test=first_fault (reads started at each pclk cycle after a core reset)
+   * - F9
+     - Software that tells the releases apart by a pslverr at 0x028 is misled while the core is in reset.
+     - medium
+     - Not taken, because the plan leaves ID unchanged. The interface specification limits the probe to a core
+       out of reset.
+     - test=apb (0x028 mapped, 0x02C unmapped)
+   * - F10
+     - The ECO's own targets were not stated.
+     - medium
+     - The Manaslu-SGE specification, First-fault ECO, gives them from the patch, and they stand as goals.
+     - the [frozen] figures against the goals in signoff/sge_top_eco1.toml
+   * - F11
+     - SET could be read as the set being loaded rather than the one used.
+     - low
+     - SET is the set whose weights the slice was multiplied with, with a rule from the ports.
+     - test=first_fault (first and last slices of sets, the wrap, a run with one set)
+   * - F12
+     - The specification said nothing about scan of the new flops.
+     - low
+     - It states the chain, the string's length and the test enable of the new gates.
+     - make scan-shift-top-eco1
+   * - F13
+     - A restart right after a stop could zero a faulty slice's flags before the record sees them.
+     - low
+     - Not a fault, because the core takes a start only when A0 to A2 hold no valid slice.
+     - test=first_fault (a stop with faulty slices in the pipeline)
+   * - F14
+     - OVERFLOW cannot tell a persistent fault in one set from a fault in another set.
+     - low
+     - Not taken, because the plan defines OVERFLOW for any counted fault while the record is held.
+     - none
+   * - F15
+     - A masked tile sets FAULT_STATUS without a record, and a later mask write raises irq with VALID 0.
+     - low
+     - The interface specification states it.
+     - test=first_fault (a masked tile alone records nothing)
+   * - F16
+     - The reset lengths and the tag depth were not tied down.
+     - low
+     - The reset lengths of release 1.0.1 hold, and the tag line has DEPTH_OUT + 1 stages from sge_pkg.
+     - test=first_fault (resets at the minimum length)
+   * - F17
+     - The equivalence reference is a synthesis, whose own faults it cannot see.
+     - low
+     - The sign-off also compares the ECO's netlist with the patched RTL (its rtl check), with scan_en held low.
+     - the equiv and rtl checks of sge_top_eco1
+   * - F18
+     - The tag line costs 54 flops and 9 gates, where a set register per bank would do if ROWS_PER_SET were at
+       least 9.
+     - low
+     - Not taken, because ROWS_PER_SET may be 1.
+     - none

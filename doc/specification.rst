@@ -299,7 +299,10 @@ Offset  Register      Domain  Access  Reset
 0x01C   FAULT_STATUS  core    RW1C    0
 0x020   FAULT_MASK    core    RW      0xFFF
 0x024   ID            pclk    RO      0x53470104
+0x028   FIRST_FAULT   core    RW1C    0
 ======  ============  ======  ======  ==========
+
+FIRST_FAULT is added by release 1.1 (First-fault record). In release 1.0.1 offset 0x028 is unmapped.
 
 
 Clocks and port budgets
@@ -684,6 +687,18 @@ instance u_tile_0. The runs are selected by plusargs.
    * - test=resets
      - Each reset alone and both together at 20 ns, in mid-traffic, from a random start state and in each cycle
        of a crossing transfer, with accesses in the first cycles after each reset ends.
+   * - test=first_fault
+     - Release 1.1 only. Faults on the first and last slice of a set, at a bank flip and at the wrap, several
+       tiles on one slice, masked tiles, TILE_EN = 0x7FE after a run on other sets, a FAULT_MASK write, a clear
+       and a read at the capture edge, a stop with faulty slices in flight, and each reset at 20 ns with reads
+       started at every pclk cycle after it.
+   * - test=first_fault_random
+     - Release 1.1 only. 40 rounds of random sets, faulty tiles, TILE_EN and rows per set, with reads, clears,
+       mask and status writes during traffic and random endings.
+
+In release 1.1 every run also reads FIRST_FAULT wherever it reads the registers, and test=apb takes 0x02C as the
+first unmapped offset. The testbench's prediction keeps every record value that the clock crossing allows and
+judges each read against them.
 
 An assertion in the testbench checks that each stage's valid falls within the pipeline depth of the last slice.
 The project's own scripts cover flat timing across both levels, the scan shift simulation, a four-state reset

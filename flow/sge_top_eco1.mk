@@ -44,8 +44,14 @@ $(ECO1)/eco1_placed.odb: $(ECO1)/eco1_netlist.odb flow/sge_top_eco1/place.tcl fl
 $(ECO1)/eco1_place.odb: $(ECO1)/eco1_placed.odb flow/sge_top_eco1/repair.tcl $(LIBRARY) constraints/sge_top.func.sdc
 	$(call ECO1_STAGE,repair)
 
-$(ECO1)/eco1_routed.odb: $(ECO1)/eco1_place.odb flow/sge_top_eco1/route.tcl $(LIBRARY) constraints/sge_top.func.sdc
-	BLOCK=sge_top_eco1 ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(ECO1)/route.log flow/sge_top_eco1/route.tcl
+$(ECO1)/eco1_access.odb: $(ECO1)/eco1_place.odb $(BUILD)/sge_top/final.odb flow/sge_top_eco1/access.tcl $(LIBRARY) \
+    constraints/sge_top.func.sdc
+	$(call ECO1_STAGE,access)
+
+# A router that crashes hangs in its signal handler, so the route has a time limit.
+$(ECO1)/eco1_routed.odb: $(ECO1)/eco1_access.odb flow/sge_top_eco1/route.tcl $(LIBRARY) constraints/sge_top.func.sdc
+	BLOCK=sge_top_eco1 ROUTE_THREADS=$(ROUTE_THREADS) timeout -k 60 5400 $(OPENROAD) -log $(ECO1)/route.log \
+	  flow/sge_top_eco1/route.tcl
 
 $(ECO1)/eco1_restored.odb: $(ECO1)/eco1_routed.odb $(ECO1)/eco1_place.odb flow/sge_top_eco1/restore.py
 	BLOCK=sge_top_eco1 openroad -python -no_init -no_splash flow/sge_top_eco1/restore.py > $(ECO1)/restore_py.log 2>&1 \

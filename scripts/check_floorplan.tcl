@@ -4,6 +4,20 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 # ROUTED=1 requires the final databases, whose utilization is shown for information
 set routed_required [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
 
+# An ECO of the top keeps the released floorplan and saves its stages under names of its own, so the
+# top's databases can be named one by one: TOP_DATABASE at STAGE, TOP_FLOORPLAN and TOP_FINAL.
+proc database {level stage_name} {
+  global build stage
+  if {$level eq "sge_top"} {
+    foreach {name variable} [list $stage TOP_DATABASE floorplan TOP_FLOORPLAN final TOP_FINAL] {
+      if {$stage_name eq $name && [info exists ::env($variable)] && $::env($variable) ne ""} {
+        return $::env($variable)
+      }
+    }
+  }
+  return $build/$level/$stage_name.odb
+}
+
 set passed 0
 set failed 0
 
@@ -286,8 +300,7 @@ proc read_setup {level} {
 # Cell area of a level's database at another stage, for utilization. A missing floorplan fails; a missing
 # routed database fails only when ROUTED=1, and is otherwise shown as not built.
 proc stage_cells {level stage_name required} {
-  global build
-  set path $build/$level/$stage_name.odb
+  set path [database $level $stage_name]
   if {![file exists $path]} {
     if {$required} {
       fail "$level $stage_name database" "$path does not exist"
@@ -307,7 +320,7 @@ proc stage_cells {level stage_name required} {
 # inputs
 set blocks [dict create]
 foreach level [lsort -decreasing $levels] {
-  set path $build/$level/$stage.odb
+  set path [database $level $stage]
   if {![file exists $path]} {
     fail "$level input" "$path does not exist"
     continue
@@ -616,7 +629,7 @@ if {[dict exists $blocks sge_top]} {
 # enable and the clocks still reach their loads directly, so placed databases are not judged.
 if {$routed_required} {
   foreach level $levels {
-    set path $build/$level/final.odb
+    set path [database $level final]
     if {![file exists $path]} {
       fail "$level port wires" "$path does not exist"
       continue

@@ -6,6 +6,8 @@ build=${BUILD:-build}
 handoff=${HANDOFF:-$build/handoff}
 flat=${FLAT:-$build/flat_timing}
 out=${OUT:-$build/handoff_check}
+tile_netlist=${TILE_NETLIST:-$build/sge_tile/final.v}
+top_netlist=${TOP_NETLIST:-$build/sge_top/final.v}
 mkdir -p "$out/liberty_pins" || exit 1
 rm -f "$out"/liberty_pins/* "$out"/view_*.figures "$out"/view_*.rpt "$out"/view_*.log
 report=$out/report.txt
@@ -85,7 +87,7 @@ tee -a "$report" < "$log"
 
 # the flat figures must come from this build's netlists
 for level in $levels; do
-  netlist=$build/$level/final.v
+  netlist=$([ $level = sge_tile ] && echo "$tile_netlist" || echo "$top_netlist")
   if [ ! -f "$netlist" ]; then
     fail "no $netlist to tie the flat timing in $flat to the hand-off"
   elif ! cmp -s "$netlist" "$handoff/$level/$level.v"; then

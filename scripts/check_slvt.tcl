@@ -1,8 +1,8 @@
 # SLVT share of the final databases: at most 35 % of the cells at each level, and over both levels with
 # every tile copy counted (Manaslu-SGE specification, Threshold voltages). Cells are the standard cells of
 # class CORE (logic, buffers, flops and clock gates); taps, fill and the macros are not cells here.
-# Usage: openroad -exit scripts/check_slvt.tcl, with BUILD (default build) and STAGE (default final) in the
-# environment.
+# Usage: openroad -exit scripts/check_slvt.tcl, with BUILD (default build), STAGE (default final) and
+# TOP_DATABASE (default the top's database at STAGE) in the environment.
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set limit 35.0
@@ -22,6 +22,9 @@ proc verdict {name share detail} {
 proc count_level {level} {
   global build stage failed
   set path $build/$level/$stage.odb
+  if {$level eq "sge_top" && [info exists ::env(TOP_DATABASE)] && $::env(TOP_DATABASE) ne ""} {
+    set path $::env(TOP_DATABASE)
+  }
   if {![file exists $path]} {
     puts "FAIL $level: $path does not exist"
     incr failed

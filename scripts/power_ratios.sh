@@ -12,6 +12,8 @@
 #   TOP_SPEF      the top's, likewise; empty only with POWER_DEVELOPMENT=1, whose run gives no result
 #   POWER_OUT     build/power
 #   POWER_THREADS 4, the most threads in use at any time
+#   POWER_DESIGN  designs/sge_top.json, whose bench and RTL run
+#   POWER_SIGNOFF signoff/sge_top.toml, the sign-off configuration whose includes give the power limits
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -33,6 +35,8 @@ export TOP_SPEF=${TOP_SPEF-build/sge_top/$(routed sge_top).spef}
 export POWER_DEVELOPMENT=${POWER_DEVELOPMENT:-0}
 export POWER_OUT=$out
 threads=${POWER_THREADS:-4}
+design=${POWER_DESIGN:-designs/sge_top.json}
+signoff=${POWER_SIGNOFF:-signoff/sge_top.toml}
 tiles=12
 loads=(workload idle four_tiles)
 sim=$out/sim
@@ -49,7 +53,7 @@ for tool in verilator sta python3 timeout; do
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 [[ "$threads" =~ ^[0-9]+$ ]] && [ "$threads" -ge 2 ] || fail "POWER_THREADS is '$threads'; the two bench builds need at least 2"
-for file in signoff/sge_top.toml signoff/sge_top.limits.toml constraints/sge_top.func.sdc; do
+for file in "$signoff" "${signoff%.toml}.limits.toml" constraints/sge_top.func.sdc; do
   [ -f "$file" ] || fail "missing file $file"
 done
 for file in "$TILE_NETLIST" "$TOP_NETLIST" "$TILE_SPEF"; do
@@ -62,13 +66,16 @@ else
 fi
 
 # design and bench files, as the design description lists them; the top's RTL gives way to its netlist
-[ -f designs/sge_top.json ] || fail "missing designs/sge_top.json"
-mapfile -t rtl < <(python3 -c 'import json; d = json.load(open("designs/sge_top.json")); print("\n".join(f for f in d["files"] if not f.endswith("/" + d["top"] + ".sv")))')
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("designs/sge_top.json"))["bench"]["files"]))')
-bench_top=$(python3 -c 'import json; print(json.load(open("designs/sge_top.json"))["bench"]["top"])')
-[ "${#rtl[@]}" -gt 0 ] && [ "${#bench[@]}" -gt 0 ] || fail "designs/sge_top.json lists no design or bench files"
+[ -f "$design" ] || fail "missing $design"
+mapfile -t rtl < <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(f for f in d["files"] if not f.endswith("/" + d["top"] + ".sv")))' "$design")
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+bench_top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
+[ "${#rtl[@]}" -gt 0 ] && [ "${#bench[@]}" -gt 0 ] || fail "$design lists no design or bench files"
 [ "$(basename "${rtl[0]}")" = sge_pkg.sv ] || fail "sge_pkg.sv is not the first design file"
-printf '%s\n' "${rtl[@]}" | grep -qx rtl/sge_tile.sv || fail "designs/sge_top.json does not list rtl/sge_tile.sv"
+tile_rtl=$(printf '%s\n' "${rtl[@]}" | grep -x '\(.*/\)\?rtl/sge_tile.sv' || true)
+[ "$(echo "$tile_rtl" | wc -w)" -eq 1 ] || fail "$design does not list rtl/sge_tile.sv once"
+bench_file=$(printf '%s\n' "${bench[@]}" | grep -x "\(.*/\)\?$bench_top.sv" || true)
+[ "$(echo "$bench_file" | wc -w)" -eq 1 ] || fail "$design does not list the bench $bench_top.sv once"
 for file in "${rtl[@]}" "${bench[@]}" tests/four_state/icg_latch.v scripts/power_sim.vlt tests/power/sge_power_cells.v \
     tests/power/sge_power_vcd.sv tests/power/sge_power_ports.sv tests/power/sge_power_replay.sv; do
   [ -f "$file" ] || fail "missing file $file"
@@ -78,8 +85,8 @@ for load in "${loads[@]}"; do
 done
 
 # the design's instance in the bench
-dut=$(sed -n 's/^[[:space:]]*sge_top[[:space:]]\+\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]*(.*/\1/p' tb/sge_tb.sv)
-[ "$(echo "$dut" | wc -w)" -eq 1 ] || fail "cannot find the one instance of sge_top in tb/sge_tb.sv"
+dut=$(sed -n 's/^[[:space:]]*sge_top[[:space:]]\+\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]*(.*/\1/p' "$bench_file")
+[ "$(echo "$dut" | wc -w)" -eq 1 ] || fail "cannot find the one instance of sge_top in $bench_file"
 export TOP_SCOPE=$bench_top/$dut
 export REPLAY_SCOPE=sge_power_replay
 
@@ -108,7 +115,7 @@ python3 scripts/power_netlist.py --out "$replay/tile.v" --kit "${models[@]}" \
 cat "$sim/netlist.log"
 
 # the RTL tile must have the netlist's ports; the widths are checked by the replay
-python3 - "$TILE_NETLIST" rtl/sge_tile.sv << 'PY' || fail "the ports of the tile netlist and RTL differ"
+python3 - "$TILE_NETLIST" "$tile_rtl" << 'PY' || fail "the ports of the tile netlist and RTL differ"
 import re, sys
 netlist = open(sys.argv[1]).read()
 header = re.search(r"module\s+sge_tile\s*\(([^;]*)\);", netlist)
@@ -297,7 +304,7 @@ echo "power $((SECONDS - started)) s" | tee -a "$out/times.txt"
 development=()
 [ "$POWER_DEVELOPMENT" = 1 ] && development=(--development)
 python3 scripts/power_report.py --folder "$out" --top-netlist "$TOP_NETLIST" --tile-netlist "$TILE_NETLIST" \
-  --top-spef "$TOP_SPEF" --tile-spef "$TILE_SPEF" --checks "$replay/checks.txt" --signoff signoff/sge_top.toml \
+  --top-spef "$TOP_SPEF" --tile-spef "$TILE_SPEF" --checks "$replay/checks.txt" --signoff "$signoff" \
   "${development[@]}" > "$out/report.log" || { cat "$out/report.log"; fail "no power ratios"; }
 cat "$out/report.log"
 for load in "${loads[@]}"; do

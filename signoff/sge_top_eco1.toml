@@ -90,3 +90,9 @@ reason = "bits outside the register fields read as zero"
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "byte address bits 1:0 are ignored, and no register field uses write data bits 31:16"
+
+# The first-fault record is a functional ECO on the frozen top of release 1.0.1 (Manaslu-SGE specification,
+# First-fault ECO). Only new cells are placed, and only nets whose pins changed are routed again.
+[frozen]
+start = "build/sge_top/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -66,12 +66,17 @@ for {set round 0} {$round < 40} {incr round} {
     set sx 0.0
     set sy 0.0
     set count 0
+    set gate [expr {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [llength [$net getITerms]] >= 40} continue
+      # a gate follows its loads, so that a cone gathers at the register that it feeds and only the
+      # nets from the cone's sources run far
+      if {$gate && ![$iterm isOutputSignal]} continue
       foreach other [$net getITerms] {
         set other_name [[$other getInst] getName]
         if {$other_name eq $name} continue
+        if {$gate && ![$other isInputSignal]} continue
         if {[dict exists $new_set $other_name]} {
           if {![dict exists $position $other_name]} continue
           lassign [dict get $position $other_name] x y
@@ -83,6 +88,7 @@ for {set round 0} {$round < 40} {incr round} {
         incr count
       }
       foreach bterm [$net getBTerms] {
+        if {$gate && [$bterm getIoType] ne "OUTPUT"} continue
         set box [$bterm getBBox]
         set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
         set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
@@ -203,7 +209,11 @@ proc nearest {candidates iterm} {
   return [list $best $best_distance]
 }
 
+# The new clock sinks of one leaf hang on a new buffer of the leaf's own kind, driven from the leaf
+# buffer's input net and placed among them, so that the released leaf keeps its load and its
+# registers their clock arrival. Scan enables join their nearest scan_en net directly.
 set file [open $reports/eco1_leaves.txt w]
+set clock_groups [dict create]
 foreach inst $new {
   set kind [[$inst getMaster] getName]
   set pins {}
@@ -220,11 +230,44 @@ foreach inst $new {
       utl::error FLW 124 "[$inst getName]/$pin is already connected"
     }
     lassign [nearest [expr {$pin eq "CLK" ? $leaves : $enables}] $iterm] net distance
-    $iterm connect $net
+    if {$pin eq "CLK"} {
+      dict lappend clock_groups [$net getName] $iterm
+    } else {
+      $iterm connect $net
+    }
     puts $file [format "%s/%s %s %.1f um" [$inst getName] $pin [$net getName] [expr {$distance / 1000.0}]]
   }
 }
+set index 0
+dict for {name sinks} $clock_groups {
+  set leaf [$db_block findNet $name]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  set buffer [odb::dbInst_create $db_block [$driver getMaster] eco1_clkbuf_$index]
+  set net [odb::dbNet_create $db_block eco1_clknet_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  set sx 0
+  set sy 0
+  foreach iterm $sinks {
+    $iterm connect $net
+    lassign [xy $iterm] x y
+    incr sx $x
+    incr sy $y
+  }
+  set master [$buffer getMaster]
+  $buffer setLocation [expr {$sx / [llength $sinks] - [$master getWidth] / 2}] [expr {$sy / [llength $sinks] - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend new $buffer
+  dict set new_set [$buffer getName] 1
+  puts $file "eco1_clkbuf_$index ([[$buffer getMaster] getName]) beside $name for [llength $sinks] sinks"
+  incr index
+}
 close $file
+detailed_placement {*}$detail_place_args
 
 # scan stitching
 # The new flops are walked from west to east, nearest first, and cut into strings at hops of over

@@ -1,50 +1,9 @@
 source flow/lib/stage.tcl
 set ::clock_tree_built 1
-open_stage eco1_place
+open_stage eco1_access
 set db_block [ord::get_db_block]
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set reports $build/$block/reports
-
-# nets whose pins differ from the frozen database's, or that it does not have
-proc pins {net} {
-  set names {}
-  foreach iterm [$net getITerms] {
-    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend names "PIN/[$bterm getName]"
-  }
-  return [lsort $names]
-}
-
-set frozen_db [odb::dbDatabase_create]
-odb::read_db $frozen_db $build/sge_top/final.odb
-set frozen [dict create]
-foreach net [[[$frozen_db getChip] getBlock] getNets] {
-  if {![$net isSpecial]} {
-    dict set frozen [$net getName] [pins $net]
-  }
-}
-odb::dbDatabase_destroy $frozen_db
-
-set changed {}
-set held {}
-foreach net [$db_block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![dict exists $frozen $name] || [dict get $frozen $name] ne [pins $net] || [$net getWire] eq "NULL"} {
-    lappend changed $net
-  } else {
-    lappend held $net
-  }
-}
-set file [open $reports/eco1_rerouted.txt w]
-foreach net $changed {
-  puts $file [$net getName]
-}
-close $file
-utl::info FLW 130 "[llength $changed] nets to route, [llength $held] held as they are"
 
 # Every held net stands as a special net for the session, with its wire's rectangles and vias as
 # special wiring, so the routers leave it and see it as fixed metal. The routed nets' wires are then
@@ -75,14 +34,18 @@ proc hold_net {net} {
   $net setSpecial
 }
 
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set file [open $reports/eco1_held.txt]
+set held 0
+foreach name [split [string trim [read $file]] "\n"] {
+  set net [$db_block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    utl::error FLW 134 "held net $name has no wire"
   }
-}
-foreach net $held {
   hold_net $net
+  incr held
 }
+close $file
+utl::info FLW 135 "$held nets held as special wiring"
 
 # the frozen guides would send the detailed router to the held nets too
 foreach net [$db_block getNets] {
@@ -90,6 +53,5 @@ foreach net [$db_block getNets] {
 }
 global_route -verbose -congestion_report_file $reports/eco1_route.congestion.rpt
 set_route_threads
-detailed_route -output_drc $reports/eco1_route.drc.rpt -droute_end_iter 64 -verbose 1
-
+detailed_route -output_drc $reports/eco1_route.drc.rpt -droute_end_iter 64 -no_pin_access -verbose 1
 write_db $build/$block/eco1_routed.odb

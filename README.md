@@ -143,6 +143,9 @@ levels. The top is built there on views of the placed tile.
 | `make fault-demo` | test=faults on the RTL and the netlists of both levels, and a planted stuck product bit |
 | `make fault-demo-eco1` | the runs in ECO1_FAULT_RUNS on the patched top's RTL, its synthesis and the ECO's final netlist, with every read of FIRST_FAULT checked against the model |
 | `make four-state-eco1` | the four-state reset run on the patched RTL |
+| `make handoff-eco1` | release 1.1's hand-off under build/handoff_eco1: the released tile as in `make handoff`, the ECO's top views and GDS, and the SDCs of both levels |
+| `make checks-eco1` | the checks above on release 1.1, as flat-timing-eco1, check-handoff-eco1, check-top-view-eco1, check-view-cases-eco1, check-floorplan-eco1, check-slvt-eco1, power-ratios-eco1 and scan-shift-eco1, each writing to its own folder (build/flat_timing_eco1 and so on), with check-views-eco1 |
+| `make check-views-eco1` | the top's Liberty views of release 1.1 against release 1.0.1's at every corner, port by port and arc by arc: the APB inputs within their 2.25 ns budget, every other arc within 2 ps |
 | `make proof` | the proof that the surviving mutant of tile 0 is unobservable, and its failing row 1 task |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels under build/handoff |
 | `make sge_top-tracks` | M6 nets over each tile row, from the top's global route |
