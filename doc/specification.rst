@@ -614,6 +614,56 @@ run at 100 MHz and scan_en opens the clock gates. The scan shift simulation pass
 the final netlists.
 
 
+First-fault ECO
+===============
+
+Release 1.1 is built as a functional ECO on the frozen final database of the top of release 1.0.1, which the
+unchanged flow rebuilds. The released and the patched RTL are synthesized with the same script, and Yosys
+proves every input of a register, clock gate or macro of one against the other, with registers, macros and ports
+as the common inputs (scripts/eco_cones.py). The pins that differ, with the new cells, give the patch. Their cones
+are copied into the database back to registers, macros and ports, and gates of the released netlist that no
+longer drive anything are swept. The stages save a database each (flow/sge_top_eco1/).
+
+=========  ==================================================================================================
+Stage      Work
+=========  ==================================================================================================
+netlist    fill removed, cones copied, changed pins moved to their new cones, dead gates swept
+place      new cells placed beside their loads with every start cell held, clock sinks on a new leaf buffer,
+           scan enables on the nearest scan_en net, new flops stitched into the nearest core_clk chain
+repair     slew, capacitance and hold repaired on the new nets alone, every released net and cell held
+access     pin access on the design as it stands
+route      changed nets routed, every other net held as fixed metal
+restore    the routed nets' wiring spliced into the placed design, then fill, GDS and views
+=========  ==================================================================================================
+
+Every released net that gains a load gets it behind a tap buffer at its driver, and a gate is placed by its loads,
+so that a cone gathers at the register that it feeds and only the nets from its sources run far. The new clock
+sinks of a leaf hang on a new buffer of that leaf's own kind, driven from the leaf buffer's input net, so that the
+released leaf keeps its load. A leaf qualifies only if it is reached from core_clk through buffers and inverters
+alone and clocks no macro and no register that faces a port. The new scan flops form one string of 67 ahead of a
+core_clk flop of chain 7, which grows from 296 to 363 top flops.
+
+The patch and the ECO's own targets follow from it. They stand as goals of sge_top_eco1, with cells_moved at zero.
+
+==============================================  ========  ===================================================
+Figure                                          Patch     Made of
+==============================================  ========  ===================================================
+released pins moved to new cones                52        busy, pready, pslverr, prdata (18), request (17),
+                                                          the request toggle and response (13)
+new registers and clock gates                   76        54 tag flops, 13 record flops, 9 clock gates
+new gates of the copied cones                   403       the APB decode, the read path and the record
+tap buffers                                     189       one for each released net that gains a load
+clock leaf buffers                              2         BUFx8, beside leaves 15 and 9
+repair buffers                                  48        32 for slew, 16 for hold
+cells added (cells_added)                       718       at most 760 as a goal
+gates swept (cells_removed)                     202       at most 220 as a goal, fill aside
+start cells moved (cells_moved)                 0         0 as a goal
+nets routed again (nets_rerouted)               959       at most 1,000 as a goal
+==============================================  ========  ===================================================
+
+The nets routed again are the new nets, the released nets that gained or lost a pin (tap inputs, the swept gates'
+inputs, the 52 moved pins' old nets), the scan nets at the insertion point and the scan_en nets that gain loads.
+
 Threshold voltages
 ==================
 

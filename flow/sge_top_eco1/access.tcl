@@ -62,3 +62,5 @@ foreach net $changed {
 # and in the session of the route it would take every net of the design as its own.
 pin_access
 write_db $build/$block/eco1_access.odb
+# the router's patches on held wires are read back from DEF, which the wire's path shapes leave out
+write_def $build/$block/eco1_access.def

@@ -1,11 +1,13 @@
 import os
+import re
 import sys
 
 import odb
 
 build = os.environ["BUILD"]
 block = os.environ["BLOCK"]
-reports = f"{build}/{block}/reports"
+eco = f"{build}/{block}"
+reports = f"{eco}/reports"
 
 
 def fail(text):
@@ -13,91 +15,69 @@ def fail(text):
     sys.exit(1)
 
 
+# The routed nets' wiring is spliced into the placed design as DEF text: the Python binding of the wire
+# decoder cannot return a patch rectangle, and DEF carries every kind of wiring that the router writes.
+def section(text, name):
+    match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}$", text, re.M | re.S)
+    if not match:
+        fail(f"no {name} section")
+    entries = re.split(r"\n(?=    - )", "\n" + match.group(2).rstrip("\n"))
+    entries = [entry.strip("\n") for entry in entries if entry.strip()]
+    if len(entries) != int(match.group(1)):
+        fail(f"{name}: {len(entries)} entries read, {match.group(1)} declared")
+    return match, {entry.split()[1]: entry for entry in entries}
+
+
 placed = odb.dbDatabase.create()
-odb.read_db(placed, f"{build}/{block}/eco1_place.odb")
+odb.read_db(placed, f"{eco}/eco1_place.odb")
 routed = odb.dbDatabase.create()
-odb.read_db(routed, f"{build}/{block}/eco1_routed.odb")
-target = placed.getChip().getBlock()
-source = routed.getChip().getBlock()
-tech = placed.getTech()
-Decoder = odb.dbWireDecoder
-
-
-def copy_wire(name):
-    """The routed net's wire, decoded and encoded again in the placed database."""
-    net = target.findNet(name)
-    routed_net = source.findNet(name)
-    if net is None or routed_net is None:
-        fail(f"net {name} is missing from one of the databases")
-    if routed_net.getWire() is None:
-        fail(f"net {name} was not routed")
-    if net.getWire() is not None:
-        odb.dbWire_destroy(net.getWire())
-    wire = odb.dbWire_create(net)
-    decoder = Decoder()
-    decoder.begin(routed_net.getWire())
-    encoder = odb.dbWireEncoder()
-    encoder.begin(wire)
-    junctions = {}
-    while True:
-        opcode = decoder.next()
-        if opcode == Decoder.END_DECODE:
-            break
-        if opcode in (Decoder.PATH, Decoder.JUNCTION, Decoder.SHORT, Decoder.VWIRE):
-            kind = decoder.getWireType()
-            rule = None
-            if decoder.peek() == Decoder.RULE:
-                decoder.next()
-                routed_rule = decoder.getRule()
-                name_of_rule = routed_rule.getNonDefaultRule().getName()
-                ndr = target.findNonDefaultRule(name_of_rule) or tech.findNonDefaultRule(name_of_rule)
-                if ndr is None:
-                    fail(f"net {name}: no wire rule {name_of_rule} in the placed database")
-                rule = ndr.getLayerRule(tech.findLayer(routed_rule.getLayer().getName()))
-            layer = tech.findLayer(decoder.getLayer().getName())
-            extra = [rule] if rule is not None else []
-            if opcode == Decoder.PATH:
-                encoder.newPath(layer, kind, *extra)
-            elif opcode == Decoder.JUNCTION:
-                encoder.newPath(junctions[decoder.getJunctionValue()], kind, *extra)
-            elif opcode == Decoder.SHORT:
-                encoder.newPathShort(junctions[decoder.getJunctionValue()], layer, kind, *extra)
-            else:
-                encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()], layer, kind, *extra)
-        elif opcode == Decoder.POINT:
-            x, y = decoder.getPoint()
-            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
-        elif opcode == Decoder.POINT_EXT:
-            x, y, extension = decoder.getPoint_ext()
-            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
-        elif opcode == Decoder.TECH_VIA:
-            via = tech.findVia(decoder.getTechVia().getName())
-            if via is None:
-                fail(f"net {name}: no via {decoder.getTechVia().getName()} in the placed database")
-            junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
-        elif opcode == Decoder.VIA:
-            via = target.findVia(decoder.getVia().getName())
-            if via is None:
-                fail(f"net {name}: no block via {decoder.getVia().getName()} in the placed database")
-            junctions[decoder.getJunctionId()] = encoder.addVia(via)
-        elif opcode == Decoder.RECT:
-            encoder.addRect(*decoder.getRect())
-        elif opcode == Decoder.ITERM:
-            iterm = decoder.getITerm()
-            inst = target.findInst(iterm.getInst().getName())
-            encoder.addITerm(inst.findITerm(iterm.getMTerm().getName()))
-        elif opcode == Decoder.BTERM:
-            encoder.addBTerm(target.findBTerm(decoder.getBTerm().getName()))
-        else:
-            fail(f"net {name}: wire opcode {opcode} not handled")
-    encoder.end()
-    return wire
-
+odb.read_db(routed, f"{eco}/eco1_routed.odb")
+odb.write_def(placed.getChip().getBlock(), f"{eco}/eco1_place.def")
+odb.write_def(routed.getChip().getBlock(), f"{eco}/eco1_routed.def")
+placed_text = open(f"{eco}/eco1_place.def").read()
+routed_text = open(f"{eco}/eco1_routed.def").read()
 
 names = [line.strip() for line in open(f"{reports}/eco1_rerouted.txt") if line.strip()]
-copied = 0
+nets_match, placed_nets = section(placed_text, "NETS")
+_, routed_nets = section(routed_text, "NETS")
+def_names = {}
+for entry_name in placed_nets:
+    def_names[entry_name.replace("\\", "")] = entry_name
+spliced = 0
 for name in names:
-    copy_wire(name)
-    copied += 1
-odb.write_db(placed, f"{build}/{block}/eco1_restored.odb")
-print(f"INFO: wires of {copied} routed nets copied into the placed database")
+    key = def_names.get(name.replace("\\", ""))
+    if key is None or key not in routed_nets:
+        fail(f"net {name} is missing from the placed or the routed DEF")
+    if "+ ROUTED" not in routed_nets[key]:
+        fail(f"net {name} has no wiring in the routed DEF")
+    placed_nets[key] = routed_nets[key]
+    spliced += 1
+nets = "\n".join(placed_nets.values())
+text = placed_text[:nets_match.start()] + f"NETS {len(placed_nets)} ;\n{nets}\nEND NETS" + placed_text[nets_match.end():]
+
+# vias that the router made for the routed nets
+if re.search(r"^VIAS \d+ ;", routed_text, re.M):
+    _, routed_vias = section(routed_text, "VIAS")
+    if re.search(r"^VIAS \d+ ;", text, re.M):
+        vias_match, placed_vias = section(text, "VIAS")
+        added = {name: via for name, via in routed_vias.items() if name not in placed_vias}
+        placed_vias.update(added)
+        vias = "\n".join(placed_vias.values())
+        text = text[:vias_match.start()] + f"VIAS {len(placed_vias)} ;\n{vias}\nEND VIAS" + text[vias_match.end():]
+    elif routed_vias:
+        fail("the routed DEF has vias and the placed one has no VIAS section")
+open(f"{eco}/eco1_restored.def", "w").write(text)
+
+# the placed database keeps its technology and cells and takes the spliced design
+tech = placed.getTech()
+odb.dbChip.destroy(placed.getChip())
+chip = odb.read_def(tech, f"{eco}/eco1_restored.def")
+if chip is None:
+    fail(f"{eco}/eco1_restored.def could not be read")
+restored = placed.getChip().getBlock()
+for name in names:
+    net = restored.findNet(name)
+    if net is None or net.getWire() is None:
+        fail(f"net {name} has no wire after the splice")
+odb.write_db(placed, f"{eco}/eco1_restored.odb")
+print(f"INFO: wiring of {spliced} routed nets spliced into the placed design")

@@ -7,6 +7,11 @@ set_parasitics
 set db_block [ord::get_db_block]
 set reports $build/$block/reports
 
+# global connections do not travel in DEF, so the spliced design gets the top's own again
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 # nets that the sweep left without a pin
 set empty 0
 foreach net [$db_block getNets] {
