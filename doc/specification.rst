@@ -629,7 +629,8 @@ Stage      Work
 =========  ==================================================================================================
 netlist    fill removed, cones copied, changed pins moved to their new cones, dead gates swept
 place      new cells placed beside their loads with every start cell held, clock sinks on a new leaf buffer,
-           scan enables on the nearest scan_en net, new flops stitched into the nearest core_clk chain
+           scan enables on a new buffer beside the nearest scan_en net, new flops stitched into the nearest
+           core_clk chain
 repair     slew, capacitance and hold repaired on the new nets alone, every released net and cell held
 access     pin access on the design as it stands
 route      changed nets routed, every other net held as fixed metal
@@ -658,11 +659,14 @@ repair buffers                                  48        32 for slew, 16 for ho
 cells added (cells_added)                       718       at most 760 as a goal
 gates swept (cells_removed)                     202       at most 220 as a goal, fill aside
 start cells moved (cells_moved)                 0         0 as a goal
-nets routed again (nets_rerouted)               959       at most 1,000 as a goal
+nets routed again (nets_rerouted)               1,161     at most 1,250 as a goal, the 959 routed and the 202
+                                                          nets that the sweep removed
 ==============================================  ========  ===================================================
 
 The nets routed again are the new nets, the released nets that gained or lost a pin (tap inputs, the swept gates'
-inputs, the 52 moved pins' old nets), the scan nets at the insertion point and the scan_en nets that gain loads.
+inputs, the 52 moved pins' old nets), the scan nets at the insertion point and the scan_en nets that gain loads,
+and released nets whose wire runs through a new cell on M1 or M2 (their neighbours). The figures are those of the
+first complete ECO layout (runs/release_1.1.rst), before the new scan enable buffers and the rerouted neighbours.
 
 Threshold voltages
 ==================

@@ -19,3 +19,7 @@ $(addprefix fault-demo-,$(ECO1_FAULT_LEVELS)): fault-demo-%: $(ECO1)/src/patched
 	BUILD=$(BUILD) FAULT_RUNS="$(ECO1_FAULT_RUNS)" scripts/fault_demo.sh $*
 
 .PHONY: fault-demo fault-demo-eco1 $(addprefix fault-demo-,$(FAULT_LEVELS) $(ECO1_FAULT_LEVELS))
+
+# the netlist levels wait for their netlists
+fault-demo-eco1_synth: $(ECO1)/synth.v $(BUILD)/sge_tile/synth.v
+fault-demo-eco1_final: $(ECO1)/final.v $(BUILD)/sge_tile/final.v

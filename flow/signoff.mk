@@ -54,8 +54,14 @@ signoff-tile: $(SGE_TILE_VIEWS) $(BUILD)/sge_tile/final.gds
 signoff-top: signoff-tile $(BUILD)/sge_top/final.gds
 	signoff run signoff/sge_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS)
 
-signoff-steps: signoff-tile signoff-top handoff four-state scan-shift flat-timing power-ratios \
-    check-floorplan-final check-slvt check-handoff check-top-view check-view-cases check-cases
+# Release 1.1 hands off the released tile and the first-fault ECO's top, so the own checks run on those,
+# and the released top is signed off as the ECO's start.
+signoff-eco1: signoff-top $(ECO1)/final.gds
+	signoff run signoff/sge_top_eco1.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_ARGS)
+
+signoff-steps: signoff-tile signoff-top signoff-eco1 handoff-eco1 four-state four-state-eco1 scan-shift-tile \
+    scan-shift-eco1 flat-timing-eco1 power-ratios-eco1 check-floorplan-eco1 check-slvt-eco1 check-handoff-eco1 \
+    check-top-view-eco1 check-view-cases-eco1 check-views-eco1 check-cases fault-demo-eco1
 
 four-state:
 	scripts/four_state.sh
@@ -69,4 +75,4 @@ check-floorplan-final: $(BUILD)/sge_tile/final.odb $(BUILD)/sge_top/final.odb \
 check-slvt: $(BUILD)/sge_tile/final.odb $(BUILD)/sge_top/final.odb scripts/check_slvt.tcl
 	$(OPENROAD) scripts/check_slvt.tcl
 
-.PHONY: handoff signoff signoff-tile signoff-top signoff-steps four-state check-floorplan-final check-slvt
+.PHONY: handoff signoff signoff-tile signoff-top signoff-eco1 signoff-steps four-state check-floorplan-final check-slvt

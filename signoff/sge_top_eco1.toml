@@ -96,3 +96,21 @@ reason = "byte address bits 1:0 are ignored, and no register field uses write da
 [frozen]
 start = "build/sge_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# The ECO's own targets (Manaslu-SGE specification, First-fault ECO): no start cell moves, and cells and
+# nets stay within what the patch needs.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 760
+
+[[goal]]
+figure = "cells_removed"
+max = 220
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1250

@@ -214,6 +214,7 @@ proc nearest {candidates iterm} {
 # registers their clock arrival. Scan enables join their nearest scan_en net directly.
 set file [open $reports/eco1_leaves.txt w]
 set clock_groups [dict create]
+set enable_groups [dict create]
 foreach inst $new {
   set kind [[$inst getMaster] getName]
   set pins {}
@@ -233,7 +234,7 @@ foreach inst $new {
     if {$pin eq "CLK"} {
       dict lappend clock_groups [$net getName] $iterm
     } else {
-      $iterm connect $net
+      dict lappend enable_groups [$net getName] $iterm
     }
     puts $file [format "%s/%s %s %.1f um" [$inst getName] $pin [$net getName] [expr {$distance / 1000.0}]]
   }
@@ -264,6 +265,39 @@ dict for {name sinks} $clock_groups {
   lappend new $buffer
   dict set new_set [$buffer getName] 1
   puts $file "eco1_clkbuf_$index ([[$buffer getMaster] getName]) beside $name for [llength $sinks] sinks"
+  incr index
+}
+
+# The new scan enables of one scan_en net hang on a new buffer beside that net's nearest sink, so that
+# the released net only gains a short branch and keeps its slew.
+set index 0
+dict for {name sinks} $enable_groups {
+  set enable [$db_block findNet $name]
+  set buffer [odb::dbInst_create $db_block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] eco1_tap_enable_$index]
+  set net [odb::dbNet_create $db_block eco1_enable_$index]
+  [$buffer findITerm A] connect $enable
+  [$buffer findITerm Y] connect $net
+  foreach iterm $sinks {
+    $iterm connect $net
+  }
+  lassign [xy [lindex $sinks 0]] x y
+  set best ""
+  set best_distance 1e18
+  foreach iterm [$enable getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq [$buffer getName]} continue
+    lassign [xy $iterm] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $sx $sy]
+      set best_distance $distance
+    }
+  }
+  set master [$buffer getMaster]
+  $buffer setLocation [expr {[lindex $best 0] - [$master getWidth] / 2}] [expr {[lindex $best 1] - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend new $buffer
+  dict set new_set [$buffer getName] 1
+  puts $file "eco1_tap_enable_$index beside a sink of $name for [llength $sinks] scan enables"
   incr index
 }
 close $file

@@ -43,7 +43,11 @@ foreach object [concat $held $held_nets] {
 }
 estimate_parasitics -placement
 report_stage eco1_place.unrepaired
+# the modes hold scan_en constant, and repair_design leaves a constant net alone, so the case is lifted
+# while the new enable nets are repaired
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
 detailed_placement {*}$detail_place_args

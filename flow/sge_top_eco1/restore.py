@@ -68,12 +68,31 @@ if re.search(r"^VIAS \d+ ;", routed_text, re.M):
         fail("the routed DEF has vias and the placed one has no VIAS section")
 open(f"{eco}/eco1_restored.def", "w").write(text)
 
-# the placed database keeps its technology and cells and takes the spliced design
-tech = placed.getTech()
-odb.dbChip.destroy(placed.getChip())
-chip = odb.read_def(tech, f"{eco}/eco1_restored.def")
+# A new database reads the spliced design on fresh LEFs, the same ones as the placed database's. Cells
+# that kept the placed design's access points beside instances that lost theirs in DEF crash the router
+# (dbMPin::getPinAccess).
+platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef"
+lefs = {"asap7_tech_1x_201209": f"{platform}/asap7_tech_1x_201209.lef"}
+for lib in placed.getLibs():
+    name = lib.getName()
+    if name == "sge_tile":
+        lefs[name] = f"{build}/sge_top/views/sge_tile.lef"
+    else:
+        lefs[name] = f"{platform}/{name}.lef"
+if placed.getTech().getName() != "asap7_tech_1x_201209":
+    fail(f"the placed database's technology is {placed.getTech().getName()}")
+for path in lefs.values():
+    if not os.path.exists(path):
+        fail(f"missing {path}")
+fresh = odb.dbDatabase.create()
+odb.read_lef(fresh, lefs["asap7_tech_1x_201209"])
+for name, path in lefs.items():
+    if name != "asap7_tech_1x_201209":
+        odb.read_lef(fresh, path)
+chip = odb.read_def(fresh.getTech(), f"{eco}/eco1_restored.def")
 if chip is None:
     fail(f"{eco}/eco1_restored.def could not be read")
+placed = fresh
 restored = placed.getChip().getBlock()
 for name in names:
     net = restored.findNet(name)

@@ -64,6 +64,49 @@ record of its own layout. The RTL is frozen at commit f509320.
 | Scan shift | every chain | 4 tile chains, and the top's 9 chains in one simulation each, side by side | scan-shift |
 | Four-state reset | no control output unknown after reset | last unknown at 13.8 ns, resets released at 22.2 ns | four-state |
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds FIRST_FAULT (offset 0x028), a core-domain record of the first counted fault's tile, weight set
+and bank, as a functional ECO on the frozen top of release 1.0.1 (doc/interface.rst, FIRST_FAULT; the
+specification's First-fault record and First-fault ECO). rtl/, tb/ and model/ stay those of release 1.0.1, and
+the change is one patch, eco/first_fault.patch, that make applies to a copy under build/sge_top_eco1/src. The
+tile does not change. Release 1.1 is not built end to end and is not signed off. runs/release_1.1.rst records the
+first runs of the ECO on the release build of 489a841.
+
+Done and measured:
+
+- The change's specification was reviewed before the patch. doc/design_review.rst has its rows E1 to E5 and
+  F1 to F18, with the finding not taken and why where one is not.
+- The patched top passes its bench (16 runs, among them test=first_fault and test=first_fault_random),
+  coverage (100 % of lines and branches) and mutants (30 of 30, 19 of 20 control), and CI runs all three on
+  both tops. The fault-flag demonstration reads 530 FIRST_FAULT values bit-exact against the model on the
+  patched RTL (`make fault-demo-eco1_rtl`), and the four-state reset run passes on it.
+- The ECO (`make sge_top_eco1-final`) runs as a script of stages on the frozen final database: the cones that
+  Yosys cannot prove equal are copied (52 released pins, 76 new registers and gates, 403 gates), 202 dead gates
+  are swept, new cells are placed with every start cell held, the 67 new flops join chain 7, repair touches new
+  nets only, and only the 959 changed nets are routed, in 36.6 minutes.
+- A first sign-off of sge_top_eco1 on that layout passed equiv and rtl (the ECO's netlist against the patched
+  synthesis and RTL), slack in both modes at SS and FF, clocks, bench and gatesim (24 runs on the ECO's
+  netlist), coverage, mutants, crossings, grid, IR and power. Its frozen figures: 718 cells added, 202
+  removed, none moved or resized, and 1,161 nets rerouted (959 routed, 202 removed), so no held wire changed.
+
+Open (each failing item stands in signoff/pending):
+
+- The views of the first complete ECO layout fail the comparison with release 1.0.1 (`make check-views-eco1`)
+  on 388 arcs: fault_flag moves by up to 42.7 ps, and act_valid, act_ready, wfill_ready, scan ports, irq,
+  prdata and pready by 4.7 to 15.9 ps. The APB inputs stay within their budgets. A released net that gains a pin
+  is routed again from scratch, which changes its wire, and prdata and pready keep their feedback in the changed
+  cone.
+- The layout has 3 shorts and 5 LVS shorts on M2 where held wires run through new cells, 87 pins over the slew
+  limit on the scan_en net that took the new scan enables, and the [frozen] exceptions are not listed. The
+  flow now routes again the 49 held nets that cross new cells and puts the new scan enables behind their own
+  buffers, but no route has been run with those changes. DRC of the ECO's layout has not been run.
+- The own checks on release 1.1's hand-off, the fault-flag demonstration on the ECO's netlist, a clean
+  `make signoff` (which now runs the ECO, its sign-off and those checks) and the release run have not been
+  run, and the time of `make signoff` with the ECO is not known. The ECO's route took 36.6 and 47.7 minutes.
+- The interface specification states F1: a second fault of a tile whose FAULT_STATUS bit is set, between
+  software's read of FIRST_FAULT and its clear, leaves no trace.
+
 ## Checks that do not apply
 
 The sign-off command reports these checks as not applicable, with these reasons from its report:
@@ -79,9 +122,9 @@ The sign-off command reports these checks as not applicable, with these reasons 
 
 ## Open items and known weaknesses
 
-signoff/pending is empty.
+signoff/pending holds only release 1.1's open items (Release 1.1 above); release 1.0.1 has none.
 
-- A clean `make signoff` took 3 h 49.6 min in the release run, 70.4 minutes inside five hours on this
+- A clean `make signoff` of release 1.0.1 took 3 h 49.6 min in the release run, 70.4 minutes inside five hours on this
   machine (3 h 54.4 min in the build of ff50e4a). The top's ECO took 95.2 minutes of it: each of its three
   passes routes the whole top again in detail (25 to 35 minutes a pass), though no pass edits more than about
   300 cells.
@@ -118,16 +161,19 @@ OpenROAD-flow-scripts read in place from `$FLOW_HOME/platforms/asap7`.
 bash .ci/run
 ```
 
-It runs `make ci`: the lock comparison, bench, mutants and coverage of both levels, the four-state
-reset simulation, the tile's flow through placement with its constraint checks, early sign-off of the
-tile's placed database and the top's synthesized netlist, and the floorplan check on both placed
-levels. The top is built there on views of the placed tile.
+It runs `make ci`: the lock comparison, bench, mutants and coverage of both levels and of the patched top
+of release 1.1, the four-state reset simulation of the released and the patched RTL, the tile's flow
+through placement with its constraint checks, early sign-off of the tile's placed database and the top's
+synthesized netlist, and the floorplan check on both placed levels. The top is built there on views of the
+placed tile.
 
 ## Make targets
 
 | Target | Result |
 |---|---|
-| `make signoff` | both levels from synthesis to GDS, the sign-off command on each, the hand-off views and the own checks, four steps side by side |
+| `make signoff` | both levels from synthesis to GDS as in release 1.0.1, the first-fault ECO on the top, the sign-off command on sge_tile, sge_top and sge_top_eco1, release 1.1's hand-off and the own checks on it, four steps side by side |
+| `make sge_top_eco1-final` | the first-fault ECO on the frozen top, stage by stage (sge_top_eco1-netlist, -place, -route), to GDS under build/sge_top_eco1 |
+| `make sge_top_eco1-views` | the ECO's top views (LEF, Liberty by corner, netlist, SPEF) |
 | `make sge_tile-views` | tile from synthesis to GDS and its views (LEF, Liberty by corner, netlist, SPEF) |
 | `make build/sge_top/final.gds` | top through global route, detailed route and the ECO's three passes to GDS |
 | `make flat-timing` | flat timing of the top with the tiles' netlists and parasitics |
