@@ -65,3 +65,20 @@ checks-eco1: check-handoff-eco1 check-top-view-eco1 check-view-cases-eco1 check-
 
 .PHONY: handoff-eco1 flat-timing-eco1 check-handoff-eco1 check-top-view-eco1 check-view-cases-eco1 \
   check-floorplan-eco1 check-slvt-eco1 power-ratios-eco1 scan-shift-eco1 check-views-eco1 checks-eco1
+
+# pictures of the ECO's new cells, filled red over the final layout: the whole die, and the west strip
+# where the record and the decode gather (runs/ keeps both); the cells are those that the frozen
+# database does not have
+eco1-pictures: $(ECO1)/final.def $(ECO1)/final.odb $(BUILD)/sge_top/final.odb scripts/eco_picture.py scripts/eco_new_cells.py
+	mkdir -p $(BUILD)/pictures
+	openroad -python -no_init -no_splash scripts/eco_new_cells.py $(ECO1)/final.odb $(BUILD)/sge_top/final.odb \
+	  $(BUILD)/pictures/eco1_new_cells.txt
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO1)/final.def $(BUILD)/pictures/eco1_new_cells.txt \
+	  $(BUILD)/pictures/sge_top_eco1_region.png 1200 $(PICTURE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  $(abspath $(TILE_VIEWS)/sge_tile.lef)
+	awk '$$4 < 60 && $$3 > 200' $(BUILD)/pictures/eco1_new_cells.txt > $(BUILD)/pictures/eco1_west_cells.txt
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO1)/final.def $(BUILD)/pictures/eco1_west_cells.txt \
+	  $(BUILD)/pictures/sge_top_eco1_west.png 900 $(PICTURE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  $(abspath $(TILE_VIEWS)/sge_tile.lef)
+
+.PHONY: eco1-pictures

@@ -161,5 +161,14 @@ views against release 1.0.1                FAIL, 388 arcs (above)
 =========================================  ==================================================================
 
 Not run yet: a clean `make signoff` with the ECO, the fault-flag demonstration on the ECO's final netlist, flat
-timing, scan shift, power ratios and the view checks on release 1.1's hand-off, DRC of the ECO's layout, and a
-layout picture of the ECO's region.
+timing, scan shift, power ratios and the view checks on release 1.1's hand-off, and DRC of the ECO's layout.
+
+Pictures
+========
+
+runs/sge_top_eco1_region.png and runs/sge_top_eco1_west.png (`make eco1-pictures`) show the 718 new cells in
+red on the layout of the route with the patches held. 679 of them gather in the west strip above the SRAMs,
+around u_core_regs and u_apb, and the rest are tap buffers at their drivers, most of them at the A2 flag
+registers in the channels east of each tile.
+
+.. image:: sge_top_eco1_west.png
