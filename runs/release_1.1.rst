@@ -131,8 +131,8 @@ coverage, mutants              PASS
 crossings, structure, sdc      PASS
 placement, grid, ir, power     PASS        grid after the fill's supplies were mended
 electrical                     FAIL        87 pins over 320 ps of slew, worst u_apb.pslverr_reg/SE 384 ps
-frozen                         FAIL        placement: the 202 swept gates, clock_tree: the 78 new sinks,
-                                           not yet listed as exceptions
+frozen                         PASS        after its exceptions were listed (a run of frozen and goals
+                                           alone): the 202 swept gates and the 78 new clock sinks
 routing                        FAIL        3 shorts, 6 M2 shorts in the rule check, 23 rule violations
 lvs                            FAIL        5 shorts, 2 of them to the inside of new tag flops
 drc                            not run

@@ -1,4 +1,4 @@
-include = ["signoff/sge_top_eco1.limits.toml", "signoff/sge_top.sources.toml"]
+include = ["signoff/sge_top_eco1.limits.toml", "signoff/sge_top.sources.toml", "signoff/sge_top_eco1.frozen.toml"]
 design = "designs/sge_top_eco1.json"
 
 [files]
