@@ -138,7 +138,26 @@ lvs                            FAIL        5 shorts, 2 of them to the inside of 
 drc                            not run
 =============================  ==========  ===============================================================
 
-The frozen check's figures on the restore: cells_added 718, cells_removed 202, cells_resized 0, cells_moved 0
+The third route, with the 49 held nets that cross new cells routed again and the new scan enables behind
+their own buffers (three BUFx4f), routed 1,011 nets in 37.4 minutes (2,245 s) and ended with 3 router
+violations. On its layout routing, lvs, electrical and frozen were run again:
+
+=============================  ==========  ===============================================================
+Check                          Result      Detail
+=============================  ==========  ===============================================================
+lvs                            PASS        no short
+frozen                         PASS        with the exceptions listed
+routing                        OPEN        no short, 8 corner-spacing violations on M3 between routed and
+                                           held nets (_00002_ and clknet_leaf_11_core_clk_regs at 18.387
+                                           238.219 um and 7 more)
+electrical                     OPEN        10 pins over 320 ps at SS, worst u_apb.rows_per_set[14]_reg/SE
+                                           324.4 ps, on the scan_en net that feeds the new enable buffer
+=============================  ==========  ===============================================================
+
+The ECO's own extraction read setup +71.5 ps at SS and hold +2.6 ps at FF there. The views of that layout were
+not compared with release 1.0.1's.
+
+The frozen check's figures on the restore of the second route: cells_added 718, cells_removed 202, cells_resized 0, cells_moved 0
 and nets_rerouted 1,161 (the 959 routed and the 202 nets that the sweep removed), so no held wire changed.
 
 The slew misses are on the scan_en net that took the 71 new scan enables of the string, which was routed again

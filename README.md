@@ -99,10 +99,13 @@ Open (each failing item stands in signoff/pending):
   prdata and pready by 4.7 to 15.9 ps. The APB inputs stay within their budgets. A released net that gains a pin
   is routed again from scratch, which changes its wire, and prdata and pready keep their feedback in the changed
   cone.
-- The layout has 3 shorts and 5 LVS shorts on M2 where held wires run through new cells, 87 pins over the slew
-  limit on the scan_en net that took the new scan enables. The
-  flow now routes again the 49 held nets that cross new cells and puts the new scan enables behind their own
-  buffers, but no route has been run with those changes. DRC of the ECO's layout has not been run.
+- The first layout had 3 shorts and 5 LVS shorts on M2 where held wires ran through new cells, and 87 pins over
+  the slew limit on the scan_en net that took the new scan enables. The flow now routes those 49 held nets
+  again and puts the new scan enables behind their own buffers. On the layout of that flow (1,011 nets routed
+  in 37.4 minutes) routing, LVS, electrical and frozen were run again: LVS and frozen pass and the shorts are
+  gone, but 8 corner-spacing violations on M3 between routed and held nets remain in the routing rule check,
+  and 10 pins of the scan_en net are over 320 ps (324.4 ps at SS). The other checks, DRC among them, have not
+  been run on that layout.
 - The own checks on release 1.1's hand-off, the fault-flag demonstration on the ECO's netlist, a clean
   `make signoff` (which now runs the ECO, its sign-off and those checks) and the release run have not been
   run, and the time of `make signoff` with the ECO is not known. The ECO's route took 36.6 and 47.7 minutes.
