@@ -192,15 +192,17 @@ Its findings are F1 to F18. Where a finding is not taken, the row says why.
    * - E5
      - A second fault of the recorded tile in another set, while software reads and clears, changes no register.
      - low
-     - OVERFLOW is set by any counted flag while VALID is 1 and not being cleared, and is cleared with VALID.
+     - OVERFLOW is set by any counted flag while VALID is 1 and not being cleared, and is cleared only by a
+       write of 1 to its own bit.
      - test=first_fault (consecutive faults, a second fault before the clear and at the clearing edge)
    * - F1
      - A fault between software's read and its clear sets OVERFLOW, and the clear removes it. For a tile whose
        FAULT_STATUS bit is already set, the fault leaves no trace.
      - high
-     - Not taken, because the register table of the plan fixes OVERFLOW as read-only and cleared with VALID. The
-       interface specification states the window and a handler that reads FIRST_FAULT again after the clear.
-     - listed as a limitation in the interface specification and the README
+     - OVERFLOW is write-one-to-clear on its own bit, and a record loaded at a clear of VALID keeps it, so the
+       handler's write-back of the value that it read clears only what it read.
+     - test=first_fault (a second fault after the read, written back, then cleared bit by bit, and clears of
+       VALID alone at each edge of a burst), test=first_fault_random
    * - F2
      - If stage 2 were opened by a tile's A1 valid, which follows TILE_EN, the record would name a stale set when
        that tile is disabled.

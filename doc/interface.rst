@@ -486,8 +486,7 @@ and retest. It is added by release 1.1.
      - VALID
      - RW1C
      - 0
-     - A fault has been recorded since VALID was last cleared. Writing 1 clears VALID and OVERFLOW. Writing 0
-       leaves the register as it is.
+     - A fault has been recorded since VALID was last cleared. Writing 1 clears VALID. Writing 0 leaves it.
    * - 1
      - MULTIPLE
      - RO
@@ -495,9 +494,10 @@ and retest. It is added by release 1.1.
      - More than one counted flag was high for the recorded slice.
    * - 2
      - OVERFLOW
-     - RO
+     - RW1C
      - 0
-     - A counted flag was high at a later edge while VALID was 1.
+     - A counted flag was high at an edge at which the record held, since OVERFLOW was last cleared. Writing 1
+       clears OVERFLOW. Writing 0 leaves it.
    * - 7:4
      - TILE
      - RO
@@ -519,11 +519,12 @@ software has masked cannot take the record over again. For a faulty slice accept
 n + 9, the edge at which they set FAULT_STATUS. At an edge with at least one counted flag:
 
 - if VALID is 0, or a write of 1 to VALID is served at that edge, the record loads the slice. VALID is set,
-  OVERFLOW is cleared, MULTIPLE tells whether two or more flags counted, and TILE, SET and BANK are written,
-- otherwise the record holds and OVERFLOW is set.
+  MULTIPLE tells whether two or more flags counted, and TILE, SET and BANK are written. OVERFLOW keeps its
+  value unless the same write clears it,
+- otherwise the record holds and OVERFLOW is set, even if a write of 1 to OVERFLOW is served at that edge.
 
-A write of 1 to VALID at an edge without a counted flag clears VALID and OVERFLOW and leaves MULTIPLE, TILE, SET
-and BANK as they are. SET and BANK are the set whose weights the slice was multiplied with and its bank tag, as
+At an edge without a counted flag, a write clears VALID where its bit 0 is 1 and OVERFLOW where its bit 2 is 1,
+and leaves MULTIPLE, TILE, SET and BANK as they are. SET and BANK are the set whose weights the slice was multiplied with and its bank tag, as
 STATUS shows them before the slice's acceptance edge n. They do not depend on the run still being active or on
 later set changes. In a run, slice j (counted from 0) belongs to set SET_FIRST + floor(j / ROWS_PER_SET), wrapping
 from SET_LAST to SET_FIRST, and the bank tag starts at 0 and flips with each set change. A run with one set keeps
@@ -536,7 +537,10 @@ bank 0. The table gives the outcome where two requests meet at one core edge.
    * - At the same core edge
      - Outcome
    * - Write of 1 to VALID and a counted flag
-     - The record loads the new slice, with OVERFLOW clear (a new fault wins over the clear, as in FAULT_STATUS).
+     - The record loads the new slice (a new fault wins over the clear, as in FAULT_STATUS). OVERFLOW is cleared
+       only if bit 2 of the write is also 1.
+   * - Write of 1 to OVERFLOW alone and a counted flag, with VALID 1
+     - The record holds and OVERFLOW stays set (set wins).
    * - Read of FIRST_FAULT and a counted flag
      - The read returns the register as it stood before the edge. The record loads, or OVERFLOW is set, at that
        edge, and the next read shows it.
@@ -559,10 +563,11 @@ takes effect at that edge. After a core reset, an access completes with pslverr 
 core reset is released. The first read after that returns zero, because no run can have started. presetn alone
 leaves the record as it is, so the first read after presetn returns the kept record.
 
-Software is expected to read FIRST_FAULT, reload and retest the named set, and then write 1 to VALID. Note that a
-fault that arrives between that read and the clear only sets OVERFLOW, and the clear removes it, so a second fault
-of a tile whose FAULT_STATUS bit is already set leaves no trace in that window. A handler that must not miss it
-reads FIRST_FAULT again after the clear and compares FAULT_STATUS with the bits that it cleared. A tile whose
+Software is expected to read FIRST_FAULT, reload and retest the named set, and then write the value that it read
+back to FIRST_FAULT. That write clears only the VALID and OVERFLOW bits that the read returned as 1, so a fault
+counted after the read is never lost. It is either loaded as a new record or kept as OVERFLOW, which the next
+read shows. OVERFLOW does not name a set, so software retests every set in use by the tiles that FAULT_STATUS
+shows before it clears OVERFLOW. A tile whose
 FAULT_MASK bit is clear sets FAULT_STATUS but neither loads nor overflows the record, so a later write of 1 to its
 mask bit raises irq with VALID still 0. An access outstanding at presetn behaves as for every core-domain
 register: if the core served it before the reset, a transfer that the master repeats after the reset is served

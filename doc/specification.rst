@@ -743,9 +743,10 @@ instance u_tile_0. The runs are selected by plusargs.
        of a crossing transfer, with accesses in the first cycles after each reset ends.
    * - test=first_fault
      - Release 1.1 only. Faults on the first and last slice of a set, at a bank flip and at the wrap, several
-       tiles on one slice, masked tiles, TILE_EN = 0x7FE after a run on other sets, a FAULT_MASK write, a clear
-       and a read at the capture edge, a stop with faulty slices in flight, and each reset at 20 ns with reads
-       started at every pclk cycle after it.
+       tiles on one slice, masked tiles, TILE_EN = 0x7FE after a run on other sets, a second fault after a read
+       of the record followed by the write-back of that read, a FAULT_MASK write, clears of VALID alone and of
+       VALID and OVERFLOW and a read at the capture edge, a stop with faulty slices in flight, and each reset at
+       20 ns with reads started at every pclk cycle after it.
    * - test=first_fault_random
      - Release 1.1 only. 40 rounds of random sets, faulty tiles, TILE_EN and rows per set, with reads, clears,
        mask and status writes during traffic and random endings.

@@ -364,7 +364,8 @@ def check_record(path, model_path):
             for serve in options:
                 record = model.FirstFault(*fields)
                 clear = serve and access.word == FIRST_FAULT and bool(access.data & 1)
-                record.step(0 if reset else flag_value, mask, clear, reset, *tag)
+                clear_overflow = serve and access.word == FIRST_FAULT and bool(access.data & 4)
+                record.step(0 if reset else flag_value, mask, clear, reset, *tag, clear_overflow=clear_overflow)
                 next_mask = mask
                 if serve and access.word == FAULT_MASK:
                     next_mask = access.data & MASK_RESET

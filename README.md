@@ -110,8 +110,6 @@ Open (each failing item stands in signoff/pending):
   `make signoff` (which now runs the ECO, its sign-off and those checks) and the release run have not been
   run, and the time of `make signoff` with the ECO is not known. The ECO's route took 36.6 and 47.7 minutes.
 - doc/integration.rst still describes release 1.0.1 alone, and runs/ has no picture of the ECO's region yet.
-- The interface specification states F1: a second fault of a tile whose FAULT_STATUS bit is set, between
-  software's read of FIRST_FAULT and its clear, leaves no trace.
 
 ## Checks that do not apply
 
