@@ -4,10 +4,10 @@ Manaslu-SGE interface
 
 sge_top has two clock domains. The streaming ports, the fault flags and irq belong to core_clk, and the APB
 slave belongs to pclk. Edges below are rising edges of the port's clock. A transfer on a valid/ready port takes
-place at an edge at which valid and ready are both high. Edge n is the edge that accepts a slice, L the start
-edge of a load, S the core edge that starts a run and P the core edge that stops it, as defined in the
-Manaslu-SGE specification, Loads and sequencer. Each reset must be held for the minimum length given in the
-Manaslu-SGE specification, Resets, with both clocks running.
+place at an edge at which valid and ready are both high. Edge n is the edge that accepts a slice, S the core edge
+that starts a run, P the core edge that stops it, L the start edge of a load and L0 = S + 1 that of a run's first
+load, as defined in the Manaslu-SGE specification, Loads and sequencer. Each reset must be held for the minimum
+length given in the Manaslu-SGE specification, Resets, with both clocks running.
 
 
 Ports of sge_top
@@ -331,7 +331,7 @@ STATUS (0x004)
      - LOADING
      - RO
      - 0
-     - A load is reading the SRAMs (L to L + 11).
+     - A load is reading the SRAMs.
    * - 2
      - FILL_FULL
      - RO
@@ -348,8 +348,10 @@ STATUS (0x004)
      - 0
      - Bank tag of the next slice to be accepted.
 
-STATUS is sampled at the core edge that serves the read. Writes to STATUS are ignored in the pclk domain and
-complete without error, with one wait state, also while the core is in reset.
+A read returns STATUS as it stood before the core edge that serves it, so LOADING reads 1 at serving edges L + 1
+to L + 11, and L0 to L0 + 11 for a run's first load. After a stop, or presetn ending a run, SET and BANK keep their
+values until the next start. Writes to STATUS are ignored in the pclk domain and complete without error, with one
+wait state, also while the core is in reset.
 
 TILE_EN (0x008)
 ---------------
@@ -650,8 +652,8 @@ cycles leave in consecutive cycles.
 act_ready is low while the core domain is in reset and while no run is active. Within a run it follows the
 sequencer.
 
-- After a start at S, act_ready rises after edge L0 + 14, where L0 = S + 1 is the first load's start edge.
-  The first slice is therefore accepted at S + 16 at the earliest.
+- After a start at S, act_ready rises after edge L0 + 14. The first slice is therefore accepted at S + 16 at the
+  earliest.
 - In a run with one set, act_ready then stays high until the run ends.
 - In a run with several sets, the acceptance of the first slice of a set at n starts the load of the following
   set at L = n, and the first slice of the following set can be accepted at L + 12 at the earliest. With
@@ -666,9 +668,10 @@ Partial sums and fault flags
 
 psum_valid is driven by a valid delay line in the top and does not depend on TILE_EN. The lanes of a tile
 enabled in the run carry its column sums, sign-extended to 20 bits. The lanes of a disabled tile are zero and its
-flag is zero. The lanes of each tile hold their last value in cycles without psum_valid, and all lanes are forced
-to zero on the first core edge after the core reset ends and at each run start. fault_flag is zero in any cycle
-without psum_valid and is cleared at S. There is no backpressure on the outputs.
+flag is zero. Outside a core reset the lanes of each tile hold their last value in cycles without psum_valid, and
+all lanes are forced to zero at each run start. While the core reset is applied the lanes may change. They are zero
+from the first core edge after it ends. fault_flag is zero in any cycle without psum_valid and is cleared at S.
+There is no backpressure on the outputs.
 
 Weight fill
 -----------

@@ -91,8 +91,9 @@ The valid bit of each stage, in the tile and in the top, is a flop on the ungate
 Data and bank-tag registers are clock-gated by the valid of the slice that enters them, and each bank by its load
 strobe. The fault flag flops at T5 and A2 are also ungated and reset, with D = valid AND mismatch. psum_valid comes
 from a valid delay line in the top and does not depend on TILE_EN. The A2 lane registers of tile t load when the
-tile's psum_valid is high. They are forced to zero on the first edge after the core reset ends and on the edge
-after each run start (S + 1), which makes a tile disabled in a run show zero lanes and a zero flag instead of values from an earlier run.
+tile's psum_valid is high. They are forced to zero on the edge after each run start (S + 1) and after a core reset
+(see Resets). A tile disabled in a run therefore shows zero lanes and a zero flag instead of values from an earlier
+run.
 
 
 First-fault record
@@ -325,10 +326,12 @@ psel, penable, pwrite, paddr, pwdata, prdata, pready, pslverr          pclk     
 
 The tile's budgets are derived from the top's distribution. The longest top paths run from an A1 or row load
 register in the west strip to the west pins of tile column 3, and from the east pins of tile column 0 to A2. Both
-are about 300 um of repeated wire. Tile inputs go straight to T0, to the banks and to their gate enables, and tile
-outputs come straight from T5, and the tile therefore needs little time at its pins. Each tile input and output is
-budgeted at 500 ps for the top, leaving 470 ps in the tile after the 30 ps uncertainty. These are
-planned values, to be checked against the top's measured distribution delays in the first full pass.
+are about 300 um of repeated wire, and with skew and derates they take about 300 ps and 250 ps. Tile inputs go
+straight to T0, to the banks and to their gate enables, and tile outputs come straight from T5, and the tile
+therefore needs little time at its pins. Each tile input and output is budgeted at 350 ps for the top, which
+leaves 1000 - 350 - 30 = 620 ps of the core_clk period in the tile after the 30 ps setup uncertainty. The tile's
+outputs must also hold for 30 ps after the edge (a minimum output delay of -30 ps), which the registers of the
+east strip need. The same budgets apply in shift mode.
 
 
 Resets
@@ -350,7 +353,8 @@ reset.
    * - core_rst_n alone
      - All control flops are reset. The run ends, a load is abandoned, slices in flight are dropped and the fill
        buffer is emptied. FILL_PTR, FAULT_STATUS, FAULT_MASK and irq take their reset values. act_ready and
-       wfill_ready are low. The A2 lanes are zeroed on the first edge after the reset ends.
+       wfill_ready are low. While the reset is applied the A2 lanes may change. They are zero from the first
+       core edge after it ends.
      - Through the copy, CTRL.RUN is cleared, the pclk half of the handshake is cleared and core-domain accesses
        complete with pslverr. The other registers keep their values.
    * - presetn alone

@@ -22,7 +22,7 @@ workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
-# the tile's budgets follow the top's distribution delays (specification, Ports and budgets)
+# the tile's budgets follow the top's distribution delays (Manaslu-SGE specification, Clocks and port budgets)
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.35]

@@ -35,7 +35,7 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
-# shift mode gives every port half of a 10 ns cycle's slack
+# in shift mode every data, APB and scan port gets 500 ps outside the block, at a 10 ns period
 [[timing.port]]
 name = "*"
 modes = ["shift"]
