@@ -165,9 +165,9 @@ Its findings are F1 to F18. Where a finding is not taken, the row says why.
        for the stages inside the tile. Flops on an ungated leaf are not equivalent to the patched synthesis, and
        flops on a tile's A2 lane gate keep an old set when that tile is disabled.
      - high
-     - Each tag stage has a clock gate of its own, opened by the valid of the stage before it, which the ECO takes
-       from the patched synthesis with its enable cone. Each gate joins the nearest ungated core_clk leaf and
-       scan_en.
+     - Tag stages 1 to 8 have a clock gate of their own, opened by the valid of the stage before it, which the
+       ECO takes from the patched synthesis with its enable cone. Stage 0 is ungated and takes set and bank at
+       every edge. Each gate joins the nearest ungated core_clk leaf and scan_en.
      - equivalence of the ECO's netlist with the patched synthesis, the [frozen] check, test=first_fault (tiles 0
        and 11 disabled after a run on other sets)
    * - E2

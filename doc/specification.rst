@@ -100,16 +100,16 @@ First-fault record
 ------------------
 
 Release 1.1 adds FIRST_FAULT (Manaslu-SGE interface specification, FIRST_FAULT), which names the tile, weight set
-and bank of the first counted fault. The flags reach the record at n + 9 through the A2 fault flag registers, but
-the tile does not carry the set number, so the top keeps a tag of its own for every slice in flight. The sequencer's
-set and bank at edge n are captured at n into tag stage 0, and the tag moves one stage per edge, stage k capturing
-at n + k. Stage 8 (at n + 8, beside the A2 flags) holds the tag of the slice whose flags fault_flag carries, and the
-record loads from it at n + 9.
+and bank of the first counted fault. The tiles' flags reach the record at n + 9 through record_flag, a copy of the
+A2 fault flag registers, but the tile does not carry the set number, so the top keeps a tag of its own for every
+slice in flight. The sequencer's set and bank at edge n are captured at n into tag stage 0, and the tag moves one
+stage per edge, stage k capturing at n + k. Stage 8 (at n + 8, beside the A2 flags) holds the tag of the slice
+whose flags record_flag carries, and the record loads from it at n + 9.
 
 ======  ==================  ==================================================================
 Stage   Captures at         Clock gate enable, high before that edge
 ======  ==================  ==================================================================
-0       n                   accept (act_valid and act_ready, the sequencer's acceptance)
+0       n                   none, the stage takes set and bank at every edge
 1       n + 1               A0 valid, captured at n
 2       n + 2               A1 valid, captured at n + 1 (the stage's one valid, before TILE_EN)
 k       n + k, k = 3 to 8   valid delay line position k - 3, captured at n + k - 1
@@ -119,17 +119,25 @@ The valid delay line in the top (sge_output) runs from T0 to A2 on the ungated c
 valid at n + 2 and position 6 giving psum_valid after n + 8. The number of stages is DEPTH_OUT + 1 in sge_pkg, so a
 reserve stage added to the pipeline lengthens the tag line with it.
 
-Each stage is a 6-bit data register (set and bank) on a clock gate of its own, opened by the valid bit of the stage
-before it, as for every other data register. No stage shares a gate with the A1 rows or the A2 lanes, because
-those gates follow TILE_EN and would keep a disabled tile's old tag. A stage holds its tag while no slice enters,
-and a tag is only read when a flag of the same slice is high, so the tag registers need no reset. The record itself
-is 13 flops on the ungated clock with a synchronous core reset: VALID, MULTIPLE, OVERFLOW, TILE (4), SET (5) and
-BANK. FIRST_FAULT at offset 0x028 crosses to the core by the request and acknowledge toggles like FAULT_STATUS,
+Each stage is a 6-bit data register (set and bank). Stages 1 to 8 have a clock gate of their own, opened by the
+valid bit of the stage before it, as for every other data register. No stage shares a gate with the A1 rows or the
+A2 lanes, because those gates follow TILE_EN and would keep a disabled tile's old tag. Stage 0 is on the ungated
+clock, because its enable would be the acceptance, which lies on the path from the act_valid port, and a load added
+there would move that port's timing in the ECO. Stage 1 takes stage 0 only at the edge after an acceptance, when
+stage 0 holds the set and bank of that edge. A stage holds its tag while no slice enters, and a tag is only read
+when a flag of the same slice is high, so the tag registers need no reset.
+
+record_flag is 12 flops on the ungated clock that load the tiles' flags at every edge, as fault_flag does. The
+record takes its flags from this copy so that the fault_flag port registers, and with them the ports' timing, keep
+their loads. The copy has no reset, because synthesis would otherwise merge it with fault_flag. The tiles' flag
+registers are reset, so the copy is zero from the second edge of a core reset, and the record is held in reset
+then anyway. The record itself is 13 flops on the ungated clock with a synchronous core reset: VALID, MULTIPLE,
+OVERFLOW, TILE (4), SET (5) and BANK. FIRST_FAULT at offset 0x028 crosses to the core by the request and acknowledge toggles like FAULT_STATUS,
 so the pclk-domain decode of offset 0x028 changes from an unmapped offset to a core-domain register, and no crossing
 is added. The minimum reset lengths are those of release 1.0.1, because the record clears in one core edge and the
 tags need no reset.
 
-The 67 new flops are scan flops. Their clock gates take scan_en as test enable, like every other gate of the top,
+The new flops are scan flops. Their clock gates take scan_en as test enable, like every other gate of the top,
 and they are stitched into one string in a core_clk chain of the top (see First-fault ECO for the chain and its
 length). After scan, a core reset must be applied before functional use, as for every other register.
 
@@ -633,8 +641,8 @@ Stage      Work
 =========  ==================================================================================================
 netlist    fill removed, cones copied, changed pins moved to their new cones, dead gates swept
 place      new cells placed beside their loads with every start cell held, clock sinks on a new leaf buffer,
-           scan enables on a new buffer beside the nearest scan_en net, new flops stitched into the nearest
-           core_clk chain
+           scan enables on a new buffer beside the nearest scan_en net with slew margin, new flops stitched into
+           the nearest core_clk chain
 repair     slew, capacitance and hold repaired on the new nets alone, every released net and cell held
 access     pin access on the design as it stands
 route      changed nets routed, every other net held as fixed metal
@@ -644,9 +652,11 @@ restore    the routed nets' wiring spliced into the placed design, then fill, GD
 Every released net that gains a load gets it behind a tap buffer at its driver, and a gate is placed by its loads,
 so that a cone gathers at the register that it feeds and only the nets from its sources run far. The new clock
 sinks of a leaf hang on a new buffer of that leaf's own kind, driven from the leaf buffer's input net, so that the
-released leaf keeps its load. A leaf qualifies only if it is reached from core_clk through buffers and inverters
-alone and clocks no macro and no register that faces a port. The new scan flops form one string of 67 ahead of a
-core_clk flop of chain 7, which grows from 296 to 363 top flops.
+released leaf keeps its load. The input net gains a pin and is routed again, so a leaf qualifies only if it is
+reached from core_clk through buffers and inverters alone and every sink below its input net, through buffers,
+inverters and clock gates, is neither a macro nor a register that faces a port. The new scan enables of a scan_en
+net hang on a new buffer beside that net's nearest sink. That net is routed again too, so only scan_en nets whose
+sinks see at most 260 ps of slew at SS in the released layout take one, 60 ps within the 320 ps limit.
 
 The patch and the ECO's own targets follow from it. They stand as goals of sge_top_eco1, with cells_moved at zero.
 
