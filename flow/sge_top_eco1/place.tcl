@@ -223,6 +223,7 @@ foreach net [tree_nets core_clk] {
 }
 set enables {}
 foreach net [tree_nets scan_en] {
+  if {[llength [$net getBTerms]]} continue
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {SE}} {
