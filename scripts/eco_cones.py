@@ -266,6 +266,7 @@ def main():
 
     old_sinks = sinks(released)
     new_sinks = sinks(patched)
+    Path(args.work).mkdir(parents=True, exist_ok=True)
     work = Path(tempfile.mkdtemp(prefix="eco_cones_", dir=args.work))
     compared, different = unproven(released, patched, (), args.liberty, work / "sinks")
     common = [key for key in new_sinks if key in old_sinks]
