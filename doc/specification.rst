@@ -641,8 +641,8 @@ Stage      Work
 =========  ==================================================================================================
 netlist    fill removed, cones copied, changed pins moved to their new cones, dead gates swept
 place      new cells placed beside their loads with every start cell held, clock sinks on a new leaf buffer,
-           scan enables on a new buffer beside the nearest scan_en net with slew margin, new flops stitched into
-           the nearest core_clk chain
+           scan enables on a new buffer beside the nearest scan_en net, new flops stitched into the nearest
+           core_clk chain
 repair     slew, capacitance and hold repaired on the new nets alone, every released net and cell held
 access     pin access on the design as it stands
 route      changed nets routed, every other net held as fixed metal
@@ -652,11 +652,9 @@ restore    the routed nets' wiring spliced into the placed design, then fill, GD
 Every released net that gains a load gets it behind a tap buffer at its driver, and a gate is placed by its loads,
 so that a cone gathers at the register that it feeds and only the nets from its sources run far. The new clock
 sinks of a leaf hang on a new buffer of that leaf's own kind, driven from the leaf buffer's input net, so that the
-released leaf keeps its load. The input net gains a pin and is routed again, so a leaf qualifies only if it is
-reached from core_clk through buffers and inverters alone and every sink below its input net, through buffers,
-inverters and clock gates, is neither a macro nor a register that faces a port. The new scan enables of a scan_en
-net hang on a new buffer beside that net's nearest sink. That net is routed again too, so only scan_en nets whose
-sinks see at most 260 ps of slew at SS in the released layout take one, 60 ps within the 320 ps limit.
+released leaf keeps its load. A leaf qualifies only if it is reached from core_clk through buffers and inverters
+alone and clocks no macro and no register that faces a port. The new scan enables of a scan_en net hang on a new
+buffer beside that net's nearest sink, and the scan_en port's own net takes none.
 
 The patch and the ECO's own targets follow from it. They stand as goals of sge_top_eco1, with cells_moved at zero.
 

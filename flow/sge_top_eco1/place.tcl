@@ -159,53 +159,10 @@ proc port_register {inst} {
   return 0
 }
 
-# A new leaf buffer is driven from the net above a leaf, which is routed again, so every sink below
-# that net, through buffers, inverters and clock gates, must be free of macros and port registers.
-proc clock_subtree_clean {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master getType] eq "BLOCK"} {
-      return 0
-    }
-    if {[regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![clock_subtree_clean [$out getNet]]} {
-          return 0
-        }
-      }
-    } elseif {[port_register $inst]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc parent_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  return "NULL"
-}
-
 set leaves {}
-set clean_parents [dict create]
-set dirty_parents 0
 foreach net [tree_nets core_clk] {
   set sinks {}
   set usable 1
-  set parent [parent_net $net]
-  if {$parent eq "NULL" || [llength [$parent getBTerms]]} continue
-  if {![dict exists $clean_parents [$parent getName]]} {
-    dict set clean_parents [$parent getName] [clock_subtree_clean $parent]
-  }
-  if {![dict get $clean_parents [$parent getName]]} {
-    incr dirty_parents
-    continue
-  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -234,38 +191,7 @@ foreach net [tree_nets scan_en] {
     lappend enables [list $net $sinks]
   }
 }
-utl::info FLW 123 "[llength $leaves] core_clk leaf nets whose parent nets reach no macro or port register ($dirty_parents left out), [llength $enables] scan_en nets"
-
-# A scan_en net that takes a new enable buffer is routed again from scratch, which lengthened a net
-# of the first layouts from within the limit to 324 ps at SS. Only nets with 60 ps of slew margin in
-# the released layout take one.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set slew_limit 320.0
-set margin 60.0
-unset_case_analysis [get_ports scan_en]
-set file [open $reports/eco1_enable_slews.txt w]
-set kept {}
-foreach candidate $enables {
-  set net [lindex $candidate 0]
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-  }
-  set eligible [expr {$worst <= $slew_limit - $margin}]
-  puts $file [format "%s %.1f ps %s" [$net getName] $worst [expr {$eligible ? "eligible" : "left out"}]]
-  if {$eligible} {
-    lappend kept $candidate
-  }
-}
-close $file
-set_case_analysis 0 [get_ports scan_en]
-utl::info FLW 138 "[llength $kept] of [llength $enables] scan_en nets within [expr {$slew_limit - $margin}] ps at SS"
-set enables $kept
+utl::info FLW 123 "[llength $leaves] core_clk leaf nets without macros or port registers, [llength $enables] scan_en nets"
 
 proc nearest {candidates iterm} {
   lassign [xy $iterm] x y
