@@ -66,12 +66,12 @@ for {set round 0} {$round < 40} {incr round} {
     set sx 0.0
     set sy 0.0
     set count 0
-    set gate [expr {![regexp {^(SDF|ICG)} [[$inst getMaster] getName]]}]
+    set gate [expr {![regexp {^ICG} [[$inst getMaster] getName]]}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [llength [$net getITerms]] >= 40} continue
-      # a gate follows its loads, so that a cone gathers at the register that it feeds and only the
-      # nets from the cone's sources run far
+      # a gate or register follows its loads, so that a cone gathers at the register that it feeds,
+      # the tag line and the flags' copy at the record, and only the nets from the sources run far
       if {$gate && ![$iterm isOutputSignal]} continue
       foreach other [$net getITerms] {
         set other_name [[$other getInst] getName]
