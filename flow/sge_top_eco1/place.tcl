@@ -112,6 +112,8 @@ foreach inst $new {
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+# the padding of the top's own placement, which leaves room for pin access among the held cells
+set_placement_padding -global -left 1 -right 1
 detailed_placement {*}$detail_place_args
 utl::info FLW 122 "new cells placed beside their connections"
 
