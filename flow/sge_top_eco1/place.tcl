@@ -66,12 +66,19 @@ for {set round 0} {$round < 40} {incr round} {
     set sx 0.0
     set sy 0.0
     set count 0
-    set gate [expr {![regexp {^ICG} [[$inst getMaster] getName]]}]
+    # A gate follows its loads, so that a cone gathers at the register that it feeds and only the
+    # nets from the cone's sources run far. So does a register loaded straight from a tap (the flags'
+    # copy), which would otherwise stand halfway to the released driver, far from clock leaves and scan
+    # anchors. Other registers and the clock gates take all their neighbours, which spreads the tag
+    # line, because 79 flops gathered at the record left a route at 700 violations.
+    set kind [[$inst getMaster] getName]
+    set gate [expr {![regexp {^(SDF|ICG)} $kind]}]
+    if {[regexp {^SDF} $kind] && [string match eco1_tap_net_* [[[$inst findITerm D] getNet] getName]]} {
+      set gate 1
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || [llength [$net getITerms]] >= 40} continue
-      # a gate or register follows its loads, so that a cone gathers at the register that it feeds,
-      # the tag line and the flags' copy at the record, and only the nets from the sources run far
       if {$gate && ![$iterm isOutputSignal]} continue
       foreach other [$net getITerms] {
         set other_name [[$other getInst] getName]
