@@ -27,12 +27,21 @@ foreach net [[[$frozen_db getChip] getBlock] getNets] {
 }
 odb::dbDatabase_destroy $frozen_db
 
+# The sweep leaves nets without pins, which keep their old wires until the restore removes them. The
+# router can neither move nor check those wires against the new cells placed over them, so they go now.
+set cleared 0
 set changed {}
 set held {}
 foreach net [$db_block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    continue
+  }
   if {![dict exists $frozen $name] || [dict get $frozen $name] ne [pins $net] || [$net getWire] eq "NULL"} {
     lappend changed $net
   } else {
@@ -119,7 +128,7 @@ foreach net $held {
   puts $file [$net getName]
 }
 close $file
-utl::info FLW 130 "[llength $changed] nets to route, [llength $held] held as they are"
+utl::info FLW 130 "[llength $changed] nets to route, [llength $held] held as they are, $cleared wires of nets without two pins removed"
 
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
