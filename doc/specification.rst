@@ -644,7 +644,7 @@ place      new cells placed beside their loads with every start cell held, clock
            scan enables on a new buffer beside the nearest scan_en net, new flops stitched into the nearest
            core_clk chain
 repair     slew, capacitance and hold repaired on the new nets alone, every released net and cell held
-access     pin access on the design as it stands
+access     the wires of nets that the sweep emptied removed, pin access on the design as it stands
 route      changed nets routed, every other net held as fixed metal
 restore    the routed nets' wiring spliced into the placed design, then fill, GDS and views
 =========  ==================================================================================================
