@@ -663,22 +663,26 @@ Figure                                          Patch     Made of
 ==============================================  ========  ===================================================
 released pins moved to new cones                52        busy, pready, pslverr, prdata (18), request (17),
                                                           the request toggle and response (13)
-new registers and clock gates                   76        54 tag flops, 13 record flops, 9 clock gates
-new gates of the copied cones                   403       the APB decode, the read path and the record
+new registers and clock gates                   87        54 tag flops, 13 record flops, 12 flops of the flags'
+                                                          copy, 8 clock gates
+new gates of the copied cones                   433       the APB decode, the read path and the record
 tap buffers                                     189       one for each released net that gains a load
-clock leaf buffers                              2         BUFx8, beside leaves 15 and 9
-repair buffers                                  48        32 for slew, 16 for hold
-cells added (cells_added)                       718       at most 760 as a goal
+clock leaf buffers                              1         BUFx8 beside leaf 15, for the 39 ungated sinks
+scan enable buffers                             3         one BUFx12f for 84 enables, two BUFx4f
+repair buffers                                  47        32 for slew, 15 for hold
+cells added (cells_added)                       760       at most 760 as a goal
 gates swept (cells_removed)                     202       at most 220 as a goal, fill aside
 start cells moved (cells_moved)                 0         0 as a goal
-nets routed again (nets_rerouted)               1,161     at most 1,250 as a goal, the 959 routed and the 202
-                                                          nets that the sweep removed
+nets routed again (nets_rerouted)               1,241     at most 1,250 as a goal, as the frozen check counts
+                                                          the 1,040 routed nets and the 202 that the sweep
+                                                          removed
 ==============================================  ========  ===================================================
 
 The nets routed again are the new nets, the released nets that gained or lost a pin (tap inputs, the swept gates'
 inputs, the 52 moved pins' old nets), the scan nets at the insertion point and the scan_en nets that gain loads,
-and released nets whose wire runs through a new cell on M1 or M2 (their neighbours). The figures are those of the
-first complete ECO layout (runs/release_1.1.rst), before the new scan enable buffers and the rerouted neighbours.
+and the 40 released nets whose wire runs through a new cell on M1 or M2. The new flops form one string of 79 ahead
+of a core_clk flop of chain 7, which grows from 296 to 375 top flops. The figures are those of the ECO layout of
+release 1.1's present patch (runs/release_1.1.rst).
 
 Threshold voltages
 ==================

@@ -1,14 +1,116 @@
-=======================================
-Release 1.1: first-fault ECO, first run
-=======================================
+=============================
+Release 1.1: first-fault ECO
+=============================
 
 Release 1.1 adds FIRST_FAULT to the top as a functional ECO on the frozen final database of release 1.0.1.
-This record covers the first runs of the ECO, made on the build of the release run of 489a841 (the release 1.0.1
-layout) on 2026-12-27. Release 1.1 is not built end to end yet, and it is not signed off. The sections below give
-what was run and measured, and what failed.
+Release 1.1 is not built end to end yet, and it is not signed off. The first section covers the layout of the
+present patch, made on 2026-12-28 on a rebuild of the frozen top (make on a fresh machine, the release 1.0.1 flow
+unchanged). The later sections cover the first runs, made on 2026-12-27 on the build of the release run of
+489a841 with the first patch.
 
-Patch
-=====
+Layout of the present patch
+===========================
+
+The patch changed in two ways after the first runs. OVERFLOW of FIRST_FAULT is now cleared by a write of 1 to
+its own bit, because a clear of VALID also cleared an OVERFLOW that a fault had set after software's read, and
+the fault was lost (a new case in test=first_fault fails on the first patch at 2785.6 ns, FIRST_FAULT read
+00000630). The record also takes its flags from a copy of the A2 flag registers, and tag stage 0 is ungated, so
+that neither the fault_flag port nets nor the acceptance net on act_valid's path gains a load.
+
+The ECO was run six times on this patch. Each run was read and stopped, or changed, for the cause found:
+
+==========================================  ===================================================================
+Run                                         Seen, and the change for the next run
+==========================================  ===================================================================
+new clock sinks only under parent nets      5 leaves qualify, 101 to 161 um from the new sinks, so the rule
+that reach no port register                 was withdrawn before repair (its scan_en slew filter too: every
+                                            scan_en net reads at most 65.9 ps at SS in the released layout)
+registers take all their neighbours, as    the flags' copy stood halfway to the tiles, took two more clock
+in the first runs                           buffers and four scan strings, and repair stopped (RSZ-3006) on a
+                                            scan net to a held anchor 83 to 88 um away
+every register follows its loads            one string, one clock buffer; the route stood at 700 to 1,000
+                                            violations from its 3rd to its 24th iteration and was stopped
+the top's padding of one site added         the same, stopped after 15 iterations at about 600
+only the flags' copy follows its loads      a two-iteration route put 677 markers in the north-west corner,
+                                            630 of them on the 162 nets that the sweep had emptied, which kept
+                                            their released wires under the new cells
+emptied nets' wires removed before the      route 8.6 min, 0 violations; sign-off: electrical 85 pins over
+route (fourth layout)                       320 ps at SS on the net of one BUFx4f that drives 84 enables
+                                            (385.1 ps), 14 corner-spacing markers
+a BUFx12f for more than 24 enables          route 16.1 min (beside that sign-off), 0 violations (below)
+(fifth layout)
+==========================================  ===================================================================
+
+Figures of the fifth layout, from the stage reports and the sign-off's frozen check:
+
+====================================  ==========================================================
+Figure                                Value
+====================================  ==========================================================
+released pins moved to new cones      52
+new registers and clock gates         87 (54 tag flops, 13 record, 12 of the flags' copy, 8 gates)
+new gates of the copied cones         433
+tap buffers                           189
+clock leaf buffers                    1 (BUFx8 beside leaf 15, 39 sinks, at most 7.8 um away)
+scan enable buffers                   3 (BUFx12f for 84 enables, BUFx4f for 2 and for 1)
+repair                                32 slew buffers in 11 nets, 15 hold buffers, 5 new cells resized
+scan                                  one string of 79 flops in chain 7 (296 to 375 top flops)
+nets routed                           1,040 (40 held nets that cross new cells among them), 18,109
+                                      held as fixed metal, 202 emptied nets' wires removed
+cells_added, cells_removed            760, 202
+cells_moved, nets_rerouted            0, 1,241
+====================================  ==========================================================
+
+After repair the placement estimates read setup +18.0 ps at SS and hold +5.9 ps at FF. The ECO's own extraction
+of the route read setup +77.0 ps at SS and hold -0.4 ps at FF (act_valid to u_input.a0_valid_reg). The sign-off's
+slack check, on its own extraction, passed.
+
+signoff run signoff/sge_top_eco1.toml on the fifth layout (signoff 1.6d, with --record, which wrote the ECO's
+first rows of runs/signoff.csv) gave:
+
+=============================  ==========  ===============================================================
+Check                          Result      Detail
+=============================  ==========  ===============================================================
+equiv, rtl                     PASS        the ECO's netlist against the patched synthesis and RTL
+slack, corners, constrained    PASS        setup +57.6 ps, hold +5.6 ps (the run's figures)
+bench, gatesim                 PASS        16 runs on the RTL, 24 on the ECO's netlist
+coverage, mutants              PASS        403 of 403 lines, 147 of 147 branches; 30 of 30, 19 of 20
+crossings, structure, sdc      PASS
+frozen, goals                  PASS        cells_added 760, cells_removed 202, cells_moved 0,
+                                           cells_resized 0, nets_rerouted 1,241
+placement, grid, ir, power     PASS        power 68.3 mW
+lvs                            PASS        no short, no open
+electrical                     FAIL        only because the old pending row had nothing under it; every
+                                           item passed
+clocks                         FAIL        6 clock pins at up to 61.05 ps against 60 ps at TT, worst
+                                           u_core_regs.record_tile[2]_reg/CLK (both modes)
+routing                        OPEN        3 corner-spacing markers on M2 and 16 on M3
+drc                            FAIL        rule M2.S.6 (3) and M3.S.6 (15 in the deck's 222 windows), the
+                                           same markers
+levels                         FAIL        no tile run had judged this GDS when the run began; the tile's
+                                           own run (SIGNOFF PASS, 27 checks, lock not applicable in that
+                                           checkout) ended during it, and levels alone then passed
+=============================  ==========  ===============================================================
+
+signoff/pending now keys each open item on its own item name (routing rules/Corner_Spacing/M2 and M3, drc
+rule/M2.S.6 and M3.S.6, clocks slew/func/TT and slew/shift/TT), so that any other failure of those checks reads
+FAIL.
+
+The corner-spacing markers lie between a routed net and a held one (for example _00226_ and tile_fault[3] at
+385.299 225.005 um, _01239_ and net9928 at 15.867 241.099 um), all but two in the north-west corner where the new
+cells gather. The route holds every unchanged net as special wiring, and the router keeps its own wires clear of
+those shapes by the spacing rules but not by the corner rule, so the markers appear only once the held nets are
+regular nets again. The clock slew miss is on the new leaf buffer's net, which carries the 39 new ungated sinks.
+
+The top's views of this layout against release 1.0.1 (scripts/compare_views.py on them, as make check-views-eco1
+does) fail on 271 arcs, against 388 on the first layout. irq now stays within 2 ps. fault_flag moves by up to
+-18.0 ps (against -42.7 ps), act_valid by -13.5 ps, act_ready by +8.8 ps, wfill_ready and scan_out by +13.7 ps,
+prdata by +10.3 ps and pready by +13.2 ps. The APB inputs stay within their budgets. The flag port nets gain no
+pin now, so the remaining moves follow the clock: the new leaf buffer's parent net is routed again, and it also
+feeds the leaves of port registers. prdata and pready keep their feedback in the changed cone.
+
+
+First patch
+===========
 
 The patch (eco/first_fault.patch) changes sge_apb (offset 0x028 decoded as a core-domain register),
 sge_core_regs (the record and its read), sge_output (the nine-stage set and bank tag line) and sge_top, and adds
@@ -164,8 +266,8 @@ The slew misses are on the scan_en net that took the 71 new scan enables of the 
 to them. The new enables now hang on a buffer beside that net's nearest sink (one for each of the three scan_en
 nets), which a placement and repair run showed, and no route has been run with it.
 
-Checks
-======
+Checks of the first patch
+=========================
 
 =========================================  ==================================================================
 Check                                      Result
@@ -185,9 +287,9 @@ timing, scan shift, power ratios and the view checks on release 1.1's hand-off, 
 Pictures
 ========
 
-runs/sge_top_eco1_region.png and runs/sge_top_eco1_west.png (`make eco1-pictures`) show the 718 new cells in
-red on the layout of the route with the patches held. 679 of them gather in the west strip above the SRAMs,
-around u_core_regs and u_apb, and the rest are tap buffers at their drivers, most of them at the A2 flag
-registers in the channels east of each tile.
+runs/sge_top_eco1_region.png and runs/sge_top_eco1_west.png (`make eco1-pictures`, run by hand on the fifth
+layout of the present patch) show its 760 new cells in red. 719 of them gather in the north-west of the west strip
+above the SRAMs, around u_core_regs and u_apb, and the rest are tap buffers at their drivers, most of them at
+the tiles' flag pins in the channels east of each tile.
 
 .. image:: sge_top_eco1_west.png

@@ -71,45 +71,45 @@ and bank, as a functional ECO on the frozen top of release 1.0.1 (doc/interface.
 specification's First-fault record and First-fault ECO). rtl/, tb/ and model/ stay those of release 1.0.1, and
 the change is one patch, eco/first_fault.patch, that make applies to a copy under build/sge_top_eco1/src. The
 tile does not change. Release 1.1 is not built end to end and is not signed off. runs/release_1.1.rst records the
-first runs of the ECO on the release build of 489a841.
+ECO's runs. The figures below come from the layout of the present patch and flow (the ECO's fifth layout of it,
+made on 2026-12-28 on a rebuild of the frozen top; the flow files are those of the commit that adds this text).
 
 Done and measured:
 
 - The change's specification was reviewed before the patch. doc/design_review.rst has its rows E1 to E5 and
   F1 to F18, with the finding not taken and why where one is not.
+- OVERFLOW is cleared by a write of 1 to its own bit, so software's write-back of the value that it read never
+  clears a fault counted after that read. test=first_fault has that case, and it fails on the first patch.
 - The patched top passes its bench (16 runs, among them test=first_fault and test=first_fault_random),
-  coverage (100 % of lines and branches) and mutants (30 of 30, 19 of 20 control), and CI runs all three on
-  both tops. The fault-flag demonstration reads 530 FIRST_FAULT values bit-exact against the model on the
-  patched RTL (`make fault-demo-eco1_rtl`), and the four-state reset run passes on it.
+  coverage (403 of 403 lines, 147 of 147 branches) and mutants (30 of 30, 19 of 20 control), and CI runs all
+  three on both tops. The fault-flag demonstration reads 585 FIRST_FAULT values bit-exact against the model on
+  the patched RTL (`make fault-demo-eco1_rtl`), and the four-state reset run passes on it.
 - The ECO (`make sge_top_eco1-final`) runs as a script of stages on the frozen final database: the cones that
-  Yosys cannot prove equal are copied (52 released pins, 76 new registers and gates, 403 gates), 202 dead gates
-  are swept, new cells are placed with every start cell held, the 67 new flops join chain 7, repair touches new
-  nets only, and only the 959 changed nets are routed, in 36.6 minutes.
-- A first sign-off of sge_top_eco1 on that layout passed equiv and rtl (the ECO's netlist against the patched
-  synthesis and RTL), slack in both modes at SS and FF, clocks, bench and gatesim (24 runs on the ECO's
-  netlist), coverage, mutants, crossings, grid, IR and power. Its frozen figures: 718 cells added, 202
-  removed, none moved or resized, and 1,161 nets rerouted (959 routed, 202 removed), so no held wire changed.
-  With its exceptions listed (signoff/sge_top_eco1.frozen.toml, written by scripts/eco_frozen_except.py from
-  the ECO's reports), the [frozen] check and the ECO's goals pass on that layout.
+  Yosys cannot prove equal are copied (52 released pins, 87 new registers and clock gates, 433 gates), 202 dead
+  gates are swept and their nets' wires removed, new cells are placed with every start cell held, the 79 new
+  flops join chain 7, repair touches new nets only, and only the 1,040 changed nets are routed (0 router
+  violations, 16.1 minutes beside a sign-off run).
+- The sign-off of sge_top_eco1 on that layout passes equiv and rtl, slack (setup +57.6 ps, hold +5.6 ps), bench,
+  gatesim (24 runs on the ECO's netlist), coverage, mutants, crossings, structure, sdc, placement, grid, IR,
+  power, LVS, electrical and frozen and goals (760 cells added, 202 removed, none moved or resized, 1,241 nets
+  rerouted, within the ECO's goals of 760, 220, 0 and 1,250). levels passes once the tile's own run has judged
+  the same GDS.
 
-Open (each failing item stands in signoff/pending):
+Open (each failing item stands in signoff/pending, keyed on its own item):
 
-- The views of the first complete ECO layout fail the comparison with release 1.0.1 (`make check-views-eco1`)
-  on 388 arcs: fault_flag moves by up to 42.7 ps, and act_valid, act_ready, wfill_ready, scan ports, irq,
-  prdata and pready by 4.7 to 15.9 ps. The APB inputs stay within their budgets. A released net that gains a pin
-  is routed again from scratch, which changes its wire, and prdata and pready keep their feedback in the changed
-  cone.
-- The first layout had 3 shorts and 5 LVS shorts on M2 where held wires ran through new cells, and 87 pins over
-  the slew limit on the scan_en net that took the new scan enables. The flow now routes those 49 held nets
-  again and puts the new scan enables behind their own buffers. On the layout of that flow (1,011 nets routed
-  in 37.4 minutes) routing, LVS, electrical and frozen were run again: LVS and frozen pass and the shorts are
-  gone, but 8 corner-spacing violations on M3 between routed and held nets remain in the routing rule check,
-  and 10 pins of the scan_en net are over 320 ps (324.4 ps at SS). The other checks, DRC among them, have not
-  been run on that layout.
-- The own checks on release 1.1's hand-off, the fault-flag demonstration on the ECO's netlist, a clean
-  `make signoff` (which now runs the ECO, its sign-off and those checks) and the release run have not been
-  run, and the time of `make signoff` with the ECO is not known. The ECO's route took 36.6 and 47.7 minutes.
-- doc/integration.rst still describes release 1.0.1 alone, and runs/ has no picture of the ECO's region yet.
+- Routing and DRC: 3 corner-spacing markers on M2 and 16 on M3 (15 of them in the DRC deck's windows), each
+  between a routed and a held net, mostly in the north-west corner where the new cells gather. The route holds
+  unchanged nets as special wiring, which the router keeps clear of by spacing but not by the corner rule.
+- Clocks: 6 clock pins of new registers at up to 61.05 ps against 60 ps at TT, on the new leaf buffer that
+  carries all 39 new ungated sinks.
+- The views of the ECO's top fail the comparison with release 1.0.1 (`make check-views-eco1`) on 271 arcs:
+  fault_flag moves by up to -18.0 ps, act_valid by -13.5 ps, wfill_ready and scan_out by +13.7 ps, act_ready by
+  +8.8 ps, prdata by +10.3 ps and pready by +13.2 ps. The APB inputs stay within their budgets and irq within
+  2 ps. The new leaf buffer's parent clock net is routed again and also feeds leaves of port registers, and
+  prdata and pready keep their feedback in the changed cone.
+- The own checks on release 1.1's hand-off other than the view comparison, the fault-flag demonstration on the
+  ECO's netlist, a clean `make signoff` with the ECO and the release run have not been run, and the time of
+  `make signoff` with the ECO is not known. doc/integration.rst still describes release 1.0.1 alone.
 
 ## Checks that do not apply
 
