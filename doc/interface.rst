@@ -567,13 +567,12 @@ leaves the record as it is, so the first read after presetn returns the kept rec
 
 Software is expected to read FIRST_FAULT, reload and retest the named set, and then write the value that it read
 back to FIRST_FAULT. That write clears only the VALID and OVERFLOW bits that the read returned as 1, so a fault
-counted after the read is never lost. It is either loaded as a new record or kept as OVERFLOW, which the next
-read shows. OVERFLOW does not name a set, so software retests every set in use by the tiles that FAULT_STATUS
-shows before it clears OVERFLOW. A tile whose
-FAULT_MASK bit is clear sets FAULT_STATUS but neither loads nor overflows the record, so a later write of 1 to its
-mask bit raises irq with VALID still 0. An access outstanding at presetn behaves as for every core-domain
-register: if the core served it before the reset, a transfer that the master repeats after the reset is served
-again, so a clear can be applied twice.
+counted after the read loads a new record or sets OVERFLOW, unless the read already showed OVERFLOW. OVERFLOW
+does not name a set, so when a read shows it, software writes the value back first and then retests every set
+in use by the tiles that FAULT_STATUS shows. A tile whose FAULT_MASK bit is clear sets FAULT_STATUS but neither
+loads nor overflows the record, so a later write of 1 to its mask bit raises irq with VALID still 0. An access
+outstanding at presetn behaves as for every core-domain register: if the core served it before the reset, a
+transfer that the master repeats after the reset is served again, so a clear can be applied twice.
 
 ID (0x024)
 ----------

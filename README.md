@@ -78,8 +78,8 @@ Done and measured:
 
 - The change's specification was reviewed before the patch. doc/design_review.rst has its rows E1 to E5 and
   F1 to F18, with the finding not taken and why where one is not.
-- OVERFLOW is cleared by a write of 1 to its own bit, so software's write-back of the value that it read never
-  clears a fault counted after that read. test=first_fault has that case, and it fails on the first patch.
+- OVERFLOW is cleared by a write of 1 to its own bit, so software's write-back of the value that it read keeps
+  an OVERFLOW that a fault set after that read. test=first_fault has that case, and it fails on the first patch.
 - The patched top passes its bench (16 runs, among them test=first_fault and test=first_fault_random),
   coverage (403 of 403 lines, 147 of 147 branches) and mutants (30 of 30, 19 of 20 control), and CI runs all
   three on both tops. The fault-flag demonstration reads 585 FIRST_FAULT values bit-exact against the model on
