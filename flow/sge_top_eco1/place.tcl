@@ -219,9 +219,11 @@ proc nearest {candidates iterm} {
   return [list $best $best_distance]
 }
 
-# The new clock sinks of one leaf hang on a new buffer of the leaf's own kind, driven from the leaf
-# buffer's input net and placed among them, so that the released leaf keeps its load and its
-# registers their clock arrival. Scan enables join their nearest scan_en net directly.
+# The new clock sinks of one leaf hang on a new buffer, driven from the leaf buffer's input net and
+# placed among them, so that the released leaf keeps its load and its registers their clock arrival.
+# The buffer is of the leaf's own kind, except that a group of more than 24 sinks gets a BUFx12: a
+# BUFx8 gave 61 ps of slew at TT on 39 sinks, a BUFx12 50 ps, for 0.37 fF more on the leaf's input net.
+# Scan enables join their nearest scan_en net directly.
 set file [open $reports/eco1_leaves.txt w]
 set clock_groups [dict create]
 set enable_groups [dict create]
@@ -256,7 +258,11 @@ dict for {name sinks} $clock_groups {
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
-  set buffer [odb::dbInst_create $db_block [$driver getMaster] eco1_clkbuf_$index]
+  set master [$driver getMaster]
+  if {[llength $sinks] > 24} {
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  }
+  set buffer [odb::dbInst_create $db_block $master eco1_clkbuf_$index]
   set net [odb::dbNet_create $db_block eco1_clknet_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$driver findITerm A] getNet]

@@ -8,6 +8,12 @@ build = os.environ["BUILD"]
 block = os.environ["BLOCK"]
 eco = f"{build}/{block}"
 reports = f"{eco}/reports"
+# The ECO's route splices its nets into the placed design; a round of the mend splices the nets that it
+# routed again into the design of the round before.
+placed_name = os.environ.get("SPLICE_INTO", "eco1_place")
+routed_name = os.environ.get("SPLICE_FROM", "eco1_routed")
+names_file = os.environ.get("SPLICE_NETS", f"{reports}/eco1_rerouted.txt")
+out_name = os.environ.get("SPLICE_OUT", "eco1_restored")
 
 
 def fail(text):
@@ -29,15 +35,15 @@ def section(text, name):
 
 
 placed = odb.dbDatabase.create()
-odb.read_db(placed, f"{eco}/eco1_place.odb")
+odb.read_db(placed, f"{eco}/{placed_name}.odb")
 routed = odb.dbDatabase.create()
-odb.read_db(routed, f"{eco}/eco1_routed.odb")
-odb.write_def(placed.getChip().getBlock(), f"{eco}/eco1_place.def")
-odb.write_def(routed.getChip().getBlock(), f"{eco}/eco1_routed.def")
-placed_text = open(f"{eco}/eco1_place.def").read()
-routed_text = open(f"{eco}/eco1_routed.def").read()
+odb.read_db(routed, f"{eco}/{routed_name}.odb")
+odb.write_def(placed.getChip().getBlock(), f"{eco}/{placed_name}.def")
+odb.write_def(routed.getChip().getBlock(), f"{eco}/{routed_name}.def")
+placed_text = open(f"{eco}/{placed_name}.def").read()
+routed_text = open(f"{eco}/{routed_name}.def").read()
 
-names = [line.strip() for line in open(f"{reports}/eco1_rerouted.txt") if line.strip()]
+names = [line.strip() for line in open(names_file) if line.strip()]
 nets_match, placed_nets = section(placed_text, "NETS")
 _, routed_nets = section(routed_text, "NETS")
 def_names = {}
@@ -66,20 +72,25 @@ if re.search(r"^VIAS \d+ ;", routed_text, re.M):
         text = text[:vias_match.start()] + f"VIAS {len(placed_vias)} ;\n{vias}\nEND VIAS" + text[vias_match.end():]
     elif routed_vias:
         fail("the routed DEF has vias and the placed one has no VIAS section")
-open(f"{eco}/eco1_restored.def", "w").write(text)
+open(f"{eco}/{out_name}.def", "w").write(text)
 
 # A new database reads the spliced design on fresh LEFs, the same ones as the placed database's. Cells
 # that kept the placed design's access points beside instances that lost theirs in DEF crash the router
 # (dbMPin::getPinAccess).
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef"
 lefs = {"asap7_tech_1x_201209": f"{platform}/asap7_tech_1x_201209.lef"}
+# a database that this script wrote names its technology and libraries after their LEF files
+def base(name):
+    return name[:-4] if name.endswith(".lef") else name
+
+
 for lib in placed.getLibs():
-    name = lib.getName()
+    name = base(lib.getName())
     if name == "sge_tile":
         lefs[name] = f"{build}/sge_top/views/sge_tile.lef"
     else:
         lefs[name] = f"{platform}/{name}.lef"
-if placed.getTech().getName() != "asap7_tech_1x_201209":
+if base(placed.getTech().getName()) != "asap7_tech_1x_201209":
     fail(f"the placed database's technology is {placed.getTech().getName()}")
 for path in lefs.values():
     if not os.path.exists(path):
@@ -89,14 +100,23 @@ odb.read_lef(fresh, lefs["asap7_tech_1x_201209"])
 for name, path in lefs.items():
     if name != "asap7_tech_1x_201209":
         odb.read_lef(fresh, path)
-chip = odb.read_def(fresh.getTech(), f"{eco}/eco1_restored.def")
+chip = odb.read_def(fresh.getTech(), f"{eco}/{out_name}.def")
 if chip is None:
-    fail(f"{eco}/eco1_restored.def could not be read")
+    fail(f"{eco}/{out_name}.def could not be read")
 placed = fresh
 restored = placed.getChip().getBlock()
+# nets that the sweep left without a pin keep their old wiring in the placed design: they go, wire and all
+empty = 0
+for net in list(restored.getNets()):
+    if not net.isSpecial() and not net.getITerms() and not net.getBTerms():
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+        odb.dbNet.destroy(net)
+        empty += 1
+print(f"INFO: {empty} nets without pins removed")
 for name in names:
     net = restored.findNet(name)
     if net is None or net.getWire() is None:
         fail(f"net {name} has no wire after the splice")
-odb.write_db(placed, f"{eco}/eco1_restored.odb")
-print(f"INFO: wiring of {spliced} routed nets spliced into the placed design")
+odb.write_db(placed, f"{eco}/{out_name}.odb")
+print(f"INFO: wiring of {spliced} routed nets spliced into {placed_name}, written as {out_name}")

@@ -1,7 +1,7 @@
 source flow/lib/stage.tcl
 set ::clock_tree_built 1
 read_libraries
-read_db $build/$block/eco1_restored.odb
+read_db $build/$block/eco1_mended.odb
 read_constraints $sdc_func
 set_parasitics
 set db_block [ord::get_db_block]
@@ -12,18 +12,6 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# nets that the sweep left without a pin
-set empty 0
-foreach net [$db_block getNets] {
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && ![$net isSpecial]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    odb::dbNet_destroy $net
-    incr empty
-  }
-}
-utl::info FLW 131 "$empty nets without pins removed"
 check_antennas -report_file $reports/eco1_route.antenna.rpt
 save_stage eco1_route
 
