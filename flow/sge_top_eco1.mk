@@ -49,7 +49,7 @@ $(ECO1)/eco1_access.odb: $(ECO1)/eco1_place.odb $(BUILD)/sge_top/final.odb flow/
 	$(call ECO1_STAGE,access)
 
 # A router that crashes hangs in its signal handler, so the route has a time limit.
-$(ECO1)/eco1_routed.odb: $(ECO1)/eco1_access.odb flow/sge_top_eco1/route.tcl flow/sge_top_eco1/hold.tcl $(LIBRARY) constraints/sge_top.func.sdc
+$(ECO1)/eco1_routed.odb: $(ECO1)/eco1_access.odb flow/sge_top_eco1/route.tcl flow/sge_top_eco1/hold.tcl flow/sge_top_eco1/grt.tcl $(LIBRARY) constraints/sge_top.func.sdc
 	BLOCK=sge_top_eco1 ROUTE_THREADS=$(ROUTE_THREADS) timeout -k 60 5400 $(OPENROAD) -log $(ECO1)/route.log \
 	  flow/sge_top_eco1/route.tcl
 
@@ -61,7 +61,7 @@ $(ECO1)/eco1_restored.odb: $(ECO1)/eco1_routed.odb $(ECO1)/eco1_place.odb flow/s
 # The router keeps clear of the held nets by the spacing rules but not by the corner rule: rounds of a
 # check on the spliced design and a route of the routed nets of its markers, each splice checked again.
 $(ECO1)/eco1_mended.odb: $(ECO1)/eco1_restored.odb flow/sge_top_eco1/mend.sh flow/sge_top_eco1/mend.tcl \
-    flow/sge_top_eco1/hold.tcl flow/sge_top_eco1/restore.py
+    flow/sge_top_eco1/hold.tcl flow/sge_top_eco1/grt.tcl flow/sge_top_eco1/restore.py
 	BLOCK=sge_top_eco1 OPENROAD="$(OPENROAD)" ROUTE_THREADS=$(ROUTE_THREADS) flow/sge_top_eco1/mend.sh
 
 $(ECO1)/eco1_route.odb: $(ECO1)/eco1_mended.odb flow/sge_top_eco1/restore.tcl $(LIBRARY) constraints/sge_top.func.sdc

@@ -137,7 +137,8 @@ if {$step eq "check"} {
   foreach net [$db_block getNets] {
     $net clearGuides
   }
-  global_route -verbose
+  source flow/sge_top_eco1/grt.tcl
+  eco_global_route $reports/$out.congestion.rpt
   set_route_threads
   detailed_route -output_drc $reports/$out.drc.rpt -droute_end_iter 64 -no_pin_access -verbose 1
   write_db $eco/${out}_routed.odb

@@ -286,10 +286,17 @@ dict for {name sinks} $clock_groups {
 
 # The new scan enables of one scan_en net hang on a new buffer beside that net's nearest sink, so that
 # the released net only gains a short branch and keeps its slew. A BUFx4f gave 385 ps at SS on a net of
-# 85 enables, which repair had passed on placement estimates, so a large group gets a BUFx12f.
+# 85 enables, which repair had passed on placement estimates, so a large group gets a BUFx12f. A single
+# enable joins the net itself: a buffer for it would add a cell and load the net about as much (a
+# BUFx4f's input is 1.03 fF, an SDFHx1's SE 1.11 fF).
 set index 0
 dict for {name sinks} $enable_groups {
   set enable [$db_block findNet $name]
+  if {[llength $sinks] == 1} {
+    [lindex $sinks 0] connect $enable
+    puts $file "[[[lindex $sinks 0] getInst] getName]/SE joins $name itself"
+    continue
+  }
   set kind [expr {[llength $sinks] > 24 ? "BUFx12f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
   set buffer [odb::dbInst_create $db_block [[ord::get_db] findMaster $kind] eco1_tap_enable_$index]
   set net [odb::dbNet_create $db_block eco1_enable_$index]

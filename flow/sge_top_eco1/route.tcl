@@ -22,7 +22,13 @@ hold_nets $held $build/$block/eco1_access.def
 foreach net [$db_block getNets] {
   $net clearGuides
 }
-global_route -verbose -congestion_report_file $reports/eco1_route.congestion.rpt
+# The top's own router and layer adjustments (flow/sge_top/grt.tcl). FastRoute with no adjustment laid
+# the released scan_en nets that gain an enable buffer almost wholly on M2 and M3 (net14069: 137 um of
+# M2 and 86 um of M3 guides, 4 um of M4), where the top had them on M3 to M6, and the net's far sinks
+# then read 332 ps of slew at FF against 320 ps. CUGR with these adjustments guides the same net over M3
+# to M7.
+source flow/sge_top_eco1/grt.tcl
+eco_global_route $reports/eco1_route.congestion.rpt
 set_route_threads
 detailed_route -output_drc $reports/eco1_route.drc.rpt -droute_end_iter 64 -no_pin_access -verbose 1
 write_db $build/$block/eco1_routed.odb
