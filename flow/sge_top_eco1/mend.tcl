@@ -72,9 +72,15 @@ if {$step eq "check"} {
     lappend counted [list [string map {" " _} $type] $layer \
       [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] \
       {*}$names]
-    foreach name $mine {
-      dict set nets $name 1
+    # one net of a marker is routed again: the ECO's net, or of two, the one with fewer pins, since a net
+    # that is routed again keeps clear of the other only by spacing, and a large net (a scan enable of
+    # 85 pins) moved in one round met 5 new corners in the next
+    set pick [lindex $mine 0]
+    if {[llength $mine] > 1} {
+      set counts [lmap name $mine {llength [[$db_block findNet $name] getITerms]}]
+      set pick [lindex $mine [expr {[lindex $counts 1] < [lindex $counts 0] ? 1 : 0}]]
     }
+    dict set nets $pick 1
   }
   set file [open $reports/$out.markers w]
   foreach marker $counted {
@@ -120,12 +126,20 @@ if {$step eq "check"} {
   }
   # the patches are read from the DEF that the splice wrote of the design
   hold_nets $held $eco/$in.def
-  # the markers of this round and of the rounds before it, since a net routed again in a later round
-  # would otherwise return to a corner that an earlier round moved it from
+  # the markers of this round and of the rounds before it that name a net routed in this round, since
+  # such a net would otherwise return to a corner that an earlier round moved it from; the markers of
+  # other nets are left out, so that obstructions do not gather round nets that no longer need them
   set made 0
   foreach path [lsort -dictionary [glob $reports/eco1_mend_*.markers]] {
     set file [open $path]
     while {[gets $file line] >= 0} {
+      set mine 0
+      foreach name [lrange $line 6 end] {
+        if {[dict exists $mended $name]} {
+          set mine 1
+        }
+      }
+      if {!$mine} continue
       lassign $line - layer x0 y0 x1 y1
       odb::dbObstruction_create $db_block [$tech findLayer $layer] \
         [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
@@ -133,7 +147,7 @@ if {$step eq "check"} {
     }
     close $file
   }
-  utl::info FLW 143 "[dict size $mended] nets to route again, $made obstructions over the markers of this round and the rounds before"
+  utl::info FLW 143 "[dict size $mended] nets to route again, $made obstructions over the markers of these nets in this round and the rounds before"
   foreach net [$db_block getNets] {
     $net clearGuides
   }
