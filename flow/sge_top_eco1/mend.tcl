@@ -1,12 +1,12 @@
 # One step of a round of the route's mend (mend.sh). The route holds every unchanged net as special
 # wiring, which the detailed router keeps clear of by the spacing rules but not by the corner rule, so
 # that the spliced design can carry corner-spacing markers between a routed and a held net. Each round
-# checks the spliced design with every net as a regular net, and routes the routed nets of its markers
-# again, every other net held, with a routing obstruction over each marker so that the new wire keeps
-# its distance from the held corner.
+# checks the spliced design with every net as a regular net, and routes one routed net of each marker
+# again, every other net held, with a routing obstruction over each of that net's markers so that the
+# new wire keeps its distance from the other net's corner.
 #   MEND_STEP=check   the design MEND_IN is checked; the markers between two nets of which one was
-#                     routed by the ECO are written to MEND_OUT.markers and their routed nets to
-#                     MEND_OUT.nets
+#                     routed by the ECO are written to MEND_OUT.markers and the net of each that is
+#                     routed again to MEND_OUT.nets
 #   MEND_STEP=access  the wires of those nets are removed and pin access runs on the design
 #   MEND_STEP=route   every other net is held, the obstructions are made, and the nets are routed
 source flow/lib/stage.tcl

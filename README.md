@@ -71,7 +71,7 @@ and bank, as a functional ECO on the frozen top of release 1.0.1 (doc/interface.
 specification's First-fault record and First-fault ECO). rtl/, tb/ and model/ stay those of release 1.0.1, and
 the change is one patch, eco/first_fault.patch, that make applies to a copy under build/sge_top_eco1/src. The
 tile does not change. Release 1.1 is not built end to end and is not signed off. runs/release_1.1.rst records the
-ECO's runs. The figures below come from the layout of the present patch and flow (the ECO's fifth layout of it,
+ECO's runs. The figures below come from the layout of the present patch and flow (the ECO's sixth layout of it,
 made on 2026-12-28 on a rebuild of the frozen top; the flow files are those of the commit that adds this text).
 
 Done and measured:
@@ -86,27 +86,27 @@ Done and measured:
   the patched RTL (`make fault-demo-eco1_rtl`), and the four-state reset run passes on it.
 - The ECO (`make sge_top_eco1-final`) runs as a script of stages on the frozen final database: the cones that
   Yosys cannot prove equal are copied (52 released pins, 87 new registers and clock gates, 433 gates), 202 dead
-  gates are swept and their nets' wires removed, new cells are placed with every start cell held, the 79 new
-  flops join chain 7, repair touches new nets only, and only the 1,040 changed nets are routed (0 router
-  violations, 16.1 minutes beside a sign-off run).
-- The sign-off of sge_top_eco1 on that layout passes equiv and rtl, slack (setup +57.6 ps, hold +5.6 ps), bench,
+  gates are swept and their nets' wires removed, new cells are placed with every start cell held, the 39 new
+  ungated clock sinks hang on one BUFx12, the 79 new flops join chain 7, repair touches new nets only, and only
+  the 1,040 changed nets are routed, with the top's own global router (0 router violations, 18.0 minutes beside
+  a sign-off run). A mend stage then checks the spliced design and routes again one net of each marker between
+  two nets (20 corner-spacing markers, then 3, then none, in two rounds).
+- The sign-off of sge_top_eco1 on that layout passes every check that applies (run in a second checkout of the
+  same commit, so lock did not apply there): equiv and rtl, slack (setup +51.7 ps, hold +2.7 ps), bench,
   gatesim (24 runs on the ECO's netlist), coverage, mutants, crossings, structure, sdc, placement, grid, IR,
-  power, LVS, electrical and frozen and goals (760 cells added, 202 removed, none moved or resized, 1,241 nets
-  rerouted, within the ECO's goals of 760, 220, 0 and 1,250). levels passes once the tile's own run has judged
-  the same GDS.
+  power (247.49 mW with the tiles), LVS, electrical, clocks, routing and drc, levels, and frozen and goals (760
+  cells added, 202 removed, none moved or resized, 1,237 nets rerouted, within the ECO's goals of 760, 220, 0
+  and 1,250). clocks, routing and drc then read FAIL only because their pending rows had nothing under them,
+  and those rows are gone.
 
-Open (each failing item stands in signoff/pending, keyed on its own item):
+Open (each failing item stands in signoff/pending):
 
-- Routing and DRC: 3 corner-spacing markers on M2 and 16 on M3 (15 of them in the DRC deck's windows), each
-  between a routed and a held net, mostly in the north-west corner where the new cells gather. The route holds
-  unchanged nets as special wiring, which the router keeps clear of by spacing but not by the corner rule.
-- Clocks: 6 clock pins of new registers at up to 61.05 ps against 60 ps at TT, on the new leaf buffer that
-  carries all 39 new ungated sinks.
-- The views of the ECO's top fail the comparison with release 1.0.1 (`make check-views-eco1`) on 271 arcs:
-  fault_flag moves by up to -18.0 ps, act_valid by -13.5 ps, wfill_ready and scan_out by +13.7 ps, act_ready by
-  +8.8 ps, prdata by +10.3 ps and pready by +13.2 ps. The APB inputs stay within their budgets and irq within
-  2 ps. The new leaf buffer's parent clock net is routed again and also feeds leaves of port registers, and
-  prdata and pready keep their feedback in the changed cone.
+- The views of the ECO's top fail the comparison with release 1.0.1 (`make check-views-eco1`) on 327 arcs:
+  fault_flag[4] moves by up to +20.3 ps, prdata by +10.8 ps, psum_valid by +10.1 ps, scan_out by +10.0 ps, irq
+  by +9.6 ps, act_valid by +7.0 ps (hold) and -3.1 ps (setup), act_ready by +6.8 ps and pready by +6.3 ps. The
+  APB inputs stay within their budgets. The flag port nets and the acceptance net gain no pin; the new leaf
+  buffer's parent clock net is routed again and also feeds leaves of port registers, and prdata and pready keep
+  their feedback in the changed cone.
 - The own checks on release 1.1's hand-off other than the view comparison, the fault-flag demonstration on the
   ECO's netlist, a clean `make signoff` with the ECO and the release run have not been run, and the time of
   `make signoff` with the ECO is not known. doc/integration.rst still describes release 1.0.1 alone.
