@@ -221,10 +221,9 @@ proc nearest {candidates iterm} {
 
 # The new clock sinks of one leaf hang on a new buffer, driven from the leaf buffer's input net, so that
 # the released leaf keeps its load and its registers their clock arrival. The input net keeps its wire
-# and gains only the buffer's pin and a short branch (access.tcl): the buffer stands under the net's
-# clock wiring, within 12 um of its sinks' centre, at the segment nearest to the net's driver along the
-# wire (upstream_point), since the buffer's load then shares the least wire with the other leaves and
-# moves their delays the least.
+# and gains only the buffer's pin and a branch to it (access.tcl). The buffer stands at its sinks'
+# centre, which keeps the farthest sink's clock slew within the limit of 60 ps at TT; the branch is then
+# longer than from a place under the input net's wire, and the other leaves on that net see its load.
 # The buffer is of the leaf's own kind, except that a group of more than 24 sinks gets a BUFx12: a
 # BUFx8 gave 61 ps of slew at TT on 39 sinks, a BUFx12 50 ps, for 0.37 fF more on the leaf's input net.
 # Scan enables join their nearest scan_en net directly.
@@ -282,17 +281,12 @@ dict for {name sinks} $clock_groups {
   set master [$buffer getMaster]
   set cx [expr {$sx / [llength $sinks]}]
   set cy [expr {$sy / [llength $sinks]}]
-  set place [upstream_point [[$driver findITerm A] getNet] {M4 M5 M6 M7} $cx $cy [expr {6 * [$db_block getDbUnitsPerMicron]}]]
-  if {$place ne ""} {
-    lassign $place layer cx cy
-  }
   $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   lappend new $buffer
   dict set new_set [$buffer getName] 1
-  puts $file [format "eco1_clkbuf_%d (%s) beside %s for %d sinks, at %.2f %.2f um%s" $index [[$buffer getMaster] getName] \
-    $name [llength $sinks] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] \
-    [expr {$place eq "" ? ", the sinks' centre" : " under the input net's wire on [lindex $place 0]"}]]
+  puts $file [format "eco1_clkbuf_%d (%s) beside %s for %d sinks, at %.2f %.2f um" $index [[$buffer getMaster] getName] \
+    $name [llength $sinks] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]]
   incr index
 }
 
