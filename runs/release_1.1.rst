@@ -3,14 +3,232 @@ Release 1.1: first-fault ECO
 =============================
 
 Release 1.1 adds FIRST_FAULT to the top as a functional ECO on the frozen final database of release 1.0.1.
-Release 1.1 is not built end to end yet, and it is not signed off. The first section covers the sixth layout of
-the present patch, the first with the present ECO flow, made on 2026-12-28 on a rebuild of the frozen top (make
-on a fresh machine, the release 1.0.1 flow unchanged). The second covers the fifth layout, made earlier that day
-on the same rebuild. The later sections cover the first runs, made on 2026-12-27 on the build of the release run
-of 489a841 with the first patch.
+Release 1.1 is not built end to end yet, and it is not signed off. The first section covers the ninth layout of
+the present patch, the one with the present ECO flow, made on 2026-12-29 on a new rebuild of the frozen top. The
+second covers the seventh and eighth layouts, made on 2026-12-28 on the rebuild of the frozen top that the sixth
+and fifth sections cover (make on a fresh machine, the release 1.0.1 flow unchanged). The later sections cover
+the first runs, made on 2026-12-27 on the build of the release run of 489a841 with the first patch.
 
-Sixth layout: the present flow
-==============================
+Ninth layout: the clock buffer at its sinks' centre
+===================================================
+
+The eighth layout (next section), whose flow is that of commit 20d0140, failed the sign-off's clocks check:
+slew/func/TT and slew/shift/TT read 64.495 ps against 60 at u_core_regs.record_tile[2]_reg/CLK, 10 of 2,539 pins
+over. A make signoff of 20d0140 on a clean checkout fails on the same two items. Its new clock buffer stood under
+its input net's M5 wire at the west edge of its 39 sinks (17.50 252.88 um), so that its
+branch was short. Three more runs on the eighth layout's rebuild kept the buffer near the wire, each read at TT
+on the ECO's own extraction and withdrawn:
+
+==========================================  ===================================================================
+Run                                         Seen
+==========================================  ===================================================================
+a non-default rule of twice the width on    the router took M2 and M3 for the net: 82.9 ps
+M4 to M7 for the buffer's output net
+a second BUFx8 for the 7 sinks over 8 um    repair needed 27 hold buffers, so cells_added passes its goal of
+from the buffer                             760; stopped after repair
+the buffer halfway to its sinks' centre     15 hold buffers, 66.5 ps at the record registers (the slew rises
+(18.41 254.34 um)                           to about 58 ps beyond about 4.4 um of route from the buffer); views
+                                            141 arcs over 2 ps, prdata (131) and pready (10) alone
+==========================================  ===================================================================
+
+The flow now places the buffer at its sinks' centre (flow/sge_top_eco1/place.tcl), as the sixth layout did, and
+keeps the eighth layout's protection of port nets. The frozen top was built again on a fresh machine on
+2026-12-29 (make build/sge_top/final.gds signoff-tile, the release 1.0.1 flow unchanged): 2 h 18 min to the top's
+GDS, the top's detailed route 32.0 min and its ECO passes 78.9 min, and the tile's sign-off beside it gave SIGNOFF
+PASS (28 passed). make check-views-eco1 then made the ECO, its views and the comparison in 21 minutes.
+
+Figures of the ninth layout, from the stage reports:
+
+====================================  ==========================================================
+Figure                                Value
+====================================  ==========================================================
+released pins moved to new cones      52
+new registers and clock gates         87
+new gates of the copied cones         433
+tap buffers                           189
+clock leaf buffers                    1 (BUFx12 on net14120 for 39 sinks, at 22.15 252.88 um, the
+                                      sinks' centre); its branch leaves the net's M5 wire at
+                                      17.484 250.425 um
+scan enable buffers                   2 (BUFx12f for 84 enables, BUFx4f for 2); one enable joins
+                                      net14068 itself
+repair                                32 slew buffers in 11 nets, 16 hold buffers
+protection                            8 places where new cells' metal met protected wires, cleared in
+                                      one round; 10,736 routing obstructions beside 5,037 held
+                                      protected nets; branches on net14120 (M5), _00004_ (pready, M6)
+                                      and _01105_ (prdata[12], M4)
+nets routed                           1,026 and 3 branches (29 unprotected held nets that cross new
+                                      cells among them), 18,120 held as fixed metal, 202 emptied nets
+                                      removed; detailed route 8.9 min with 15 threads, 0 violations
+mend                                  2 rounds: 17 markers, then 7, then 0
+extraction                            1,029 of 1,029 routed and branched nets joined
+                                      (scripts/spef_connected.py)
+====================================  ==========================================================
+
+After repair the placement estimates read setup +17.8 ps at SS and hold +6.0 ps at FF. The ECO's own extraction
+of the route read setup +63.5 ps at SS and hold +4.7 ps at FF.
+
+signoff run of sge_top_eco1 on the ninth layout (signoff 1.6d, --record, in the main checkout with the flow of
+commit 78bb7a3, the tile's own run of the same build present): SIGNOFF PASS, 30 passed; antenna, rebuilt, faults
+and record not applicable.
+
+=============================  ===================================================================
+Check                          Figure
+=============================  ===================================================================
+clocks                         16 of 16; clock-pin slew at TT 50.548 ps (at most 60) at
+                               u_output.g_tag[0].set_tag[1]_reg/CLK, 0 of 2,539 pins over
+slack                          36 of 36; setup +50.7 ps (SS), hold +3.3 ps (FF) and +8.0 ps (SS)
+frozen, goals                  7 and 7; 760 cells added, 202 removed, 0 resized, 0 moved, 1,229
+                               nets rerouted (goals 760, 220, 0, 0 and 1,250)
+routing, drc, lvs              6, 3 and 7 items; router 0, deck 0 violations (drc 29.2 min)
+electrical                     13 of 13
+bench, gatesim                 16 of 16, 24 of 24 on the ECO's netlist
+coverage, mutants              100 % of lines and branches; 100 % of mutants, 95 % of control
+ir, power                      1.95 % drop; 247.49 mW at TT with the tiles
+levels                         1 of 1
+=============================  ===================================================================
+
+The released top's sign-off on the same build (signoff run signoff/sge_top.toml, not recorded) gave SIGNOFF PASS,
+30 passed.
+
+The top's views of this layout against release 1.0.1 (make check-views-eco1) fail on 224 arcs, against 173 on the
+eighth layout. The APB inputs stay within their budgets. The arcs over 2 ps, largest at the slow corner:
+
+==============  =======  ===========  ==================================================================
+Port            Arcs     Largest      Cause
+==============  =======  ===========  ==================================================================
+prdata          155      +7.5 ps      the read data registers' output nets gain a tap of the new read
+                                      path or lose a swept gate's pin (prdata[3] -5.3 ps)
+pready          10       +4.2 ps      the ready register's output net gains a tap
+scan_out[7]     12       +3.4 ps      the clock leaves of these ports' registers hang on net14120, the
+scan_in[7]      10       +3.0 ps      new buffer's input net, which keeps its wire and gains the
+irq             8        +2.6 ps      BUFx12's pin (1.25 fF) and a branch to the sinks' centre (in the
+psum_valid      8        +2.6 ps      views' parasitics, 18.91 fF of wire against 17.59); the leaves'
+wfill_valid     5        +2.6 ps      input slew grows with that load
+act_valid       6        +2.5 ps
+act_ready       6        +2.4 ps
+fault_flag[0]   4        +2.2 ps
+==============  =======  ===========  ==================================================================
+
+The eighth layout's shorter branch kept all but prdata, pready and scan_out[7] within 2 ps and missed the clock
+slew limit; no place of the buffer that was laid out met both.
+
+Eighth layout: protected port nets
+==================================
+
+The sixth layout met the clock-pin slew limit and left no corner-spacing marker, but its views moved 327 port
+arcs by more than 2 ps against release 1.0.1 (make check-views-eco1), where the fifth had moved 271. The arcs were
+traced in the timer, path by path, on both releases' final databases with the parasitics of their views
+(report_checks -unconstrained -format full_clock_expanded, slow corner). Three causes, not the one the sixth
+layout's record gave for all of them:
+
+==========================  ===========================================================================
+Ports                       Cause, as the paths show it
+==========================  ===========================================================================
+irq, psum_valid, scan_out,  the leaf buffers under net14120, the input net of the new leaf buffer, read
+act_ready, wfill_ready,     +5 to +10 ps at an unchanged load: that net (12 leaves and an SRAM's clock
+act_valid, scan_in          buffer, 91 port registers) gained the new buffer's pin and was routed again
+                            (28.3 to 31.9 fF), and the slew at its leaves grew
+fault_flag[4]               the flag's held net net233 read 21.9 fF against 16.1: a new repair wire
+                            (net17760, from wire17766 to wire17765) ran beside it for 10.1 fF of
+                            coupling, between net233 and the held net that had coupled 4.0 fF to it
+prdata, pready              their registers' output nets gain a tap of the new read path or lose a swept
+                            gate's pin, and four pclk leaves of those registers were routed again for
+                            crossing new cells
+==========================  ===========================================================================
+
+The flow now protects the nets that carry port timing: both clock trees and the nets on port paths, the APB
+inputs aside (5,055 nets with a wire; flow/sge_top_eco1/protect.tcl, and the specification's First-fault ECO).
+New cells move off their metal, a protected net that gains pins keeps its wire and gets a routed branch, and the
+routes keep a track free beside them. Each change was laid out and read:
+
+==========================================  ===================================================================
+Run                                         Seen
+==========================================  ===================================================================
+protection, with the new clock buffer      the place stage's blockages cleared 8 meetings of new cells' metal
+among its sinks (seventh layout)            with protected wires in one round, and no protected net was routed
+                                            again for crossing; three nets got a branch (net14120, and the
+                                            taps on pready's and prdata[12]'s registers). Route 9.5 min with
+                                            14 threads, 0 violations; mend 17, 2, 2, 0 markers; the extraction
+                                            joined all 1,029 routed and branched nets. Views: 214 arcs over
+                                            2 ps; fault_flag +2.1 (from +20.3), irq +2.4, psum_valid +2.7,
+                                            scan_out +3.2, prdata +8.7, pready +5.5. net14120 read 30.6 fF
+                                            (+2.35: the buffer's 1.25 fF pin and a 4.3 um branch), and the
+                                            leaves moved in proportion, most on the west spur that the branch
+                                            shares (leaf 14, scan_out[7])
+the new clock buffer under its input net's  the point nearest the driver within 12 um of the sinks is the
+wire, at the segment nearest the driver     trunk's junction, 10 um south of the sinks; repair then needed 20
+                                            hold buffers instead of 16 (cells_added 764 against the goal of
+                                            760), so the run was stopped after repair
+the same within 6 um of the sinks           15 hold buffers. The route's session then held 6 end-of-line
+                                            keep-out markers between the tap and its net's held wire across
+                                            the 48 nm gap (twice the spacing), which exist only in the
+                                            session, and ran 48 iterations against them; it was stopped
+the gap made twice the layer's pitch        route 8.0 min with 14 threads, 0 violations in 12 iterations; the
+(eighth layout)                             layout below
+==========================================  ===================================================================
+
+Figures of the eighth layout, from the stage reports:
+
+====================================  ==========================================================
+Figure                                Value
+====================================  ==========================================================
+released pins moved to new cones      52
+new registers and clock gates         87 (54 tag flops, 13 record, 12 of the flags' copy, 8 gates)
+new gates of the copied cones         433
+tap buffers                           189
+clock leaf buffers                    1 (BUFx12 on net14120 for 39 sinks, at 17.50 252.88 um under
+                                      that net's M5 wire)
+scan enable buffers                   2 (BUFx12f for 84 enables, BUFx4f for 2); one enable joins
+                                      net14068 itself
+repair                                32 slew buffers in 11 nets, 15 hold buffers, 5 new cells resized
+scan                                  one string of 79 flops in chain 7 (296 to 375 top flops)
+protection                            8 places where new cells' metal met protected wires, cleared in
+                                      one round; 10,736 routing obstructions beside 5,037 held
+                                      protected nets; branches on net14120 (tap on M5), _00004_
+                                      (pready, M6) and _01105_ (prdata[12], M4)
+nets routed                           1,025 and 3 branches (29 unprotected held nets that cross new
+                                      cells among them), 18,120 held as fixed metal, 202 emptied nets
+                                      removed; detailed route 8.0 min with 14 threads, 0 violations
+mend                                  4 rounds: 18 markers, then 3, 4, 1 and 0
+extraction                            1,028 of 1,028 routed and branched nets joined
+                                      (scripts/spef_connected.py)
+====================================  ==========================================================
+
+After repair the placement estimates read setup +17.6 ps at SS and hold +5.9 ps at FF. The ECO's own extraction
+of the route read setup +62.9 ps at SS and hold +1.8 ps at FF.
+
+signoff run of sge_top_eco1 on the eighth layout (signoff 1.6d, --record, in the main checkout): SIGNOFF FAIL
+on clocks alone. slew/func/TT and slew/shift/TT read 64.495 ps against 60 at u_core_regs.record_tile[2]_reg/CLK,
+10 of 2,539 clock pins over, all of them new record and tag registers on the new buffer's net. Every other check
+passed: slack (setup +50.2 ps, hold +1.8 ps), electrical, routing, drc, lvs, frozen and goals, bench, gatesim,
+coverage, mutants, IR and power (247.49 mW). The buffer's output slew was 40.7 ps; it stood at the west edge of its
+group, under its input net's wire, and the registers at the group's far side hang behind the longest run of its
+output route. A make signoff of commit 20d0140, whose
+flow made this layout, fails on the same two items.
+
+The top's views of this layout against release 1.0.1 (make check-views-eco1) fail on 173 arcs, against 327 on
+the sixth layout and 271 on the fifth. Every port but prdata, pready and scan_out[7] stays within 2 ps: fault_flag
++1.2 ps, irq +1.5, psum_valid +1.7, act_valid +1.5, act_ready +1.5, scan_in +1.8, wfill_valid +1.6, pclk +0.6.
+The APB inputs stay within their budgets. The arcs over 2 ps:
+
+==============  =======  ===========  ==================================================================
+Port            Arcs     Largest      Cause
+==============  =======  ===========  ==================================================================
+prdata          161      +5.8 ps      the read data registers' output nets (SDFHx1) gain a tap of the
+                                      new read path or lose a swept gate's pin: prdata[12] +0.81 fF,
+                                      prdata[28] (which drives prdata[17] and six more) +0.54 fF,
+                                      prdata[3] -0.49 fF; prdata[3], [2] and [16] move by -3.8 to -4.7
+pready          10       +4.2 ps      the ready register's output net gains a tap
+scan_out[7]     2        +2.1 ps      leaf 14 shares net14120's west spur with the new clock buffer's
+                                      branch; net14120 keeps its route and gains 1.25 fF of pin and a
+                                      branch (slow corner, late arc; 1.9 ps at the typical corner)
+==============  =======  ===========  ==================================================================
+
+A clock buffer nearer the net's driver would spare leaf 14 but, on the run above, costs hold buffers beyond the
+goal of cells_added. The register taps are the patch's read path; the tap buffers stand at the registers' pins.
+
+Sixth layout
+============
 
 The fifth layout (next section) missed the clock-pin slew limit on the new leaf buffer and had 19
 corner-spacing markers between routed and held nets. The ECO flow changed in four ways, each laid out and read

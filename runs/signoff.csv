@@ -41,11 +41,11 @@ sge_top_eco1,core_area_um2,105491
 sge_top_eco1,die_area_um2,108373
 sge_top_eco1,excepted_endpoints,648
 sge_top_eco1,exceptions,18
-sge_top_eco1,hold_slack_ns,0.002686
+sge_top_eco1,hold_slack_ns,0.003291
 sge_top_eco1,max_delays_ns,1
 sge_top_eco1,period_ns,1
-sge_top_eco1,power_mw,247.494
-sge_top_eco1,setup_slack_ns,0.051721
+sge_top_eco1,power_mw,247.49
+sge_top_eco1,setup_slack_ns,0.050741
 sge_top_eco1,synth_cells,9072
 sge_top_eco1,timed_endpoints,21362
-sge_top_eco1,wire_length_um,661641
+sge_top_eco1,wire_length_um,661790

@@ -70,9 +70,10 @@ Release 1.1 adds FIRST_FAULT (offset 0x028), a core-domain record of the first c
 and bank, as a functional ECO on the frozen top of release 1.0.1 (doc/interface.rst, FIRST_FAULT; the
 specification's First-fault record and First-fault ECO). rtl/, tb/ and model/ stay those of release 1.0.1, and
 the change is one patch, eco/first_fault.patch, that make applies to a copy under build/sge_top_eco1/src. The
-tile does not change. Release 1.1 is not built end to end and is not signed off. runs/release_1.1.rst records the
-ECO's runs. The figures below come from the layout of the present patch and flow (the ECO's sixth layout of it,
-made on 2026-12-28 on a rebuild of the frozen top; the flow files are those of the commit that adds this text).
+tile does not change. Release 1.1 has not been built end to end by one make, and it has no release run.
+runs/release_1.1.rst records the ECO's runs. The figures below come from the layout of the present patch and flow
+(the ECO's ninth layout of it, made on 2026-12-29 on a rebuild of the frozen top on a fresh machine, with the flow
+files of commit 78bb7a3).
 
 Done and measured:
 
@@ -88,25 +89,29 @@ Done and measured:
   Yosys cannot prove equal are copied (52 released pins, 87 new registers and clock gates, 433 gates), 202 dead
   gates are swept and their nets' wires removed, new cells are placed with every start cell held, the 39 new
   ungated clock sinks hang on one BUFx12, the 79 new flops join chain 7, repair touches new nets only, and only
-  the 1,040 changed nets are routed, with the top's own global router (0 router violations, 18.0 minutes beside
-  a sign-off run). A mend stage then checks the spliced design and routes again one net of each marker between
-  two nets (20 corner-spacing markers, then 3, then none, in two rounds).
-- The sign-off of sge_top_eco1 on that layout passes every check that applies (run in a second checkout of the
-  same commit, so lock did not apply there): equiv and rtl, slack (setup +51.7 ps, hold +2.7 ps), bench,
-  gatesim (24 runs on the ECO's netlist), coverage, mutants, crossings, structure, sdc, placement, grid, IR,
-  power (247.49 mW with the tiles), LVS, electrical, clocks, routing and drc, levels, and frozen and goals (760
-  cells added, 202 removed, none moved or resized, 1,237 nets rerouted, within the ECO's goals of 760, 220, 0
-  and 1,250). clocks, routing and drc then read FAIL only because their pending rows had nothing under them,
-  and those rows are gone.
+  the 1,026 changed nets are routed, with the top's own global router (0 router violations). A mend stage then
+  checks the spliced design and routes again one net of each marker between two nets (17 corner-spacing
+  markers, then 7, then none, in two rounds).
+- The nets that carry port timing (both clock trees and the nets on port paths, the APB inputs aside) keep their
+  released wires: new cells stay off their metal, a protected net that gains pins (the new clock buffer's input
+  net, and the taps on the pready and prdata[12] registers) keeps its wire and gets a routed branch, and new
+  routes keep a track free beside them. The extraction joins every pin of the 1,029 routed and branched nets
+  (scripts/spef_connected.py, which `make check-spef-case` shows failing on an open branch).
+- signoff run of sge_top_eco1 on that layout gives SIGNOFF PASS (30 passed; run with --record in the main
+  checkout on that build, not inside a make signoff): clock-pin slew 50.5 ps at TT against 60, setup +50.7 ps
+  and hold +3.3 ps, frozen and goals (760 cells added, 202 removed, none moved or resized, 1,229 nets rerouted,
+  within the goals of 760, 220, 0 and 1,250), routing, drc, lvs and electrical among the checks. The released
+  top's sign-off on the same build gives SIGNOFF PASS (30 passed).
 
 Open (each failing item stands in signoff/pending):
 
-- The views of the ECO's top fail the comparison with release 1.0.1 (`make check-views-eco1`) on 327 arcs:
-  fault_flag[4] moves by up to +20.3 ps, prdata by +10.8 ps, psum_valid by +10.1 ps, scan_out by +10.0 ps, irq
-  by +9.6 ps, act_valid by +7.0 ps (hold) and -3.1 ps (setup), act_ready by +6.8 ps and pready by +6.3 ps. The
-  APB inputs stay within their budgets. The flag port nets and the acceptance net gain no pin; the new leaf
-  buffer's parent clock net is routed again and also feeds leaves of port registers, and prdata and pready keep
-  their feedback in the changed cone.
+- The views of the ECO's top fail the comparison with release 1.0.1 (`make check-views-eco1`) on 224 arcs:
+  prdata by up to +7.5 ps and pready by +4.2 ps, whose registers' output nets gain a tap of the new read path or
+  lose a swept gate's pin, and scan_out[7] by +3.4 ps, scan_in[7] +3.0, irq +2.6, psum_valid +2.6, wfill_valid
+  +2.6, act_valid +2.5, act_ready +2.4 and fault_flag[0] +2.2 ps at the slow corner, whose clock leaves hang on
+  the new clock buffer's input net. That net keeps its route and gains the buffer's pin and a branch to the
+  buffer, which stands at its sinks' centre so that their clock slew stays within 60 ps. The APB inputs stay
+  within their budgets.
 - The own checks on release 1.1's hand-off other than the view comparison, the fault-flag demonstration on the
   ECO's netlist, a clean `make signoff` with the ECO and the release run have not been run, and the time of
   `make signoff` with the ECO is not known. doc/integration.rst still describes release 1.0.1 alone.
