@@ -90,6 +90,15 @@ levels                         1 of 1
 The released top's sign-off on the same build (signoff run signoff/sge_top.toml, not recorded) gave SIGNOFF PASS,
 30 passed.
 
+The own checks that make signoff runs after the sign-off were then run on the same build by one make of their
+targets (make -k -j4, 2026-12-29 17:49 to 18:18 UTC), and each passed: four-state, four-state-eco1,
+scan-shift-tile (1.8 min), scan-shift-eco1 (28.4 min, every chain of the top), flat-timing-eco1 (24.8 min),
+power-ratios-eco1, check-floorplan-eco1, check-slvt-eco1, check-handoff-eco1, check-top-view-eco1,
+check-view-cases-eco1 (every broken view fails), check-cases (every broken copy fails) and fault-demo-eco1 on
+the patched RTL, its synthesis and the ECO's final netlist. The ECO's views were written again in that make from
+the same final database, and the comparison with release 1.0.1 read the same 224 arcs on them. No make signoff
+of the whole was run.
+
 The top's views of this layout against release 1.0.1 (make check-views-eco1) fail on 224 arcs, against 173 on the
 eighth layout. The APB inputs stay within their budgets. The arcs over 2 ps, largest at the slow corner:
 

@@ -102,6 +102,11 @@ Done and measured:
   and hold +3.3 ps, frozen and goals (760 cells added, 202 removed, none moved or resized, 1,229 nets rerouted,
   within the goals of 760, 220, 0 and 1,250), routing, drc, lvs and electrical among the checks. The released
   top's sign-off on the same build gives SIGNOFF PASS (30 passed).
+- The own checks of `make signoff` on release 1.1, run on that build as make targets beside each other (not in
+  one `make signoff`), pass: four-state and four-state-eco1, scan-shift-tile and scan-shift-eco1, flat-timing-eco1,
+  power-ratios-eco1, check-floorplan-eco1, check-slvt-eco1, check-handoff-eco1, check-top-view-eco1,
+  check-view-cases-eco1, check-cases, and fault-demo-eco1 on the patched RTL, its synthesis and the ECO's final
+  netlist. check-views-eco1 fails (below).
 
 Open (each failing item stands in signoff/pending):
 
@@ -112,8 +117,7 @@ Open (each failing item stands in signoff/pending):
   the new clock buffer's input net. That net keeps its route and gains the buffer's pin and a branch to the
   buffer, which stands at its sinks' centre so that their clock slew stays within 60 ps. The APB inputs stay
   within their budgets.
-- The own checks on release 1.1's hand-off other than the view comparison, the fault-flag demonstration on the
-  ECO's netlist, a clean `make signoff` with the ECO and the release run have not been run, and the time of
+- A clean `make signoff` with the ECO in one run and the release run have not been made, and the time of
   `make signoff` with the ECO is not known. doc/integration.rst still describes release 1.0.1 alone.
 
 ## Checks that do not apply
