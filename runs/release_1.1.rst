@@ -3,9 +3,9 @@ Release 1.1: first-fault ECO
 =============================
 
 Release 1.1 adds FIRST_FAULT to the top as a functional ECO on the frozen final database of release 1.0.1.
-Release 1.1 is not built end to end yet, and it is not signed off. The first section covers the ninth layout of
-the present patch, the one with the present ECO flow, made on 2026-12-29 on a new rebuild of the frozen top. The
-second covers the seventh and eighth layouts, made on 2026-12-28 on the rebuild of the frozen top that the sixth
+Release 1.1 is not built end to end by one make yet, and it has no release run; the ECO's top of the ninth
+layout passes its sign-off. The first section covers the ninth layout of the present patch, the one with the
+present ECO flow, made on 2026-12-29 on a new rebuild of the frozen top. The second covers the seventh and eighth layouts, made on 2026-12-28 on the rebuild of the frozen top that the sixth
 and fifth sections cover (make on a fresh machine, the release 1.0.1 flow unchanged). The later sections cover
 the first runs, made on 2026-12-27 on the build of the release run of 489a841 with the first patch.
 
@@ -15,8 +15,7 @@ Ninth layout: the clock buffer at its sinks' centre
 The eighth layout (next section), whose flow is that of commit 20d0140, failed the sign-off's clocks check:
 slew/func/TT and slew/shift/TT read 64.495 ps against 60 at u_core_regs.record_tile[2]_reg/CLK, 10 of 2,539 pins
 over. A make signoff of 20d0140 on a clean checkout fails on the same two items. Its new clock buffer stood under
-its input net's M5 wire at the west edge of its 39 sinks (17.50 252.88 um), so that its
-branch was short. Three more runs on the eighth layout's rebuild kept the buffer near the wire, each read at TT
+its input net's M5 wire at the west edge of its 39 sinks (17.50 252.88 um), so that its branch was short. Three more runs on the eighth layout's rebuild kept the buffer near the wire, each read at TT
 on the ECO's own extraction and withdrawn:
 
 ==========================================  ===================================================================
@@ -24,7 +23,7 @@ Run                                         Seen
 ==========================================  ===================================================================
 a non-default rule of twice the width on    the router took M2 and M3 for the net: 82.9 ps
 M4 to M7 for the buffer's output net
-a second BUFx8 for the 7 sinks over 8 um    repair needed 27 hold buffers, so cells_added passes its goal of
+a second BUFx8 for the 7 sinks over 8 um    repair needed 27 hold buffers, so cells_added exceeds its goal of
 from the buffer                             760; stopped after repair
 the buffer halfway to its sinks' centre     15 hold buffers, 66.5 ps at the record registers (the slew rises
 (18.41 254.34 um)                           to about 58 ps beyond about 4.4 um of route from the buffer); views
@@ -35,7 +34,7 @@ The flow now places the buffer at its sinks' centre (flow/sge_top_eco1/place.tcl
 keeps the eighth layout's protection of port nets. The frozen top was built again on a fresh machine on
 2026-12-29 (make build/sge_top/final.gds signoff-tile, the release 1.0.1 flow unchanged): 2 h 18 min to the top's
 GDS, the top's detailed route 32.0 min and its ECO passes 78.9 min, and the tile's sign-off beside it gave SIGNOFF
-PASS (28 passed). make check-views-eco1 then made the ECO, its views and the comparison in 21 minutes.
+PASS (28 passed). make check-views-eco1 then made the ECO, its views and the comparison in 22 minutes.
 
 Figures of the ninth layout, from the stage reports:
 
