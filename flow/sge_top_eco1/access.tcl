@@ -60,6 +60,9 @@ proc branch_pins {net frozen_pins} {
 set protected [protected_nets]
 utl::info FLW 138 "[dict size $protected] protected nets with a wire"
 
+# a scan_en net that gains only new enables gets a branch too
+set enables [enable_nets]
+
 # The sweep leaves nets without pins, which keep their old wires until the restore removes them. The
 # router can neither move nor check those wires against the new cells placed over them, so they go now.
 set cleared 0
@@ -78,7 +81,8 @@ foreach net [$db_block getNets] {
   }
   if {[dict exists $frozen $name] && [dict get $frozen $name] eq [pins $net] && [$net getWire] ne "NULL"} {
     lappend held $net
-  } elseif {[dict exists $protected $name] && [dict exists $frozen $name] && [branch_pins $net [dict get $frozen $name]] ne ""} {
+  } elseif {([dict exists $protected $name] || [dict exists $enables $name]) && [dict exists $frozen $name] &&
+      [branch_pins $net [dict get $frozen $name]] ne ""} {
     lappend branched $net
   } else {
     lappend changed $net

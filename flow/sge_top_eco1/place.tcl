@@ -219,13 +219,14 @@ proc nearest {candidates iterm} {
   return [list $best $best_distance]
 }
 
-# The new clock sinks of one leaf hang on a new buffer, driven from the leaf buffer's input net, so that
-# the released leaf keeps its load and its registers their clock arrival. The input net keeps its wire
-# and gains only the buffer's pin and a branch to it (access.tcl). The buffer stands at its sinks'
-# centre, which keeps the farthest sink's clock slew within the limit of 60 ps at TT; the branch is then
-# longer than from a place under the input net's wire, and the other leaves on that net see its load.
-# The buffer is of the leaf's own kind, except that a group of more than 24 sinks gets a BUFx12: a
-# BUFx8 gave 61 ps of slew at TT on 39 sinks, a BUFx12 50 ps, for 0.37 fF more on the leaf's input net.
+# The new clock sinks of one leaf hang on a new buffer, driven from the leaf net itself. The leaf clocks
+# neither a port register nor a macro, so no port arc and no macro's clock moves: the leaf buffer's input
+# net, which also feeds the leaves of port registers, keeps its load. The leaf net keeps its wire and
+# gains only the buffer's pin and a branch to it (access.tcl), and its own registers see that load. The
+# new sinks are one leaf buffer later than the released leaves, and the hold repair covers the paths from
+# released registers into them. The buffer stands at its sinks' centre, which keeps the farthest sink's
+# clock slew within the limit of 60 ps at TT. It is of the leaf's own kind, except that a group of more
+# than 24 sinks gets a BUFx12: a BUFx8 gave 61 ps of slew at TT on 39 sinks, a BUFx12 50 ps.
 # Scan enables join their nearest scan_en net directly.
 set file [open $reports/eco1_leaves.txt w]
 set clock_groups [dict create]
@@ -268,7 +269,7 @@ dict for {name sinks} $clock_groups {
   set buffer [odb::dbInst_create $db_block $master eco1_clkbuf_$index]
   set net [odb::dbNet_create $db_block eco1_clknet_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm A] connect $leaf
   [$buffer findITerm Y] connect $net
   set sx 0
   set sy 0
@@ -338,9 +339,9 @@ detailed_placement {*}$detail_place_args
 clear_protected_wires $new
 
 # scan stitching
-# The new flops are walked from west to east, nearest first, and cut into strings at hops of over
-# 40 um. Each string goes into the chain just ahead of the nearest core_clk scan flop of the release,
-# so the chain gains the string's length.
+# The new flops are walked from the west, nearest first, and cut into strings at hops of over 40 um.
+# Each string goes into the chain just ahead of the nearest core_clk scan flop of the release, so the
+# chain gains the string's length.
 proc clock_port {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver ""
@@ -366,15 +367,38 @@ foreach inst [$db_block getInsts] {
     lappend released_flops [list $inst {*}[center $inst]]
   }
 }
-set remaining [lsort -integer -index 1 $flops]
+# The walk finishes the flops of one clock net before it takes another, the flops on the clock buffer
+# first and then those behind each clock gate, because a gated flop's clock arrives a gate's delay after
+# the buffer's flops and every scan hop from a buffer's flop to a gated one needs hold buffers.
+proc clock_rank {flop} {
+  set clock [[[lindex $flop 0] findITerm CLK] getNet]
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      return [list 1 [$clock getName]]
+    }
+  }
+  return [list 0 [$clock getName]]
+}
+set remaining {}
+foreach flop [lsort -integer -index 1 $flops] {
+  lappend remaining [list {*}$flop {*}[clock_rank $flop]]
+}
+set first [lsearch -index 3 $remaining 0]
+if {$first < 0} {
+  set first 0
+}
 set strings {}
-set current [list [lindex $remaining 0]]
-set remaining [lrange $remaining 1 end]
+set current [list [lindex $remaining $first]]
+set remaining [lreplace $remaining $first $first]
 while {[llength $remaining]} {
-  lassign [lrange [lindex $current end] 1 2] x y
+  lassign [lrange [lindex $current end] 1 4] x y - clock
+  set same [lsearch -all -index 4 $remaining $clock]
+  if {![llength $same]} {
+    set same [lsearch -all -index 3 $remaining [lindex [lsort -integer -index 3 $remaining] 0 3]]
+  }
   set best 0
   set best_distance 1e18
-  for {set index 0} {$index < [llength $remaining]} {incr index} {
+  foreach index $same {
     lassign [lrange [lindex $remaining $index] 1 2] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$distance < $best_distance} {

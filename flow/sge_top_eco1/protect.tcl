@@ -7,7 +7,10 @@
 #  - such a net that gains a pin keeps its wire, and only a branch from the new pin to a point on the
 #    wire is routed (access.tcl, route.tcl, restore.py);
 #  - the routes of the ECO keep one track clear beside their wires on M3 to M7 (guard_nets).
-# The APB inputs are left out (ports.tcl), since their decode changes anyway.
+# The APB inputs are left out (ports.tcl), since their decode changes anyway. The scan_en nets keep
+# their released wires in the same way, without the free track: routed afresh, net14069 took mostly M2
+# and M3, and its far enables read 345 ps of slew at SS against 320 ps, where its released wire gives
+# 207 ps.
 source flow/sge_top_eco1/ports.tcl
 
 # nets reached from a clock port through buffers, inverters and clock gates
@@ -48,6 +51,17 @@ proc protected_nets {} {
   }
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL" && [facing $net]} {
+      dict set found [$net getName] $net
+    }
+  }
+  return $found
+}
+
+# the scan_en nets that have a wire
+proc enable_nets {} {
+  set found [dict create]
+  foreach net [clock_tree_nets scan_en] {
+    if {[$net getWire] ne "NULL"} {
       dict set found [$net getName] $net
     }
   }
@@ -301,14 +315,14 @@ proc cut_tap {net layer x0 y0 x1 y1 gap} {
   }
 }
 
-# New cells clear of the protected wires: where a cell's metal on M1 or M2 comes within the layer's
-# spacing of such a wire, the wire's box, grown by that spacing, becomes a placement blockage and the
-# cells that are not held are legalized again, in up to five rounds. The blockages go afterwards.
+# New cells clear of the protected and the scan_en wires: where a cell's metal on M1 or M2 comes within
+# the layer's spacing of such a wire, the wire's box, grown by that spacing, becomes a placement blockage
+# and the cells that are not held are legalized again, in up to five rounds. The blockages go afterwards.
 proc clear_protected_wires {cells} {
   global detail_place_args
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
-  set protected [dict values [protected_nets]]
+  set protected [concat [dict values [protected_nets]] [dict values [enable_nets]]]
   set blockages {}
   for {set round 1} {$round <= 5} {incr round} {
     set conflicts [metal_conflicts $protected $cells]

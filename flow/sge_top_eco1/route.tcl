@@ -55,10 +55,8 @@ foreach net [$db_block getNets] {
   $net clearGuides
 }
 # The top's own router and layer adjustments (flow/sge_top/grt.tcl). FastRoute with no adjustment laid
-# the released scan_en nets that gain an enable buffer almost wholly on M2 and M3 (net14069: 137 um of
-# M2 and 86 um of M3 guides, 4 um of M4), where the top had them on M3 to M6, and the net's far sinks
-# then read 332 ps of slew at FF against 320 ps. CUGR with these adjustments guides the same net over M3
-# to M7.
+# a long net of the ECO almost wholly on M2 and M3 (a scan_en net of 137 um of M2 and 86 um of M3 guides,
+# 4 um of M4), where the top had it on M3 to M6.
 source flow/sge_top_eco1/grt.tcl
 eco_global_route $reports/eco1_route.congestion.rpt
 set_route_threads
