@@ -660,13 +660,16 @@ restore    extraction, checked to join every pin of each routed net and of each 
 Every released net that gains a load gets it behind a tap buffer at its driver, and a gate is placed by its loads,
 so that a cone gathers at the register that it feeds and only the nets from its sources run far. The new clock
 sinks of a leaf hang on a new buffer of that leaf's own kind, or a BUFx12 for more than 24 sinks, driven from the
-leaf buffer's input net, so that the released leaf keeps its load. The buffer stands at its sinks' centre, which
-keeps the farthest sink's clock slew within 60 ps at TT, and the input net reaches it by a branch from its wire.
-A leaf qualifies only if it is reached from core_clk through buffers and inverters alone and clocks no macro and
-no register that faces a port. The new scan enables of a scan_en net hang on a new buffer beside that net's
-nearest sink, a single enable joins the net itself, and the scan_en port's own net takes none. The route holds
-every other net as special wiring, which the detailed router keeps clear of by the spacing rules but not by the
-corner rule, so the mend checks the spliced design with every net regular.
+leaf net itself. A leaf qualifies only if it is reached from core_clk through buffers and inverters alone and
+clocks no macro and no register that faces a port, so the leaf buffer's input net, which also feeds the leaves of
+port registers, keeps its load and no port register's clock moves. The buffer stands at its sinks' centre, which
+keeps the farthest sink's clock slew within 60 ps at TT, and the leaf net reaches it by a branch from its wire.
+The new sinks are clocked one leaf buffer later than the released leaves, and hold repair covers the paths into
+them. The new scan enables of a scan_en net hang on a new buffer beside that net's nearest sink, a single enable
+joins the net itself, and the scan_en port's own net takes none. A scan_en net that gains only new enables keeps
+its released wire with a branch, as a protected net does, and new cells stay off the scan_en wires. The route
+holds every other net as special wiring, which the detailed router keeps clear of by the spacing rules but not by
+the corner rule, so the mend checks the spliced design with every net regular.
 
 The ports' timing runs through the clock trees to the port registers and through the logic between those
 registers and the ports, and it moves with any change to the resistance or capacitance of those nets. The ECO
@@ -689,25 +692,27 @@ new registers and clock gates                   87        54 tag flops, 13 recor
                                                           copy, 8 clock gates
 new gates of the copied cones                   433       the APB decode, the read path and the record
 tap buffers                                     189       one for each released net that gains a load
-clock leaf buffers                              1         BUFx12 on leaf 15's input net, at the centre of
-                                                          the 39 ungated sinks
+clock leaf buffers                              1         BUFx12 on leaf 15's net, at the centre of the 39
+                                                          new clock sinks
 scan enable buffers                             2         one BUFx12f for 84 enables, one BUFx4f for 2; a
                                                           single enable joins its net
-repair buffers                                  48        32 for slew, 16 for hold
-cells added (cells_added)                       760       at most 760 as a goal
+repair buffers                                  46        32 for slew, 14 for hold
+cells added (cells_added)                       758       at most 760 as a goal
 gates swept (cells_removed)                     202       at most 220 as a goal, fill aside
 start cells moved (cells_moved)                 0         0 as a goal
-nets routed again (nets_rerouted)               1,229     at most 1,250 as a goal, as the frozen check counts
+nets routed again (nets_rerouted)               1,227     at most 1,250 as a goal, as the frozen check counts
                                                           them, the 202 nets that the sweep removed among
-                                                          them; the route itself routes 1,026 and 3 branches
+                                                          them; the route itself routes 1,021 and 6 branches
 ==============================================  ========  ===================================================
 
 The nets routed again are the new nets, the released nets that gained or lost a pin (tap inputs, the swept gates'
-inputs, the 52 moved pins' old nets), the scan nets at the insertion point and the scan_en nets that gain loads,
-and the 29 released nets, none of them protected, whose wire runs through a new cell on M1 or M2. The three
-protected nets that gain a pin keep their wires, and each gets a routed branch. The new flops form one string of
-79 ahead of a core_clk flop of chain 7, which grows from 296 to 375 top flops. The figures are those of the ECO's
-ninth layout of release 1.1's present patch, the one with the present flow (runs/release_1.1.rst).
+inputs, the 52 moved pins' old nets), the scan nets at the insertion point, and the 29 released nets, none of them
+protected, whose wire runs through a new cell on M1 or M2. The three protected nets and the three scan_en nets
+that gain a pin keep their wires, and each gets a routed branch. The new flops form one string of 79 ahead of a
+core_clk flop of chain 7, which grows from 296 to 375 top flops. The string takes the flops on the new clock
+buffer first and then those behind each clock gate in turn, since a gated flop's clock arrives a gate's delay
+later and each scan hop from an earlier to a later clock needs hold buffers. The figures are those of the ECO's
+eleventh layout of release 1.1's present patch, the one with the present flow (runs/release_1.1.rst).
 
 Threshold voltages
 ==================

@@ -385,3 +385,12 @@ figures come from the stage's own log. Area is standard-cell area without the ti
      - router 0, deck 0
      - 2,168
      - release_1.0.1.rst
+   * - top, release 1.1 ECO, eleventh layout (flow of 3d53105) on the frozen top rebuilt on 2026-12-29
+     - sign-off (PASS)
+     - +48.2
+     - 0
+     - +0.5
+     - --
+     - router 0, deck 0
+     - 2,239
+     - release_1.1.rst

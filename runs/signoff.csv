@@ -36,16 +36,16 @@ sge_top_eco1,bench_cycles,853
 sge_top_eco1,bench_macs_per_cycle,384
 sge_top_eco1,bench_window_end_ns,853.5
 sge_top_eco1,bench_window_start_ns,584.501
-sge_top_eco1,cell_area_um2,2239.6
+sge_top_eco1,cell_area_um2,2239.46
 sge_top_eco1,core_area_um2,105491
 sge_top_eco1,die_area_um2,108373
 sge_top_eco1,excepted_endpoints,648
 sge_top_eco1,exceptions,18
-sge_top_eco1,hold_slack_ns,0.003291
+sge_top_eco1,hold_slack_ns,0.00048
 sge_top_eco1,max_delays_ns,1
 sge_top_eco1,period_ns,1
-sge_top_eco1,power_mw,247.49
-sge_top_eco1,setup_slack_ns,0.050741
+sge_top_eco1,power_mw,247.489
+sge_top_eco1,setup_slack_ns,0.048204
 sge_top_eco1,synth_cells,9072
 sge_top_eco1,timed_endpoints,21362
-sge_top_eco1,wire_length_um,661790
+sge_top_eco1,wire_length_um,661792

@@ -72,8 +72,8 @@ specification's First-fault record and First-fault ECO). rtl/, tb/ and model/ st
 the change is one patch, eco/first_fault.patch, that make applies to a copy under build/sge_top_eco1/src. The
 tile does not change. Release 1.1 has not been built end to end by one make, and it has no release run.
 runs/release_1.1.rst records the ECO's runs. The figures below come from the layout of the present patch and flow
-(the ECO's ninth layout of it, made on 2026-12-29 on a rebuild of the frozen top on a fresh machine, with the flow
-files of commit 78bb7a3).
+(the ECO's eleventh layout of it, made on 2026-12-29 on a rebuild of the frozen top on a fresh machine, with the
+flow files of commit 3d53105).
 
 Done and measured:
 
@@ -88,35 +88,36 @@ Done and measured:
 - The ECO (`make sge_top_eco1-final`) runs as a script of stages on the frozen final database: the cones that
   Yosys cannot prove equal are copied (52 released pins, 87 new registers and clock gates, 433 gates), 202 dead
   gates are swept and their nets' wires removed, new cells are placed with every start cell held, the 39 new
-  ungated clock sinks hang on one BUFx12, the 79 new flops join chain 7, repair touches new nets only, and only
-  the 1,026 changed nets are routed, with the top's own global router (0 router violations). A mend stage then
-  checks the spliced design and routes again one net of each marker between two nets (17 corner-spacing
-  markers, then 7, then none, in two rounds).
+  clock sinks hang on one BUFx12 driven from leaf 15's net, which clocks no port register, the 79 new flops
+  join chain 7, repair touches new nets only, and only the 1,021 changed nets are routed, with the top's own
+  global router (0 router violations). A mend stage then checks the spliced design and routes again one net of
+  each marker between two nets (19 corner-spacing markers, then 7, then 3, then none, in three rounds).
 - The nets that carry port timing (both clock trees and the nets on port paths, the APB inputs aside) keep their
-  released wires: new cells stay off their metal, a protected net that gains pins (the new clock buffer's input
-  net, and the taps on the pready and prdata[12] registers) keeps its wire and gets a routed branch, and new
-  routes keep a track free beside them. The extraction joins every pin of the 1,029 routed and branched nets
-  (scripts/spef_connected.py, which `make check-spef-case` shows failing on an open branch).
+  released wires: new cells stay off their metal, a protected net that gains pins (leaf 15's net, and the taps
+  on the pready and prdata[12] registers) keeps its wire and gets a routed branch, and new routes keep a track
+  free beside them. The scan_en nets keep their wires in the same way, without the free track. The extraction
+  joins every pin of the 1,027 routed and branched nets (scripts/spef_connected.py, which
+  `make check-spef-case` shows failing on an open branch).
 - signoff run of sge_top_eco1 on that layout gives SIGNOFF PASS (30 passed; run with --record in the main
-  checkout on that build, not inside a make signoff): clock-pin slew 50.5 ps at TT against 60, setup +50.7 ps
-  and hold +3.3 ps, frozen and goals (760 cells added, 202 removed, none moved or resized, 1,229 nets rerouted,
+  checkout on that build, not inside a make signoff): clock-pin slew 52.9 ps at TT against 60, setup +48.2 ps
+  and hold +0.5 ps, frozen and goals (758 cells added, 202 removed, none moved or resized, 1,227 nets rerouted,
   within the goals of 760, 220, 0 and 1,250), routing, drc, lvs and electrical among the checks. The released
-  top's sign-off on the same build gives SIGNOFF PASS (30 passed).
-- The own checks of `make signoff` on release 1.1, run on that build as make targets beside each other (not in
-  one `make signoff`), pass: four-state and four-state-eco1, scan-shift-tile and scan-shift-eco1, flat-timing-eco1,
-  power-ratios-eco1, check-floorplan-eco1, check-slvt-eco1, check-handoff-eco1, check-top-view-eco1,
-  check-view-cases-eco1, check-cases, and fault-demo-eco1 on the patched RTL, its synthesis and the ECO's final
-  netlist. check-views-eco1 fails (below).
+  top's sign-off on the same build of the frozen top gave SIGNOFF PASS (30 passed) beside the ninth layout, and
+  was not run again.
+- The own checks of `make signoff` that read the ECO's layout, run on that build as make targets beside each
+  other (not in one `make signoff`), pass: scan-shift-eco1, flat-timing-eco1, power-ratios-eco1,
+  check-floorplan-eco1, check-slvt-eco1, check-handoff-eco1, check-top-view-eco1, check-view-cases-eco1 and
+  fault-demo-eco1 on the patched RTL, its synthesis and the ECO's final netlist. four-state, four-state-eco1,
+  scan-shift-tile and check-cases, whose inputs the ECO's flow does not touch, passed on the same build beside
+  the ninth layout and were not run again. check-views-eco1 fails (below).
 
 Open (each failing item stands in signoff/pending):
 
-- The views of the ECO's top fail the comparison with release 1.0.1 (`make check-views-eco1`) on 224 arcs:
-  prdata by up to +7.5 ps and pready by +4.2 ps, whose registers' output nets gain a tap of the new read path or
-  lose a swept gate's pin, and scan_out[7] by +3.4 ps, scan_in[7] +3.0, irq +2.6, psum_valid +2.6, wfill_valid
-  +2.6, act_valid +2.5, act_ready +2.4 and fault_flag[0] +2.2 ps at the slow corner, whose clock leaves hang on
-  the new clock buffer's input net. That net keeps its route and gains the buffer's pin and a branch to the
-  buffer, which stands at its sinks' centre so that their clock slew stays within 60 ps. The APB inputs stay
-  within their budgets.
+- The views of the ECO's top fail the comparison with release 1.0.1 (`make check-views-eco1`) on 153 arcs, all
+  of them prdata (143, up to +10.3 ps at the slow corner) and pready (10, up to +4.3 ps). Their registers'
+  output nets gain a tap of the new read path or lose a swept gate's pin, and a net that does both is routed
+  again, so these arcs move with each layout's route (prdata +7.5 ps on the ninth layout, +5.3 ps on the tenth).
+  Every other port stays within 2 ps, and the APB inputs stay within their budgets.
 - A clean `make signoff` with the ECO in one run and the release run have not been made, and the time of
   `make signoff` with the ECO is not known. doc/integration.rst still describes release 1.0.1 alone.
 
